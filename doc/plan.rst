@@ -1,0 +1,215 @@
+Rochelle-IM implementation plan
+===============================
+
+Rochelle-IM removes chirp-to-chirp interference from the range FFT output of the four receive channels of a corner radar. It is built in ASAP7 at 1.125 GHz (889 ps) as four copies of the hardened partition ``rochelle_channel`` around a spine in the top level ``rochelle_im``. This plan is the specification of the design: the function and the ports are in the interface document, and this document gives the structure, the pipeline, the memories, the test logic, the clocking and the floorplan of both levels. Every target is taken at SS, 0.63 V, 100 C, with hold also at FF.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Function
+   * - ``rochelle_im``
+     - Top level: four partitions, port registers, decoders, MBIST controller, reset, Doppler feedthrough
+   * - ``stream_ingress``
+     - Skid register on ``rangeC_``, packet check, register towards the partition
+   * - ``stream_egress``
+     - Skid register on ``cubeC_``
+   * - ``doppler_stage``
+     - One pipeline stage of the Doppler cube read bus, used twice
+   * - ``mbist_controller``
+     - March C- sequencer, sessions A and B, command bus to the partitions
+   * - ``rochelle_channel``
+     - Partition: one receive channel
+   * - ``channel_ingest``
+     - Input register, bin and chirp counters, framing, packets, padding, flush, settings, error flag
+   * - ``channel_magnitude``
+     - Two squarer pipelines per bin and the 8-bit log
+   * - ``channel_history``
+     - Magnitude history: four macros, slot valid bits, masked writes
+   * - ``channel_detector``
+     - Two W-input sorting networks, k-th select, offset compare
+   * - ``sorting_network``
+     - Pipelined W-input sorting network of 8-bit values
+   * - ``channel_marks``
+     - Marks macro: 4-bit pair writes, the odd last beat, reads for the interpolators
+   * - ``channel_sample_buffer``
+     - Sample buffer: eight macros, one written and seven read each beat
+   * - ``channel_interpolator``
+     - One bin: choice of i and j, weighted sum, division by i+j, rounding. Used twice
+   * - ``channel_output_fifo``
+     - Output FIFO and the credit that drives ``in_tready``
+   * - ``channel_mbist_port``
+     - Partition side of the MBIST command bus: registers, pattern expansion, collar select
+   * - ``mbist_collar``
+     - Input multiplexer, registered read word, registered compare and sticky fail bit of one macro
+   * - ``sram_2p_128x64``, ``sram_2p_64x64``
+     - Wrappers of ``fakeregfile_128x64`` and ``fakeregfile_64x64``
+   * - ``clock_gate``
+     - Wrapper of ICGx1_ASAP7_75t_R: enable ORed with reset, test enable on ``scan_en``
+   * - ``synchronizer``, ``reset_synchronizer``
+     - Two-stage synchronizers
+
+The order-statistic window W is a parameter of ``rochelle_channel`` and of ``stream_ingress`` with the value 16. The top instantiates the partition with no parameter override.
+
+Pipeline
+--------
+
+Cycle k below is the cycle after the k-th rising edge that follows the transfer of a beat at ``rangeC_``. Each stage carries a valid bit and advances every cycle, so a gap at the input travels as a bubble and the datapath never stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Interpolation path
+     - Detection path
+   * - 1
+     - Top ingress register, packet check
+     -
+   * - 2
+     - Partition input register, read and write addresses of all 13 macros
+     - Same register
+   * - 3
+     - Macro read, sample buffer write
+     - Squarer partial products, history read
+   * - 4
+     - Read data registers at the macro pins
+     - Squares added, history read data registered
+   * - 5
+     - Slot rotation, choice of i and j
+     - Log magnitude, slot rotation of the history word
+   * - 6
+     - Weighted sum
+     - History write of L, sorting network stages
+   * - 7
+     - Division by i+j: partial products and select
+     - Sorting network
+   * - 8
+     - Division: carry add, rounding, sign, output FIFO
+     - Sorting network
+   * - 9
+     - Top egress register on ``cubeC_``
+     - k-th select, compare, mark
+   * - 10 to 11
+     -
+     - Marks word assembled and written
+
+A corrected bin thus leaves 9 cycles after the same bin of chirp m + 4 enters, against the limit of 10. The detection path from the partition input register to the marks write must stay below 30 cycles (see Memories).
+
+Internal interface of the ingest
+--------------------------------
+
+``channel_ingest`` decides in cycle 1, from the partition's input ports and its own state, which beat enters the pipeline, and drives these signals combinationally (``issue_``) and as registers loaded at the start of cycle 2 (``beat_``). The memory controllers load their macro-facing registers from the ``issue_`` signals, so every macro input is driven from a register or the collar's multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Meaning
+   * - ``valid``
+     - A beat enters: stored data, padding or a flush beat
+   * - ``store``
+     - The beat is stored: sample buffer, history and marks are written
+   * - ``pad``
+     - Padding beat: sample zero, L = 255, both bins marked
+   * - ``data[63:0]``
+     - Samples (zero unless the beat is stored data)
+   * - ``pair[6:0]``
+     - Bin pair index p
+   * - ``chirp[3:0]``
+     - Chirp number n modulo 16. Sample buffer macro n mod 8, marks slot n mod 16
+   * - ``slot[3:0]``
+     - History slot, n mod W counted since the history was emptied
+   * - ``last``
+     - Last beat of its chirp by the bin count
+   * - ``emit``
+     - The beat sends one output beat, of chirp m = n - 4
+   * - ``prev_avail[2:0]``
+     - Bit i-1: chirp m - i is in the frame
+   * - ``next_avail[2:0]``
+     - Bit j-1: chirp m + j is in the frame
+   * - ``bypass``
+     - Bypass setting of the frame
+   * - ``zero_fill``
+     - The output beat leaves as zero samples with both marks set (MBIST after the flush timeout)
+
+The settings ``order_index`` and ``threshold_offset`` are held in the ingest and stay constant during a frame. ``history_clear`` is a one-cycle registered pulse that empties the history. ``channel_output_fifo`` gives ``credit_ok`` to the ingest, which then issues at most one emitted beat for each credit, in_tready included.
+
+Flush beats run through the pipeline like stored beats but write nothing. A frame whose last chirp is N and that holds h chirps (h at most 4) is flushed by h chirps numbered N + 5 - h to N + 4, each of ``bins_per_chirp``/2 beats. The sample buffer and marks chirp counter then continues at N + 1, and the history slot counts only stored chirps.
+
+Memories
+--------
+
+Every macro word is 64 bits. A beat carries bin pair p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Memory
+     - Macros
+     - Layout
+   * - Sample buffer
+     - 8 x 128x64
+     - Macro s holds chirps with n mod 8 = s. Address p, bits 31:0 bin 2p, bits 63:32 bin 2p+1, as at the port
+   * - History
+     - 4 x 128x64
+     - Macro h holds slots 4h to 4h+3. Address p. Slot 4h+l, bin 2p+b is in bits 16l+8b+7 to 16l+8b
+   * - Marks
+     - 1 x 64x64
+     - Address p/2. Slot s, bin 4(p/2)+c (c = 0 to 3) is bit 4s+c
+
+Each beat reads all seven sample buffer macros that it does not write, all four history macros, and on an even p or on the last beat of a chirp the marks macro. The sample buffer is written in cycle 3 at the address of the reads, in the one macro that is not read. The history is written with a 16-bit mask a few cycles later, and the marks with a 4-bit mask once two beats are complete, or a 2-bit mask for the last beat of a chirp with an odd beat count.
+
+At 64 bins a chirp has 32 beats and 16 marks words. The history word p of chirp n is next read by beat p of chirp n + 1, at least 32 cycles later, so a write that follows its read by less than 30 cycles cannot meet a read of the same word. The marks word p/2 of chirp n is written less than 30 cycles after beat p, and read again by chirp n + 1 at the earliest 31 cycles after beat p when p is the last beat. Gaps in the input only lengthen these distances, since the pipeline keeps moving while the input waits.
+
+MBIST
+-----
+
+The controller is in the top level, and each partition has ``channel_mbist_port`` and one ``mbist_collar`` per macro. The command bus is registered at the controller and again at the partition's port, where the pattern codes are expanded into the 64-bit write data, write mask and expected word shared by all collars. Each collar multiplexes its macro's inputs between function and test, registers the read word beside the macro pins, compares it with the expected word in the next cycle, registers the mismatch and keeps a sticky fail bit. A collar of a 64-word macro suppresses the read, the write and the compare at addresses 64 and above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Phase
+     - Cycles at 256 bins
+     - Note
+   * - Synchronizer and request to the partitions
+     - 4
+     -
+   * - Pad the chirp in progress
+     - up to 127
+     -
+   * - Emit four held chirps
+     - 512
+     - 4 x 128 beats
+   * - Drain the pipeline
+     - 16
+     -
+   * - Session A: March C- solid and checkerboard
+     - 2,560
+     - 2 x 10 x 128
+   * - Session A: masked write
+     - 512
+     - 4 x 128
+   * - Session B
+     - 3,072
+     -
+   * - Total
+     - about 6,800
+     - limit 10,000
+
+A flush that has not ended 2,048 cycles after the request because of back-pressure is completed without the macros, so the total stays below 8,300 cycles.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``. Valid bits, state machines, counters and fail bits are on the free-running clock. Each datapath stage is clocked through a ``clock_gate`` enabled by that stage's input valid, the MBIST logic through one enabled while MBIST runs, and the Doppler stages through gates enabled by ``doppler_in_valid`` and by stage 1's valid. The gate's enable is ORed with the reset, so every register behind it is clocked during reset, and its test enable is ``scan_en``.
+
+Every flip-flop is scanned except the two of ``reset_synchronizer``. No ASAP7 scan flip-flop has an asynchronous reset, so every register resets synchronously, and only control state is reset. The reset synchronizer samples ``rst_n`` on both edges and is bypassed by ``test_mode``. One register stage after it drives the four partitions' ``rst_n``. The top's ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are gated by the synchronizer's output.

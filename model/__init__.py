@@ -1,0 +1,1 @@
+# Rochelle-IM reference model
