@@ -234,7 +234,7 @@ For example, x(m-1) = 100, x(m+2) = -3, i = 1 and j = 2 give (2·100 + 1·(-3)) 
 Output and back-pressure
 ------------------------
 
-Each output chirp has ``bins_per_chirp``/2 beats and ``tlast`` on its last beat. With ``cubeC_tready`` high, each accepted input beat of a chirp n with at least four earlier chirps in its frame gives one output beat. A corrected bin leaves 9 cycles after the same bin of chirp m + 4 is accepted at ``rangeC_``, counted between the two transfers.
+Each output chirp has ``bins_per_chirp``/2 beats and ``tlast`` on its last beat. With ``cubeC_tready`` high, each accepted input beat of a chirp n with at least four earlier chirps in its frame gives one output beat. A corrected bin leaves 9 cycles after the same bin of chirp m + 4 is accepted at ``rangeC_``, counted between the two transfers. A packet stops the input for two cycles while its settings are applied, and padding and flushing stop it for one cycle a beat. The top's ingress can still take two beats when such a stop begins, and they wait there, so the 9 cycles apply to the other beats. The throughput of two bins a cycle holds for every chirp of a frame after the first.
 
 Each partition buffers its output in a FIFO and asserts ``in_tready`` only while a FIFO entry can be reserved for every beat that can still arrive. Back-pressure at ``cubeC_tready`` therefore stops the input without losing a beat. During a flush the emitted beats wait in the same way, beat by beat, and the order of the output never changes.
 

@@ -1,0 +1,103 @@
+{
+  "top": "rochelle_channel",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/sram_2p_128x64.v",
+    "rtl/sram_2p_64x64.v",
+    "rtl/mbist_collar.v",
+    "rtl/channel_mbist_port.v",
+    "rtl/channel_ingest.v",
+    "rtl/channel_magnitude.v",
+    "rtl/channel_history.v",
+    "rtl/sorting_network.v",
+    "rtl/channel_detector.v",
+    "rtl/channel_marks.v",
+    "rtl/channel_sample_buffer.v",
+    "rtl/channel_interpolator.v",
+    "rtl/channel_output_fifo.v",
+    "rtl/rochelle_channel.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rochelle_im_tb",
+    "files": [
+      "rtl/synchronizer.v",
+      "rtl/reset_synchronizer.v",
+      "rtl/stream_ingress.v",
+      "rtl/stream_egress.v",
+      "rtl/doppler_stage.v",
+      "rtl/mbist_controller.v",
+      "rtl/rochelle_im.v",
+      "tb/rochelle_im_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_channel0",
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=backpressure +seed=1",
+      "+test=framing",
+      "+test=backpressure_framing +seed=2",
+      "+test=reset",
+      "+test=mbist",
+      "+test=mbist_stall",
+      "+test=mbist_fault +fault_macro=u_channel1.u_sample_buffer.u_collar5. +fault_kind=stuck1 +fault_bit=17 +fault_addr=77 +expect_fail=18",
+      "+test=mbist_fault +fault_macro=u_channel2.u_history.u_collar1. +fault_kind=mask_stuck +fault_bit=10 +expect_fail=35",
+      "+test=mbist_fault +fault_macro=u_channel3.u_marks.u_collar. +fault_kind=mask_stuck +fault_bit=33 +expect_fail=51"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rochelle.py",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "sim/fakeregfile_128x64.v"
+      ],
+      "lef": "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef",
+      "lib": "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": [
+        "sim/fakeregfile_64x64.v"
+      ],
+      "lef": "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef",
+      "lib": "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings_channel.tcl",
+    "sdc": [
+      "constraints/rochelle_channel.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bins_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design And Implementation Of The Signal Processor For FM-CW Based Collision Avoidance Sensor For Unmanned Ground Vehicle"
+    ]
+  }
+}

@@ -1,0 +1,165 @@
+Port budgets
+============
+
+Every port delay of both levels counts from the mean clock arrival at the registers of its own level, which the constraints find with ``at_mean_arrival``. The constraints of both levels read ``SIGNOFF_MODE`` and give the budgets below in the modes ``func``, ``mbist`` and ``shift``. The flow reads them with ``SIGNOFF_MODE`` set to ``flow``, which takes the budgets of ``func`` but leaves ``scan_en`` free, so that hold repair also sees the shift paths. Every budget is in ps at SS, 0.63 V, 100 C, and every minimum delay is 0.
+
+Top level
+---------
+
+The stream and Doppler budgets are the specification's. The others are set by the project for the reasons given. In ``shift`` the neighbours' registers keep their clock-to-output and wiring at 10 ns, so the stream, Doppler and MBIST budgets of ``func`` stand there too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Port
+     - ``func``, ``mbist``
+     - ``shift``
+     - Reason
+   * - ``rangeC_tdata``, ``tuser``, ``tlast``, ``tvalid``
+     - 400 in
+     - 400 in
+     - The range FFT buffer is adjacent
+   * - ``rangeC_tready``
+     - 445 out
+     - 445 out
+     - Output streams
+   * - ``cubeC_tdata``, ``tuser``, ``tlast``, ``tvalid``
+     - 445 out
+     - 445 out
+     - Output streams
+   * - ``cubeC_tready``
+     - 400 in
+     - 400 in
+     - Ready signals take the budget of the other direction
+   * - ``doppler_in_data``, ``doppler_in_valid``
+     - 490 in
+     - 490 in
+     - Feedthrough
+   * - ``doppler_out_data``, ``doppler_out_valid``
+     - 445 out
+     - 445 out
+     - Feedthrough
+   * - ``scan_in``
+     - 200 in
+     - 4,000 in
+     - In shift the chip's test controller gets 40% of the 10 ns period at each end. Outside shift the chains are not read, and a small budget leaves the time to the wire from the south edge to a chain's first register deep in a partition
+   * - ``scan_out``
+     - 200 out
+     - 4,000 out
+     - As ``scan_in``
+   * - ``rst_n``
+     - asynchronous, 400 max
+     - 4,000 in
+     - It enters the reset synchronizer, so only its wire is bounded. In shift ``test_mode`` bypasses the synchronizer and the tester drives ``rst_n`` like ``scan_in``
+   * - ``mbist_en``
+     - asynchronous, 400 max
+     - asynchronous, 400 max
+     - It enters a synchronizer near the south edge, so only its wire is bounded
+   * - ``test_mode``, ``scan_en``
+     - held at 0
+     - held at 1
+     - Set by the test controller before a test and held for its whole length. The flow leaves ``scan_en`` free and bounds it at 5,000, half the shift period
+   * - ``mbist_done``
+     - 445 out
+     - 445 out
+     - Registered in the controller beside the south edge, so it takes the budget of the output streams
+   * - ``mbist_fail``, ``status_error``
+     - 200 out
+     - 200 out
+     - Sticky flags, read by the chip only after ``mbist_done`` or by software. They travel from the partitions to the outer ends of the south edge, so the pin keeps a small budget and the time goes to that wire
+
+Partition
+---------
+
+The partition's budgets follow from the top's floorplan, as the flow sets it: a partition of 136.08 x 155.52 um, four copies in a die of 289.008 x 344.736 um, an 11.664 um spine and 6.048 um between the stacked copies, whose south edges stand at 13.824 and 175.392 um. The partition's ports are on its east edge, which faces the spine: ``in_`` at 25 to 45% of its height (39 to 70 um), ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55% (70 to 86 um), and ``out_`` at 55 to 75% (86 to 117 um). The top's ingress registers and decoders are in the south margin under their ``range`` pins, the egress registers in the north margin under their ``cube`` pins, and the MBIST controller at the south end of the spine. Each partition has its own reset register, which should stand beside it, but its budget is taken as the controller's so that the register can stand anywhere along the spine. The scan and test pins are at the west end of the south edge (1 to 18% of the width), and the MBIST and status pins at its east end (79 to 99%). Because the partitions use M1 to M6, the top's wires to a partition run up the spine, or on M7 over the partitions.
+
+Wire delay comes from an optimally buffered wire on M4 to M6 (0.017 kOhm/um and 0.179 fF/um on average, from the platform's RC), timed in OpenSTA with the SS Liberty and 5% derates. The wire is launched by ``SDFHx1_ASAP7_75t_R`` through ``BUFx12f_ASAP7_75t_R`` repeaters, and the receiving register's setup time includes the effect of the slower slew. Above 100 um the arrival after the clock edge is close to t(L) = 92 ps + 0.6 ps/um x L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 16
+
+   * - L (um)
+     - 0
+     - 100
+     - 200
+     - 250
+     - 300
+     - 350
+   * - t(L) (ps)
+     - 120
+     - 152
+     - 211
+     - 243
+     - 271
+     - 302
+
+An input's budget is t(L) of the longest top wire that feeds it, in Manhattan distance. An output's budget is the wire alone, t(L) less the 80 ps clock-to-output of the launching register, plus the top's logic (60 ps, or 25 ps for a skid multiplexer) and setup time (40 ps) in front of its register. Both get 30 ps for the skew that the top's tree may leave between its port registers and the partition's mean arrival, and are rounded up to 10 ps. The MBIST command registers feed all four copies, which adds 20 ps for the branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 22 8 24 10
+
+   * - Partition port
+     - Dir
+     - Other end at the top
+     - L (um)
+     - Sum (ps)
+     - Budget
+   * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
+     - in
+     - ingress register, north copy
+     - 325
+     - 287 + 30
+     - 320
+   * - ``in_tready``
+     - out
+     - ingress skid control
+     - 325
+     - 207 + 60 logic + 40 + 30
+     - 340
+   * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
+     - out
+     - egress register, south copy
+     - 300
+     - 192 + 60 logic + 40 + 30
+     - 330
+   * - ``out_tready``
+     - in
+     - egress register, south copy
+     - 300
+     - 272 + 30
+     - 310
+   * - ``mbist_`` command bus, ``rst_n``
+     - in
+     - controller, reset register
+     - 260
+     - 248 + 20 + 30
+     - 300
+   * - ``mbist_ready``
+     - out
+     - controller
+     - 260
+     - 168 + 60 logic + 40 + 30
+     - 300
+   * - ``mbist_fail``, ``status_error``
+     - out
+     - top pins, 200 there
+     - 410
+     - 257 + 200 + 30
+     - 490
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - top pins, 200 there (4,000 in ``shift``)
+     - 410
+     - 257 + 200 + 30 (257 + 4,000 + 30)
+     - 490 (4,290 in ``shift``)
+
+The other ports keep these budgets in ``shift``, because the top's registers that drive them keep their clock-to-output and wiring at any period. ``test_mode`` and ``scan_en`` are held by case analysis as at the top. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, the input of a repeater that the top places within about 15 um of the pin (15 um x 0.179 fF/um + 2.2 fF).
+
+A minimum delay of 0 is safe at every partition input. At FF the fastest top register and one repeater give 50 ps after the clock edge, which is more than the 30 ps of port skew allowed for.
+
+The inside of the partition keeps enough time against these budgets. On the synthesized partition at SS, before placement, the worst port paths have 189 ps of slack from ``in_tvalid``, 199 ps from ``out_tready`` and 261 ps to ``status_error``. A fail bit in a collar is at most about 160 um from the east edge, and t(160) is about 190 ps against the 372 ps that the 490 ps budget leaves.
+
+If you move the partition's pins, the top's port registers or the pins of the top, derive these budgets again.

@@ -1,0 +1,28 @@
+# Port buffers, electrical repair and detailed placement
+
+source flow/platform.tcl
+source flow/settings_$::env(LEVEL).tcl
+set_thread_count 8
+set out $::env(OUT_DIR)
+set stage detail_place
+set start [clock seconds]
+read_db $out/scan_stitch.odb
+source flow/timing_setup.tcl
+estimate_parasitics -placement
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Repair slew, capacitance and fanout
+repair_design -slew_margin 10 -cap_margin 10
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+source flow/report_timing.tcl
+write_db $out/detail_place.odb
+source flow/image.tcl
+puts "runtime_s [expr {[clock seconds] - $start}]"

@@ -1,0 +1,180 @@
+# Channel floorplan
+
+source flow/platform.tcl
+source flow/settings_channel.tcl
+set_thread_count 8
+set out $::env(OUT_DIR)
+set start [clock seconds]
+
+# Read the netlist
+suppress_message ORD 2011
+read_lef $tech_lef
+foreach lef [cell_lefs $synth_vts] {
+    read_lef $lef
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_verilog $out/synth.v
+link_design $design
+
+# Size die and core
+lassign $core_margin margin_x margin_y
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Find the macros by master and name
+set block [ord::get_db_block]
+set macros [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    dict for {role spec} $macro_roles {
+        lassign $spec role_master pattern
+        if {$master eq $role_master && [regexp $pattern [$inst getName] -> index]} {
+            if {$index eq ""} {
+                set index 0
+            }
+            dict set macros $role $index $inst
+        }
+    }
+}
+set found 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr found
+    }
+}
+if {[llength [concat {*}[dict values $macros]]] != 2 * $found} {
+    error "macro roles matched [llength [concat {*}[dict values $macros]]]/2 of $found macros"
+}
+
+# Place one band of macros from west to east
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+proc place_band {band y} {
+    global macros macro_grid macro_channel
+    lassign $macro_grid grid_x grid_y
+    set x [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+    set items [concat $band]
+    while {[llength $items]} {
+        set kind [lindex $items 0]
+        switch $kind {
+            gap {
+                set x [expr {$x + [lindex $items 1]}]
+                set items [lrange $items 2 end]
+            }
+            single {
+                lassign [lrange $items 1 2] role index
+                set inst [dict get $macros $role $index]
+                set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+                place_macro -macro_name [$inst getName] -orientation MY \
+                    -location [list [snap $x $grid_x] [snap $y $grid_y]]
+                set x [expr {$x + $width}]
+                set items [lrange $items 3 end]
+            }
+            pair {
+                lassign [lrange $items 1 3] role west east
+                set inst [dict get $macros $role $west]
+                set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+                place_macro -macro_name [$inst getName] -orientation MY \
+                    -location [list [snap $x $grid_x] [snap $y $grid_y]]
+                set x [expr {$x + $width + $macro_channel}]
+                set inst [dict get $macros $role $east]
+                place_macro -macro_name [$inst getName] -orientation R0 \
+                    -location [list [snap $x $grid_x] [snap $y $grid_y]]
+                set x [expr {$x + $width}]
+                set items [lrange $items 4 end]
+            }
+            default {
+                error "unknown band item $kind"
+            }
+        }
+    }
+}
+
+# Place the bands flush with the core's north and south edges
+lassign $macro_grid grid_x grid_y
+set core [ord::get_db_core]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set tall [ord::dbu_to_microns [[[dict get $macros sample_buffer 0] getMaster] getHeight]]
+place_band $north_band [expr {floor(($core_top - $tall) / $grid_y) * $grid_y}]
+place_band $south_band [expr {ceil($core_bottom / $grid_y) * $grid_y}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Cut rows around the macros and add taps
+lassign $macro_halo halo_x halo_y
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Place pins by interface on the east edge
+set placed {}
+foreach {group span patterns} $pin_groups {
+    set names {}
+    foreach pattern $patterns {
+        set matches {}
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend matches [$bterm getName]
+            }
+        }
+        lappend names {*}[lsort -dictionary $matches]
+    }
+    lassign $span low high
+    set range "[expr {$low * $die_height}]-[expr {$high * $die_height}]"
+    set_io_pin_constraint -pin_names $names -region right:$range
+    set_io_pin_constraint -pin_names $names -group -order
+    lappend placed {*}$names
+}
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $placed [$bterm getName]] < 0} {
+        lappend missing [$bterm getName]
+    }
+}
+if {[llength $missing]} {
+    error "ports in no pin group: $missing"
+}
+place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 0.192
+
+# Write the floorplan and its report
+write_db $out/floorplan.odb
+set report [open $out/floorplan.rpt w]
+puts $report "die               $die_width x $die_height um"
+set core_width [expr {[ord::dbu_to_microns [$core xMax]] - [ord::dbu_to_microns [$core xMin]]}]
+set core_height [expr {$core_top - $core_bottom}]
+puts $report "core              [format %.3f $core_width] x [format %.3f $core_height] um"
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts $report "macro area        [format %.1f $macro_area] um2"
+puts $report "cell area         [format %.1f $cell_area] um2 (taps included)"
+puts $report "utilization       [format %.1f [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]%"
+puts $report "rows              [llength [$block getRows]]"
+puts $report ""
+puts $report "macro             master               x        y        orient"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $report [format "%-60s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
+    }
+}
+puts $report "runtime_s         [expr {[clock seconds] - $start}]"
+close $report
+puts [read [open $out/floorplan.rpt]]

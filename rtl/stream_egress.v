@@ -1,0 +1,91 @@
+// Cube stream egress
+module stream_egress (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [63:0] channel_tdata,
+    input  wire [1:0]  channel_tuser,
+    input  wire        channel_tlast,
+    input  wire        channel_tvalid,
+    output wire        channel_tready,
+    output wire [63:0] cube_tdata,
+    output wire [1:0]  cube_tuser,
+    output wire        cube_tlast,
+    output wire        cube_tvalid,
+    input  wire        cube_tready
+);
+
+    wire [66:0] beat;
+    assign beat = {channel_tlast, channel_tuser, channel_tdata};
+
+    // Control of the output and skid registers
+    reg ready;
+    reg output_valid;
+    reg skid_valid;
+
+    wire accept;
+    wire output_free;
+    wire output_load;
+    wire skid_load;
+    assign accept      = channel_tvalid & ready;
+    assign output_free = ~output_valid | cube_tready;
+    assign output_load = output_free & (skid_valid | accept);
+    assign skid_load   = accept & ~output_free;
+
+    wire skid_valid_next;
+    assign skid_valid_next = (skid_valid | accept) & ~output_free;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready        <= 1'b0;
+            output_valid <= 1'b0;
+            skid_valid   <= 1'b0;
+        end else begin
+            ready        <= ~skid_valid_next;
+            output_valid <= (skid_valid | accept) | (output_valid & ~cube_tready);
+            skid_valid   <= skid_valid_next;
+        end
+    end
+
+    // Load the data registers on gated clocks
+    wire output_clk;
+    wire skid_clk;
+
+    clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (output_load),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (skid_load),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    reg [66:0] skid_beat;
+    reg [66:0] output_beat;
+
+    always @(posedge skid_clk) begin
+        skid_beat <= beat;
+    end
+
+    always @(posedge output_clk) begin
+        if (skid_valid) begin
+            output_beat <= skid_beat;
+        end else begin
+            output_beat <= beat;
+        end
+    end
+
+    assign channel_tready = ready;
+    assign cube_tvalid    = output_valid;
+    assign cube_tlast     = output_beat[66];
+    assign cube_tuser     = output_beat[65:64];
+    assign cube_tdata     = output_beat[63:0];
+
+endmodule

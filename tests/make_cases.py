@@ -1,0 +1,532 @@
+#!/usr/bin/env python3
+# Rochelle-IM bench vectors
+
+import copy
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.rochelle import IN_FRAME, ChannelModel, make_packet, pack_beat  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+CHANNELS = 4
+
+# record kinds, in bits 95:92 of each word
+KIND_SEGMENT = 0x1
+KIND_INPUT = 0x2
+KIND_OUTPUT = 0x3
+KIND_END = 0x4
+KIND_CUT = 0x5
+KIND_FLUSH = 0x6
+KIND_LAST = 0xF
+
+# segment actions
+PLAIN = 1
+RESET = 2
+MBIST = 3
+MBIST_STALL = 4
+
+NO_RELEASE = 0xFFFF
+RESET_CYCLES = 5
+
+# Beats that the top's ingress can take while the partition pads or flushes, exempt from the latency check
+HELD_BEATS = 2
+
+
+def record(kind, channel=0, segment=0, aux=0, flag=0, two=0, last=0, data=0):
+    return (kind << 92 | channel << 90 | segment << 84 | (aux & 0xFFFF) << 68 | flag << 67
+            | two << 65 | last << 64 | data & ((1 << 64) - 1))
+
+
+# Stimulus of one channel in one segment
+
+class Stream:
+    def __init__(self):
+        self.beats = []
+
+    def __len__(self):
+        return len(self.beats)
+
+    def packet(self, order_index=1, offset=0, bins=64, bypass=0, clear_error=0, raw=None, gap=0):
+        tdata = raw if raw is not None else make_packet(order_index, offset, bins, bypass, clear_error)
+        self.beats.append((gap, 1, 0, tdata))
+        return len(self.beats) - 1
+
+    def data(self, tdata, tlast=0, gap=0):
+        self.beats.append((gap, 0, tlast, tdata))
+        return len(self.beats) - 1
+
+    def chirp(self, samples, beats=None, tlast=True, gaps=None):
+        """Append a chirp, cut to `beats` beats, with tlast on its last beat unless told not to."""
+        count = len(samples) // 2 if beats is None else beats
+        for pair in range(count):
+            tdata = pack_beat(samples[2 * pair:2 * pair + 2])
+            gap = gaps(pair) if gaps else 0
+            self.data(tdata, int(tlast and pair == count - 1), gap)
+        return len(self.beats) - 1
+
+
+# Radar scene of one channel
+
+class Scene:
+    def __init__(self, seed, bins, noise=60, targets=4):
+        self.rng = random.Random(seed)
+        self.bins = bins
+        self.noise = noise
+        self.targets = {}
+        for _ in range(targets):
+            amplitude = self.rng.randint(600, 3000)
+            self.targets[self.rng.randrange(bins)] = (self.rng.randint(-amplitude, amplitude),
+                                                      self.rng.randint(-amplitude, amplitude))
+
+    def samples(self, interferer=(), level=9000, extremes=0):
+        rng = self.rng
+        values = []
+        for bin_index in range(self.bins):
+            i = rng.randint(-self.noise, self.noise)
+            q = rng.randint(-self.noise, self.noise)
+            if bin_index in self.targets:
+                i += self.targets[bin_index][0]
+                q += self.targets[bin_index][1]
+            if bin_index in interferer:
+                i = rng.randint(-level, level)
+                q = rng.choice((-1, 1)) * rng.randint(level // 2, level)
+            values.append((max(-32768, min(32767, i)), max(-32768, min(32767, q))))
+
+        # Place full-scale and zero bins to reach both ends of the squarers and the log.
+        for _ in range(extremes):
+            values[rng.randrange(self.bins)] = rng.choice(((-32768, -32768), (32767, -32768), (0, 0),
+                                                           (-32768, 0), (1, 0), (0, -1)))
+        return values
+
+    def sweep(self, width=None):
+        """Bins hit by a chirp-to-chirp interferer sweeping across the band."""
+        width = width or self.rng.randint(4, 14)
+        start = self.rng.randrange(self.bins - width)
+        return set(range(start, start + width))
+
+
+class Segment:
+    def __init__(self, action=PLAIN, trigger_channel=0, trigger_beat=0, delay=0, param=0):
+        self.action = action
+        self.trigger_channel = trigger_channel
+        self.trigger_beat = trigger_beat
+        self.delay = delay
+        self.param = param
+        self.streams = [Stream() for _ in range(CHANNELS)]
+        self.cuts = [[] for _ in range(CHANNELS)]
+
+
+# Expected outputs and file writing
+
+class Case:
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.segments = []
+
+    def segment(self, *args, **kwargs):
+        self.segments.append(Segment(*args, **kwargs))
+        return self.segments[-1]
+
+    def build(self):
+        words = []
+        models = [ChannelModel(window=16) for _ in range(CHANNELS)]
+        summary = []
+        for number, segment in enumerate(self.segments):
+            words.append(record(KIND_SEGMENT, segment.trigger_channel, number, segment.action,
+                                data=segment.trigger_beat << 32 | segment.delay << 16 | segment.param))
+            for channel in range(CHANNELS):
+                beats = segment.streams[channel].beats
+                start = copy.deepcopy(models[channel])
+                model = models[channel]
+                outputs = []
+                released = []
+                held_until = -1
+                for index, (gap, tuser, tlast, tdata) in enumerate(beats):
+                    words.append(record(KIND_INPUT, channel, number, gap, two=tuser, last=tlast, data=tdata))
+
+                    # a packet or a padded chirp stops the partition, and the next beats wait in the ingress
+                    pads = (not tuser and tlast and model.state == IN_FRAME
+                            and len(model.chirp) + 2 < model.settings["bins_per_chirp"])
+                    beat_outputs = model.beat(tuser, tlast, tdata)
+                    timed = not tuser and index > held_until
+                    for position, (marks, last, tdata_out) in enumerate(beat_outputs):
+                        outputs.append((index, int(position == 0 and timed), marks, last, tdata_out))
+                    released.append(len(outputs))
+                    if tuser or pads:
+                        held_until = index + HELD_BEATS
+
+                # MBIST segments keep the outputs up to the latest cut, then one flush per cut
+                cut_words = []
+                if segment.action in (MBIST, MBIST_STALL):
+                    after = None
+                    for cut in segment.cuts[channel]:
+                        trial = copy.deepcopy(start)
+                        for gap, tuser, tlast, tdata in beats[:cut]:
+                            trial.beat(tuser, tlast, tdata)
+                        prefix = released[cut - 1] if cut else 0
+                        flush = trial.mbist()
+                        cut_words.append(record(KIND_CUT, channel, number, cut, trial.error,
+                                                data=len(flush) << 32 | prefix))
+                        for marks, last, tdata_out in flush:
+                            cut_words.append(record(KIND_FLUSH, channel, number, two=marks, last=last, data=tdata_out))
+                        state = (trial.error, sorted(trial.settings.items()), trial.state)
+                        if after is None:
+                            after = state
+                            models[channel] = trial
+                        assert state == after, f"{self.name}: channel {channel} ends MBIST differently by cut"
+                    outputs = outputs[:max(released[cut - 1] for cut in segment.cuts[channel])]
+                elif segment.action == RESET:
+                    model.reset()
+
+                for index, flag, marks, last, tdata_out in outputs:
+                    words.append(record(KIND_OUTPUT, channel, number, index, flag, marks, last, tdata_out))
+                words += cut_words
+                check = int(segment.action == PLAIN)
+                words.append(record(KIND_END, channel, number, flag=models[channel].error if check else 0,
+                                    two=check))
+                summary.append(f"segment {number} channel {channel}: {len(beats)} in, {len(outputs)} out, "
+                               f"{len(segment.cuts[channel])} cuts")
+        words.append(record(KIND_LAST))
+        return words, summary
+
+    def write(self):
+        words, summary = self.build()
+        path = os.path.join(CASES, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write(f"// Generated by tests/make_cases.py: {self.title}\n")
+            for word in words:
+                handle.write(f"{word:024x}\n")
+        print(f"{self.name}: {len(words)} records, {os.path.getsize(path)} bytes")
+        for line in summary:
+            print("  " + line)
+
+
+# Sustained workload
+
+def workload():
+    case = Case("workload", "four channels at 256 bins without gaps")
+    segment = case.segment(PLAIN)
+    settings = [(4, 12), (6, 16), (8, 20), (3, 8)]
+    for channel in range(CHANNELS):
+        stream = segment.streams[channel]
+        scene = Scene(100 + channel, 256)
+        order_index, offset = settings[channel]
+        stream.packet(order_index, offset, 256)
+        for chirp in range(10):
+            interferer = scene.sweep() if chirp in (2, 5, 6, 7, 9) else ()
+            if chirp == 6:
+                interferer = interferer | scene.sweep(40)
+            stream.chirp(scene.samples(interferer, extremes=2))
+        stream.packet(order_index, offset, 256)
+    return case
+
+
+# Configuration and flush
+
+def configuration():
+    case = Case("config", "settings, bins per chirp, short frames, bypass and interferers")
+    segment = case.segment(PLAIN)
+
+    # settings changes that keep the bins, an interferer in chirp 5 of the next frame (R2), bypass
+    stream = segment.streams[0]
+    scene = Scene(200, 64)
+    stream.packet(4, 16, 64)
+    for chirp in range(8):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 6 else ()))
+    stream.packet(6, 20, 64)
+    for chirp in range(8):
+        stream.chirp(scene.samples(scene.sweep(10) if chirp == 5 else ()))
+    stream.packet(6, 20, 64, bypass=1)
+    for chirp in range(6):
+        stream.chirp(scene.samples(scene.sweep() if chirp in (1, 4) else ()))
+    stream.packet(16, 0, 64)
+    for chirp in range(6):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 3 else ()))
+    stream.packet(1, 255, 64)
+    for chirp in range(5):
+        stream.chirp(scene.samples(scene.sweep(), extremes=3))
+    stream.packet(2, 0, 64)
+
+    # bins changes, frames of one to three chirps, back-to-back packets
+    stream = segment.streams[1]
+    scene = Scene(201, 64)
+    stream.packet(3, 10, 64)
+    for chirp in range(5):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
+    scene = Scene(202, 128)
+    stream.packet(3, 10, 128)
+    for chirp in range(3):
+        stream.chirp(scene.samples())
+    stream.packet(3, 10, 128)
+    stream.chirp(scene.samples(scene.sweep()))
+    stream.packet(2, 12, 128)
+    for chirp in range(2):
+        stream.chirp(scene.samples(scene.sweep()))
+    stream.packet(2, 12, 128)
+    stream.packet(5, 40, 128, bypass=1)
+    stream.packet(2, 6, 128)
+    for chirp in range(6):
+        stream.chirp(scene.samples(scene.sweep() if chirp in (3, 4, 5) else ()))
+    scene = Scene(203, 66)
+    stream.packet(2, 6, 66)
+    for chirp in range(5):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 3 else ()))
+    stream.packet(2, 6, 64)
+    stream.packet(1, 8, 64)
+    scene = Scene(204, 64)
+    for chirp in range(6):
+        stream.chirp(scene.samples(scene.sweep() if chirp in (2, 5) else ()))
+    stream.packet(1, 8, 64)
+
+    # 66 bins (R11), a four-chirp interference burst and marked samples in the last three chirps (R9)
+    stream = segment.streams[2]
+    scene = Scene(205, 66)
+    stream.packet(3, 10, 66)
+    burst = scene.sweep(12)
+    for chirp in range(12):
+        if 3 <= chirp <= 6:
+            interferer = burst
+        elif chirp >= 9:
+            interferer = scene.sweep(8) | {65, 64, 0}
+        else:
+            interferer = ()
+        stream.chirp(scene.samples(interferer, extremes=1))
+    stream.packet(3, 10, 66)
+    for chirp in range(9):
+        stream.chirp(scene.samples(scene.sweep() | {chirp % 66} if chirp in (0, 1, 4, 5, 6, 7, 8) else ()))
+    stream.packet(4, 0, 66)
+
+    # 64 bins with extremes, bypass frames and short frames
+    stream = segment.streams[3]
+    scene = Scene(206, 64, noise=400)
+    stream.packet(2, 8, 64)
+    for chirp in range(7):
+        stream.chirp(scene.samples(scene.sweep() if chirp % 2 else (), extremes=6))
+    stream.packet(2, 8, 64, bypass=1)
+    for chirp in range(5):
+        stream.chirp(scene.samples(scene.sweep(), extremes=2))
+    stream.packet(3, 4, 64)
+    for chirp in range(3):
+        stream.chirp(scene.samples(scene.sweep()))
+    stream.packet(3, 4, 64, clear_error=1)
+    for chirp in range(2):
+        stream.chirp(scene.samples(scene.sweep()))
+    stream.packet(3, 4, 64)
+    stream.chirp(scene.samples(scene.sweep()))
+    stream.packet(1, 0, 64)
+    for chirp in range(8):
+        stream.chirp(scene.samples(set(range(64)) if chirp in (4, 5) else (), extremes=4))
+    stream.packet(1, 0, 64)
+    return case
+
+
+# Framing errors and invalid packets
+
+def framing():
+    case = Case("framing", "short and long chirps, invalid packets and the error flag")
+    first = case.segment(PLAIN)
+    second = case.segment(PLAIN)
+
+    # short chirp
+    stream = first.streams[0]
+    scene = Scene(300, 64)
+    stream.packet(2, 10, 64)
+    for chirp in range(5):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 3 else ()))
+    stream.chirp(scene.samples(), beats=20)
+    for chirp in range(3):
+        stream.chirp(scene.samples())
+    stream.chirp(scene.samples(), beats=1)
+    stream.chirp(scene.samples())
+    stream.packet(2, 10, 64)
+
+    # long chirps, one ended by tlast and one by a packet
+    stream = first.streams[1]
+    scene = Scene(301, 66)
+    stream.packet(3, 12, 66)
+    for chirp in range(5):
+        stream.chirp(scene.samples())
+    stream.chirp(scene.samples(), tlast=False)
+    stream.chirp(scene.samples(), beats=6)
+    for chirp in range(4):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 2 else ()))
+    stream.chirp(scene.samples(), tlast=False)
+    stream.chirp(scene.samples(), beats=3, tlast=False)
+    stream.packet(3, 12, 66)
+    for chirp in range(2):
+        stream.chirp(scene.samples())
+    stream.packet(3, 12, 66)
+
+    # invalid packets, beats while discarding, then a valid packet
+    stream = first.streams[2]
+    scene = Scene(302, 64)
+    stream.packet(0, 10, 64)
+    stream.chirp(scene.samples())
+    stream.packet(2, 10, 64)
+    for chirp in range(5):
+        stream.chirp(scene.samples())
+    stream.chirp(scene.samples(), beats=9, tlast=False)
+    stream.packet(2, 10, 62)
+    stream.chirp(scene.samples())
+    stream.packet(17, 10, 64)
+    stream.packet(2, 10, 65)
+    stream.packet(2, 10, 258)
+    stream.packet(raw=make_packet(2, 10, 64) | 1 << 5)
+    stream.packet(raw=make_packet(2, 10, 64) | 1 << 40)
+    stream.packet(raw=make_packet(2, 10, 64) | 1 << 63)
+    stream.chirp(scene.samples(), beats=7)
+    stream.packet(4, 6, 64, bypass=1)
+    for chirp in range(6):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 5 else ()))
+    stream.packet(4, 6, 64)
+
+    # packets in the middle of chirps
+    stream = first.streams[3]
+    scene = Scene(303, 64)
+    stream.packet(1, 6, 64)
+    for chirp in range(6):
+        stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
+    stream.chirp(scene.samples(), beats=13, tlast=False)
+    stream.packet(1, 6, 64)
+    for chirp in range(2):
+        stream.chirp(scene.samples())
+    stream.chirp(scene.samples(), beats=31, tlast=False)
+    stream.packet(1, 6, 64, clear_error=1)
+    stream.chirp(scene.samples())
+    stream.packet(1, 6, 64)
+
+    # clear the flag, with an invalid packet first on channel 2
+    for channel in range(CHANNELS):
+        stream = second.streams[channel]
+        scene = Scene(310 + channel, 64)
+        if channel == 2:
+            stream.packet(raw=make_packet(3, 5, 64, clear_error=1) | 1 << 50)
+        stream.packet(3, 5, 64, clear_error=1)
+        for chirp in range(5):
+            stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
+        stream.packet(3, 5, 64)
+    return case
+
+
+# Reset in mid-traffic, in mid-flush and with the source mid-chirp
+
+def reset():
+    case = Case("reset", "reset during traffic and during a flush")
+    first = case.segment(RESET, 0, 0, 0, RESET_CYCLES)
+    layouts = [(64, 3, 12), (128, 2, 10), (66, 4, 14), (64, 1, 20)]
+    for channel in range(CHANNELS):
+        bins, order_index, offset = layouts[channel]
+        stream = first.streams[channel]
+        scene = Scene(400 + channel, bins)
+        stream.packet(order_index, offset, bins)
+        gaps = (lambda pair: (pair * 7) % 3 if pair % 5 == 0 else 0) if channel == 3 else None
+        for chirp in range(7):
+            stream.chirp(scene.samples(scene.sweep() if chirp in (3, 5) else ()), gaps=gaps)
+            if channel == 0 and chirp == 4:
+                first.trigger_beat = len(stream) + 10
+    for stream in first.streams:
+        del stream.beats[first.trigger_beat + 30:]
+
+    second = case.segment(RESET, 0, 0, 25, RESET_CYCLES)
+    for channel in range(CHANNELS):
+        bins, order_index, offset = layouts[(channel + 1) % 4]
+        stream = second.streams[channel]
+        scene = Scene(410 + channel, bins)
+        stream.chirp(scene.samples()[:20])
+        stream.packet(order_index + 1, offset, bins)
+        for chirp in range(5):
+            stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
+        packet = stream.packet(order_index + 1, offset, bins)
+        if channel == 0:
+            second.trigger_beat = packet
+        stream.chirp(scene.samples())
+
+    third = case.segment(PLAIN)
+    for channel in range(CHANNELS):
+        stream = third.streams[channel]
+        scene = Scene(420 + channel, 64)
+        stream.chirp(scene.samples()[:6])
+        stream.packet(1, 4, 64)
+        for chirp in range(6):
+            stream.chirp(scene.samples(scene.sweep() if chirp in (1, 2, 5) else ()))
+        stream.packet(1, 4, 64)
+    return case
+
+
+# MBIST from mid-traffic
+
+def mbist_after(case, seed):
+    segment = case.segment(PLAIN)
+    for channel in range(CHANNELS):
+        stream = segment.streams[channel]
+        scene = Scene(seed + channel, 64)
+        stream.chirp(scene.samples()[:8])
+        stream.packet(2, 8, 64)
+        for chirp in range(6):
+            stream.chirp(scene.samples(scene.sweep() if chirp in (2, 5) else ()))
+        stream.packet(2, 8, 64)
+
+
+def mbist():
+    case = Case("mbist", "MBIST entry during traffic and the frame after it")
+    segment = case.segment(MBIST, 0, 0, 0, 0)
+    trigger = 680
+    segment.trigger_beat = trigger
+    layouts = [(256, 4, 14), (64, 3, 10), (66, 2, 12), (128, 5, 16)]
+    for channel in range(CHANNELS):
+        bins, order_index, offset = layouts[channel]
+        stream = segment.streams[channel]
+        scene = Scene(500 + channel, bins)
+        stream.packet(order_index, offset, bins)
+        while len(stream) < trigger + 40:
+            stream.chirp(scene.samples(scene.sweep() if len(stream) % 3 == 0 else ()))
+        del stream.beats[trigger + 40:]
+
+        # Hold channels 0 and 3 idle after the trigger so that their cut is known.
+        if channel in (0, 3):
+            gap, tuser, tlast, tdata = stream.beats[trigger + 1]
+            stream.beats[trigger + 1] = (60, tuser, tlast, tdata)
+            segment.cuts[channel] = [trigger, trigger + 1, trigger + 2]
+        else:
+            segment.cuts[channel] = list(range(trigger - 2, trigger + 12))
+    mbist_after(case, 510)
+    return case
+
+
+def mbist_stall():
+    case = Case("mbist_stall", "MBIST entry with the cube output stopped")
+    segment = case.segment(MBIST_STALL, 0, 0, 0, 0)
+    trigger = 85
+    segment.trigger_beat = trigger
+    layouts = [(64, 3, 10), (64, 2, 12), (66, 4, 8), (128, 1, 30)]
+    for channel in range(CHANNELS):
+        bins, order_index, offset = layouts[channel]
+        stream = segment.streams[channel]
+        scene = Scene(600 + channel, bins)
+        stream.packet(order_index, offset, bins)
+        while len(stream) < trigger + 40:
+            stream.chirp(scene.samples(scene.sweep()))
+        del stream.beats[trigger + 40:]
+        if channel in (0, 3):
+            gap, tuser, tlast, tdata = stream.beats[trigger + 1]
+            stream.beats[trigger + 1] = (60, tuser, tlast, tdata)
+            segment.cuts[channel] = [trigger, trigger + 1, trigger + 2]
+        else:
+            segment.cuts[channel] = list(range(trigger - 2, trigger + 12))
+    mbist_after(case, 610)
+    return case
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    for build in (workload, configuration, framing, reset, mbist, mbist_stall):
+        build().write()
+
+
+if __name__ == "__main__":
+    main()
