@@ -83,3 +83,8 @@ clean-channel:
 	rm -rf build/$(channel)
 clean-top:
 	rm -rf build/$(top)
+
+# Checks of every landing, called by continuous integration
+.PHONY: check
+check:
+	flow/check.sh

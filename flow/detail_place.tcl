@@ -23,6 +23,9 @@ check_placement -verbose
 estimate_parasitics -placement
 
 source flow/report_timing.tcl
+# Connect the supplies of cells added by this stage
+global_connect
+
 write_db $out/detail_place.odb
 source flow/image.tcl
 puts "runtime_s [expr {[clock seconds] - $start}]"

@@ -55,7 +55,7 @@ proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
 proc place_band {band y} {
-    global macros macro_grid macro_channel
+    global macros macro_grid macro_channel channels
     lassign $macro_grid grid_x grid_y
     set x [ord::dbu_to_microns [[ord::get_db_core] xMin]]
     set items [concat $band]
@@ -72,20 +72,27 @@ proc place_band {band y} {
                 set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
                 place_macro -macro_name [$inst getName] -orientation MY \
                     -location [list [snap $x $grid_x] [snap $y $grid_y]]
+                set box [$inst getBBox]
+                lappend channels [list [$box xMax] [expr {[$box xMax] + [ord::microns_to_dbu $macro_channel]}] \
+                    [$box yMin] [$box yMax] [list $inst]]
                 set x [expr {$x + $width}]
                 set items [lrange $items 3 end]
             }
             pair {
                 lassign [lrange $items 1 3] role west east
-                set inst [dict get $macros $role $west]
-                set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-                place_macro -macro_name [$inst getName] -orientation MY \
+                set west_inst [dict get $macros $role $west]
+                set width [ord::dbu_to_microns [[$west_inst getMaster] getWidth]]
+                place_macro -macro_name [$west_inst getName] -orientation MY \
                     -location [list [snap $x $grid_x] [snap $y $grid_y]]
                 set x [expr {$x + $width + $macro_channel}]
-                set inst [dict get $macros $role $east]
-                place_macro -macro_name [$inst getName] -orientation R0 \
+                set east_inst [dict get $macros $role $east]
+                place_macro -macro_name [$east_inst getName] -orientation R0 \
                     -location [list [snap $x $grid_x] [snap $y $grid_y]]
                 set x [expr {$x + $width}]
+                set west_box [$west_inst getBBox]
+                set east_box [$east_inst getBBox]
+                lappend channels [list [$west_box xMax] [$east_box xMin] [$west_box yMin] [$west_box yMax] \
+                    [list $west_inst $east_inst]]
                 set items [lrange $items 4 end]
             }
             default {
@@ -101,11 +108,48 @@ set core [ord::get_db_core]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set tall [ord::dbu_to_microns [[[dict get $macros sample_buffer 0] getMaster] getHeight]]
+set channels {}
 place_band $north_band [expr {floor(($core_top - $tall) / $grid_y) * $grid_y}]
+set north_channels $channels
+set channels {}
 place_band $south_band [expr {ceil($core_bottom / $grid_y) * $grid_y}]
+set south_channels $channels
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
+    }
+}
+
+# Keep each collar in its macro's pin channel and the channel's mouth, so
+# that the read registers stay beside the macro pins
+set reach [ord::microns_to_dbu $collar_reach]
+set count 0
+foreach {band channels} [list north $north_channels south $south_channels] {
+    foreach channel $channels {
+        lassign $channel x_low x_high y_low y_high insts
+        if {$band eq "north"} {
+            set y_low [expr {$y_low - $reach}]
+        } else {
+            set y_high [expr {$y_high + $reach}]
+        }
+        set prefixes {}
+        foreach inst $insts {
+            if {![regexp $collar_pattern [$inst getName] -> prefix]} {
+                error "no collar in the name [$inst getName]"
+            }
+            lappend prefixes "$prefix."
+        }
+        set region [odb::dbRegion_create $block "collar_channel_$count"]
+        odb::dbBox_create $region $x_low $y_low $x_high $y_high
+        set group [odb::dbGroup_create $region "collar_channel_$count"]
+        foreach cell [$block getInsts] {
+            foreach prefix $prefixes {
+                if {[string first $prefix [$cell getName]] == 0} {
+                    $group addInst $cell
+                }
+            }
+        }
+        incr count
     }
 }
 
@@ -166,6 +210,19 @@ puts $report "macro area        [format %.1f $macro_area] um2"
 puts $report "cell area         [format %.1f $cell_area] um2 (taps included)"
 puts $report "utilization       [format %.1f [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]%"
 puts $report "rows              [llength [$block getRows]]"
+puts $report ""
+puts $report "collar region                         cells   area um2"
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set cells 0
+    foreach group [$region getGroups] {
+        incr cells [llength [$group getInsts]]
+    }
+    puts $report [format "%-16s %6.1f %6.1f %6.1f %6.1f  %5d  %7.1f" [$region getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] $cells \
+        [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]]
+}
 puts $report ""
 puts $report "macro             master               x        y        orient"
 foreach inst [$block getInsts] {

@@ -14,5 +14,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 source flow/report_timing.tcl
+# Connect the supplies of cells added by this stage
+global_connect
+
 write_db $out/global_place.odb
 puts "runtime_s [expr {[clock seconds] - $start}]"

@@ -163,4 +163,7 @@ puts [read [open $out/scan_stitch.rpt]]
 if {$longest - $shortest > 0.1 * $shortest} {
     error "chain lengths $shortest to $longest differ by more than 10%"
 }
+# Connect the supplies of cells added by this stage
+global_connect
+
 write_db $out/scan_stitch.odb

@@ -25,6 +25,8 @@ set macro_lefs [list \
 set macro_grid {0.054 0.048}
 set macro_halo {1.08 1.08}
 set macro_channel 10.0
+set collar_pattern {^(.*\.u_collar\d*)\.}
+set collar_reach 10.0
 
 # Macros by role: master and a pattern whose first group is the index
 set macro_roles {

@@ -27,22 +27,26 @@ foreach module $synth_blackboxes {
     blackbox $module
 }
 
-# Elaborate and optimize flat
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:check
-opt -purge
+# Elaborate and map to gates, keeping the hierarchy for now
+synth -top $design -noabc -run :fine
+synth -top $design -noabc -run fine:check
 
-# Name every flop after its register bit
+# Name every flop after its register bit while each module still holds its
+# own register names, then flatten. A flop that drives a port keeps the
+# port's name with the suffix _reg.
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
-yosys cd $design
 foreach entry [tee -q -s result.string select -list {t:$_*DFF*}] {
+    set module [join [lrange [split $entry /] 0 end-1] /]
     set cell [lindex [split $entry /] end]
     if {[regsub {\$_[A-Z0-9_]+$} $cell _reg name]} {
+        yosys cd $module
         yosys rename $cell $name
+        yosys cd ..
     }
 }
-yosys cd ..
+flatten
+opt -purge
 opt_clean
 
 # Map flops to the first flavour, leaving out cells without a scan twin

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+jobs=4
+passed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: PASS in $((SECONDS - start)) s"
+    else
+        failures+=("$name")
+        echo "=== $name: FAIL in $((SECONDS - start)) s"
+    fi
+}
+
+# Stop early when an installed tool is missing, since nothing below can run without it
+for tool in signoff openroad yosys verilator iverilog; do
+    if ! command -v "$tool" >/dev/null; then
+        echo "missing tool $tool"
+        exit 1
+    fi
+done
+
+# Reference model
+step model python3 -m unittest discover -s model -p 'test_*.py' -t .
+
+# Lock, design descriptions, bench and mutants at both levels
+step signoff_channel signoff run signoff/rochelle_channel.toml --only lock,design,bench,mutants -j $jobs \
+    --out build/ci/rochelle_channel
+step signoff_top signoff run signoff/rochelle_im.toml --only lock,design,bench,mutants -j $jobs \
+    --out build/ci/rochelle_im
+
+# Partition through global placement and scan stitching, then its own checks
+step flow_channel make channel-scan_stitch
+step placed_channel env LEVEL=channel LEGALIZED=0 DATABASE=build/rochelle_channel/scan_stitch.odb \
+    SDC=constraints/rochelle_channel.sdc SIGNOFF_MODE=flow openroad -exit -no_init flow/check_placed.tcl
+step floorplan_channel env LEVEL=channel DATABASE=build/rochelle_channel/scan_stitch.odb \
+    openroad -exit -no_init flow/check_floorplan.tcl
+step early_channel signoff run signoff/rochelle_channel.toml --early build/rochelle_channel/scan_stitch.odb \
+    -j $jobs --out build/ci/rochelle_channel.early
+
+# Top synthesis reads the abstract of the placed partition
+step flow_top make top-synth
+step early_top signoff run signoff/rochelle_im.toml --early build/rochelle_im/synth.v -j $jobs \
+    --out build/ci/rochelle_im.early
+
+echo "$passed passed, ${#failures[@]} failed"
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi
