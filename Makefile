@@ -84,6 +84,64 @@ clean-channel:
 clean-top:
 	rm -rf build/$(top)
 
+# Back end of the partition: clock tree, routing, final database and views
+backend_common := $(common) flow/settings_channel.tcl flow/timing_corners.tcl flow/report_stage.tcl \
+	constraints/$(channel).sdc
+views_run = for corner in slow typical fast; do VIEW_CORNER=$$$$corner \
+	$(call openroad_run,channel,$(channel),views) || exit 1; done
+
+$(eval $(call stage_rule,channel,$(channel),clock_tree,clock_tree.odb,$(backend_common) flow/clock_tree.tcl flow/image.tcl build/$(channel)/detail_place.odb,$(call openroad_run,channel,$(channel),clock_tree)))
+$(eval $(call stage_rule,channel,$(channel),global_route,global_route.odb,$(backend_common) flow/global_route.tcl build/$(channel)/clock_tree.odb,$(call openroad_run,channel,$(channel),global_route)))
+$(eval $(call stage_rule,channel,$(channel),detail_route,detail_route.odb,$(backend_common) flow/detail_route.tcl flow/image.tcl build/$(channel)/global_route.odb,$(call openroad_run,channel,$(channel),detail_route)))
+$(eval $(call stage_rule,channel,$(channel),finish,final.odb,$(common) flow/settings_channel.tcl flow/finish.tcl build/$(channel)/detail_route.odb,$(call openroad_run,channel,$(channel),finish)))
+$(eval $(call stage_rule,channel,$(channel),views,$(channel)_slow.lib,$(common) flow/settings_channel.tcl flow/views.tcl build/$(channel)/final.odb constraints/$(channel).sdc,$(views_run)))
+build/$(channel)/final.def build/$(channel)/final.v build/$(channel)/final.gds: build/$(channel)/final.odb
+build/$(channel)/$(channel)_typical.lib build/$(channel)/$(channel)_fast.lib build/$(channel)/$(channel)_routed.lef: \
+	build/$(channel)/$(channel)_slow.lib
+
+.PHONY: channel-route channel-final
+channel-route: channel-detail_route
+channel-final: channel-finish
+
+# Scan shift, flat timing and floorplan targets: the project's own checks
+# beside sign-off. They read the final databases unless given others, and
+# never start a flow stage.
+CHANNEL_DB ?= build/$(channel)/final.odb
+TOP_DB ?= build/$(top)/final.odb
+STA ?= sta
+
+.PHONY: channel-scan_shift top-scan_shift
+channel-scan_shift:
+	flow/scan_shift.sh channel $(CHANNEL_DB)
+top-scan_shift:
+	flow/scan_shift.sh top $(TOP_DB) $(CHANNEL_DB)
+
+# Flat timing, one session for each mode and corner (make -j3 flat_timing)
+flat_runs := $(foreach mode,func mbist shift,$(foreach corner,slow fast,flat_timing-$(mode)-$(corner)))
+.PHONY: flat_timing $(flat_runs)
+flat_timing: $(flat_runs)
+$(flat_runs): flat_timing-%:
+	SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+		$(STA) -no_init -no_splash -exit flow/flat_timing.tcl
+
+# Flat timing of the placed levels, with estimated parasitics and ideal clocks
+flat_placed := build/dft/flat_placed
+.PHONY: flat_timing-placed
+flat_timing-placed:
+	LEVEL=channel DATABASE=build/$(channel)/detail_place.odb OUT_DIR=$(flat_placed) \
+		$(OPENROAD) -no_init -exit flow/flat_estimate.tcl
+	LEVEL=top DATABASE=build/$(top)/detail_place.odb OUT_DIR=$(flat_placed) \
+		$(OPENROAD) -no_init -exit flow/flat_estimate.tcl
+	$(MAKE) flat_timing IDEAL_CLOCKS=1 OUT_DIR=build/dft/flat_timing_placed \
+		TOP_NETLIST=$(flat_placed)/$(top).v TOP_SPEF=$(flat_placed)/$(top).spef \
+		PARTITION_NETLIST=$(flat_placed)/$(channel).v PARTITION_SPEF=$(flat_placed)/$(channel).spef
+
+.PHONY: channel-targets top-targets
+channel-targets:
+	LEVEL=channel DATABASE=$(CHANNEL_DB) $(OPENROAD) -no_init -exit flow/report_targets.tcl
+top-targets:
+	LEVEL=top DATABASE=$(TOP_DB) $(OPENROAD) -no_init -exit flow/report_targets.tcl
+
 # Checks of every landing, called by continuous integration
 .PHONY: check
 check:

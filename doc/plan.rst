@@ -213,3 +213,46 @@ Clocking and reset
 There is one clock, ``clk``. Valid bits, state machines, counters and fail bits are on the free-running clock. Each datapath stage is clocked through a ``clock_gate`` enabled by that stage's input valid, the MBIST logic through one enabled while MBIST runs, and the Doppler stages through gates enabled by ``doppler_in_valid`` and by stage 1's valid. The gate's enable is ORed with the reset, so every register behind it is clocked during reset, and its test enable is ``scan_en``.
 
 Every flip-flop is scanned except the two of ``reset_synchronizer``. No ASAP7 scan flip-flop has an asynchronous reset, so every register resets synchronously, and only control state is reset. The reset synchronizer samples ``rst_n`` on both edges and is bypassed by ``test_mode``. One register stage after it drives the four partitions' ``rst_n``. The top's ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are gated by the synchronizer's output.
+
+Size and the window W
+---------------------
+
+The first synthesis of the partition at W = 16 gave 41,340 cells, 39,798 without buffers and ties, with 4,541 flip-flops and 51 clock gates (4,795 um² of cells). A synthesis at W = 12 gave 36,282 cells (34,845 without buffers and ties). No window from 12 to 16 comes near the estimate of about 24,000 cells, because the interpolators, the magnitude pipelines, the output FIFO and the 13 collars already need about 25,000 cells in ASAP7. W = 12 would come nearest, but it would leave history macro 3 without a function and use 12 of the 16 chirps that the history holds, so W stays at 16. The specification's planned size for the partition is 48,000 cells.
+
+The top has 3,077 cells of its own before scan (1,653 flip-flops and 19 clock gates), well below the estimate of about 12,000. Nothing is added to reach a size.
+
+Floorplan of the partition
+--------------------------
+
+The outline is set from the first synthesis. With scan flip-flops (331 um² more), about 15% of growth through the clock tree, repair and routing, and hold buffers at the 1,870 macro input pins (818 um²), the routed cell area is about 6,713 um². With 3,605 um² of macros, a utilization of 50% needs a core of about 20,640 um². The partition is 136.08 x 155.52 um (315 and 360 times 0.432 um), with a core of 134.352 x 153.36 um, so the mirrored copies stay on the site and track grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - North band
+     - Sample buffer macros 0 to 5 as three facing pairs, 14 um apart
+   * - South band
+     - Sample buffer macros 6 and 7 as a pair, the marks macro, history macros 0 and 1 and history macros 2 and 3 as pairs
+   * - Middle band
+     - Ingest, magnitude and output logic near the east edge, sorters above the history macros, interpolators in the center
+   * - East edge
+     - ``in_`` at 25 to 45% of the height, ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55%, ``out_`` at 55 to 75%, on M4 and M6
+
+Each macro stands upright with its pin edge toward its partner, so a pair shares one channel of about 10 um for the collars and read registers, and the channel opens into the middle band. Macros have a halo of 1.08 um. The grid has M1 and M2 rails, M5 straps and M6 straps at a 5.4 um pitch over the whole core, macros included, and supply pins on M6. Signals route on M2 to M6.
+
+Floorplan of the top
+--------------------
+
+The die is 289.008 x 344.736 um, 1.19 times taller than wide. The four copies stand as mirrored pairs: ``u_channel0`` south-west (R0), ``u_channel1`` south-east (MY), ``u_channel2`` north-west (R0) and ``u_channel3`` north-east (MY). The spine between the pairs is 11.664 um wide, the stacked copies are 6.048 um apart, the east and west margins are 2.592 um and the north and south margins 13.824 um. Every origin is on the 0.432 um grid.
+
+The spine width follows from its wire count. At the middle of the die the spine carries the input streams of the north pair and the output streams of the south pair (4 x 68 wires), the MBIST command bus, ready, fail and status wires, resets and scan of the north pair (about 66), and the 257 wires of the Doppler feedthrough, whose stage 1 is at the north end and stage 2 at the south end. That is about 595 vertical wires. An 11.664 um spine has 324 tracks on M3, 243 on M5 and 182 on M7, 749 in all, and M7 also runs over the partitions, whose own layers end at M6.
+
+On the south edge the four ``range`` streams sit by channel across the middle with ``doppler_out_`` centered, scan and test pins at the west end and MBIST and status pins at the east end. On the north edge the ``cube`` streams and ``doppler_in_`` sit centered. The ingress registers and decoders are in the south margin, the egress registers in the north margin, and the MBIST controller at the south end of the spine. The top routes signals on M2 to M7. Its grid has M7 straps joining the partitions' M6 supply pins, an M8 and M9 mesh, and supply pins on M9.
+
+Port budgets and static IR drop
+-------------------------------
+
+The budgets of every port of both levels, and the derivation of the partition's budgets from this floorplan, are in the port budgets document. The static IR drop limit of 3% per rail is shared as 1% for the partition and 2% for the top, in ``func`` and ``mbist``, with 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro. In ``func`` every macro of a partition is active, 20 mW of macro power in each. In ``mbist`` a session runs six 128x64 macros in every partition and the marks macros of two of them, so one partition has at most 10.4 mW of macro power and the die 40 mW (26 macros).

@@ -16,8 +16,11 @@ buffer_ports -inputs -outputs
 # Repair slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
 
-# Legalize
-detailed_placement
+# Legalize, repair setup on the legal placement and legalize again
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement -max_displacement $detail_max_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

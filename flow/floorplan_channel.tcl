@@ -28,26 +28,27 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Find the macros by master and name
 set block [ord::get_db_block]
 set macros [dict create]
+set found 0
+set matched 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    incr found
     dict for {role spec} $macro_roles {
         lassign $spec role_master pattern
-        if {$master eq $role_master && [regexp $pattern [$inst getName] -> index]} {
+        if {[$master getName] eq $role_master && [regexp $pattern [$inst getName] -> index]} {
             if {$index eq ""} {
                 set index 0
             }
             dict set macros $role $index $inst
+            incr matched
         }
     }
 }
-set found 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        incr found
-    }
-}
-if {[llength [concat {*}[dict values $macros]]] != 2 * $found} {
-    error "macro roles matched [llength [concat {*}[dict values $macros]]]/2 of $found macros"
+if {$matched != $found} {
+    error "macro roles matched $matched of $found macros"
 }
 
 # Place one band of macros from west to east
@@ -143,6 +144,9 @@ foreach {band channels} [list north $north_channels south $south_channels] {
         odb::dbBox_create $region $x_low $y_low $x_high $y_high
         set group [odb::dbGroup_create $region "collar_channel_$count"]
         foreach cell [$block getInsts] {
+            if {[[$cell getMaster] isBlock]} {
+                continue
+            }
             foreach prefix $prefixes {
                 if {[string first $prefix [$cell getName]] == 0} {
                     $group addInst $cell
@@ -211,24 +215,24 @@ puts $report "cell area         [format %.1f $cell_area] um2 (taps included)"
 puts $report "utilization       [format %.1f [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]%"
 puts $report "rows              [llength [$block getRows]]"
 puts $report ""
-puts $report "collar region                         cells   area um2"
+puts $report [format "%-18s %6s %6s %6s %6s  %5s  %7s" "collar region" x_low y_low x_high y_high cells um2]
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     set cells 0
     foreach group [$region getGroups] {
         incr cells [llength [$group getInsts]]
     }
-    puts $report [format "%-16s %6.1f %6.1f %6.1f %6.1f  %5d  %7.1f" [$region getName] \
+    puts $report [format "%-18s %6.1f %6.1f %6.1f %6.1f  %5d  %7.1f" [$region getName] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] $cells \
         [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]]
 }
 puts $report ""
-puts $report "macro             master               x        y        orient"
+puts $report [format "%-48s %-20s %8s %8s %s" macro master x y orient]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        puts $report [format "%-60s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        puts $report [format "%-48s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
             [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
     }
 }

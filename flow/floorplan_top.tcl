@@ -52,7 +52,7 @@ foreach {name origin orient} $partition_copies {
 }
 
 # Cut rows around the partitions and add taps
-lassign $partition_halo halo_x halo_y
+lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
 

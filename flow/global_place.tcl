@@ -8,14 +8,69 @@ set stage global_place
 set start [clock seconds]
 read_db $out/scan_swap.odb
 source flow/timing_setup.tcl
+set block [ord::get_db_block]
+
+# Take the collar channels from the floorplan's regions. The placer diverges
+# on regions (GPL-0304), so they are removed here and the collars are moved
+# into their channels by this script instead.
+set channels {}
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set members {}
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            lappend members $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $members]
+    odb::dbRegion_destroy $region
+}
 
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Move each collar cell beside the macro pin that it connects to, or else to
+# the middle of its channel, and hold it there while the rest is placed again
+set halo [ord::microns_to_dbu [lindex $macro_halo 0]]
+set held {}
+foreach channel $channels {
+    lassign $channel x_low y_low x_high y_high members
+    set x_low [expr {$x_low + $halo}]
+    set x_high [expr {$x_high - $halo}]
+    foreach inst $members {
+        set x [expr {($x_low + $x_high) / 2}]
+        set y [expr {($y_low + $y_high) / 2}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] isBlock]} {
+                    lassign [$other getAvgXY] found px py
+                    set x $px
+                    set y $py
+                }
+            }
+        }
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($x, $x_low), $x_high - $width)}]
+        set y [expr {min(max($y, $y_low), $y_high)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+if {[llength $held]} {
+    global_placement -timing_driven -routability_driven -density $place_density -incremental
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
 estimate_parasitics -placement
 
 source flow/report_timing.tcl
-# Connect the supplies of cells added by this stage
-global_connect
-
 write_db $out/global_place.odb
+puts "collar cells held in channels: [llength $held]"
 puts "runtime_s [expr {[clock seconds] - $start}]"

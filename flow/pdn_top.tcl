@@ -29,7 +29,7 @@ foreach {lower upper} {M6 M7 M7 M8 M8 M9} {
 }
 
 # Join the partitions' M6 supply pins to the M7 straps above them
-lassign $partition_halo halo_x halo_y
+lassign $macro_halo halo_x halo_y
 define_pdn_grid -name partitions -macro -cells $partition -halo [list $halo_x $halo_y $halo_x $halo_y]
 set pitch [dict get $pdn_cut_pitch M6]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [list $pitch $pitch]

@@ -11,6 +11,7 @@ puts $file "worst hold slack  [format %.1f [expr {1e12 * [sta::worst_slack_cmd m
 
 # Cells and utilization of cells and macros over the core
 set cells 0
+set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -22,14 +23,19 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
         if {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
             incr cells
+            if {[string match *_SL [$master getName]]} {
+                incr slvt
+            }
         }
     }
 }
 set core [ord::get_db_core]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 puts $file "cells             $cells (taps left out)"
+puts $file "SLVT cells        $slvt ([format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]%)"
 puts $file "cell area         [format %.1f $cell_area] um2 (taps included)"
 puts $file "utilization       [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%"
+puts $file "cell density      [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]% of the core outside macros"
 close $file
 
 # Paths into and out of the macros, which need their own setup margin

@@ -9,7 +9,6 @@ set synth_period_ps 889
 set synth_macro_libs [list \
     $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
     $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
-set synth_blackboxes {}
 set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
@@ -82,9 +81,10 @@ set scan_chains 8
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set scan_port_edge east
 
 # Placement
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.55
-set scan_port_edge east
+set detail_max_displacement {500 100}

@@ -8,7 +8,6 @@ set synth_vts {LVT RVT SLVT}
 set synth_period_ps 889
 set partition rochelle_channel
 set synth_macro_libs [list build/$partition/$partition.lib]
-set synth_blackboxes {}
 set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
@@ -19,7 +18,7 @@ set core_margin {0.864 1.08}
 set site asap7sc7p5t
 set macro_libs $synth_macro_libs
 set macro_lefs [list build/$partition/$partition.lef]
-set partition_halo {1.08 1.08}
+set macro_halo {1.08 1.08}
 
 # Partition copies: instance, origin and orientation. Origins lie on the
 # 0.432 um grid, with an 11.664 um spine and 6.048 um between stacked copies.
@@ -81,3 +80,7 @@ set scan_port_edge south
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
+
+# Let a repeater that global placement left over a partition reach a row
+# in the spine or a margin: 2,000 sites (108 um) across, 700 rows (189 um) up
+set detail_max_displacement {2000 700}

@@ -23,9 +23,6 @@ foreach {name value} $synth_parameters {
     chparam -set $name $value $design
 }
 hierarchy -check -top $design
-foreach module $synth_blackboxes {
-    blackbox $module
-}
 
 # Elaborate and map to gates, keeping the hierarchy for now
 synth -top $design -noabc -run :fine
@@ -58,7 +55,8 @@ foreach pattern $synth_dont_use {
 dfflibmap -liberty [lindex [cell_libs SS $primary] end] {*}$dont_use
 opt
 
-# Map logic for delay at the slow corner
+# Map logic for delay at the slow corner. Adders go through ABC as plain
+# gates, since chains of the kit's FAx1 and HAxp5 are slow at SS.
 setundef -zero
 set suffix [vt_suffix $primary]
 set constraints $out/abc.constr

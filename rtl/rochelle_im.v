@@ -133,6 +133,26 @@ module rochelle_im (
         .mbist_done    (mbist_done)
     );
 
+    // Register the fail bits and error flags beside their pins, because the wires from the far
+    // partitions to the outer ends of the south edge take most of a cycle.
+    wire [51:0] channel_fail;
+    wire [3:0]  channel_error;
+    reg  [51:0] fail_register;
+    reg  [3:0]  error_register;
+
+    always @(posedge clk) begin
+        if (!sync_rst_n) begin
+            fail_register  <= 52'd0;
+            error_register <= 4'd0;
+        end else begin
+            fail_register  <= channel_fail;
+            error_register <= channel_error;
+        end
+    end
+
+    assign mbist_fail   = fail_register;
+    assign status_error = error_register;
+
     // Channel 0
     wire [63:0] channel0_in_tdata;
     wire        channel0_in_tuser;
@@ -186,12 +206,12 @@ module rochelle_im (
         .mbist_wcode   (mbist_wcode),
         .mbist_mask    (mbist_mask),
         .mbist_ecode   (mbist_ecode),
-        .mbist_fail    (mbist_fail[12:0]),
+        .mbist_fail    (channel_fail[12:0]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[11:4]),
         .scan_out      (scan_out[11:4]),
-        .status_error  (status_error[0])
+        .status_error  (channel_error[0])
     );
 
     stream_egress u_stream_egress0 (
@@ -263,12 +283,12 @@ module rochelle_im (
         .mbist_wcode   (mbist_wcode),
         .mbist_mask    (mbist_mask),
         .mbist_ecode   (mbist_ecode),
-        .mbist_fail    (mbist_fail[25:13]),
+        .mbist_fail    (channel_fail[25:13]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[19:12]),
         .scan_out      (scan_out[19:12]),
-        .status_error  (status_error[1])
+        .status_error  (channel_error[1])
     );
 
     stream_egress u_stream_egress1 (
@@ -340,12 +360,12 @@ module rochelle_im (
         .mbist_wcode   (mbist_wcode),
         .mbist_mask    (mbist_mask),
         .mbist_ecode   (mbist_ecode),
-        .mbist_fail    (mbist_fail[38:26]),
+        .mbist_fail    (channel_fail[38:26]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[27:20]),
         .scan_out      (scan_out[27:20]),
-        .status_error  (status_error[2])
+        .status_error  (channel_error[2])
     );
 
     stream_egress u_stream_egress2 (
@@ -417,12 +437,12 @@ module rochelle_im (
         .mbist_wcode   (mbist_wcode),
         .mbist_mask    (mbist_mask),
         .mbist_ecode   (mbist_ecode),
-        .mbist_fail    (mbist_fail[51:39]),
+        .mbist_fail    (channel_fail[51:39]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[35:28]),
         .scan_out      (scan_out[35:28]),
-        .status_error  (status_error[3])
+        .status_error  (channel_error[3])
     );
 
     stream_egress u_stream_egress3 (

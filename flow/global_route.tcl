@@ -1,0 +1,52 @@
+# Global routing and timing repair on its parasitics
+
+source flow/platform.tcl
+source flow/settings_$::env(LEVEL).tcl
+set_thread_count 8
+set out $::env(OUT_DIR)
+set stage global_route
+set start [clock seconds]
+read_db $out/clock_tree.odb
+set ::clock_tree_built 1
+source flow/timing_corners.tcl
+
+# Reserve routing resources by layer. M2 loses most to pin access and the
+# M1 rails' vias, so it gets the largest share.
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+pin_access
+tee -file $out/${stage}_usage.log {global_route -congestion_report_file $out/congestion.rpt -verbose}
+
+# Repair slew and capacitance, then timing, on the routed parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+set setup_margin 10
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# Legalize the repaired cells and route their nets again
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+tee -file $out/${stage}_usage.log -append \
+    {global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt -verbose}
+estimate_parasitics -global_routing
+
+source flow/report_stage.tcl
+
+# Report the routing resources and overflow by layer
+set file [open $report_path a]
+puts $file "\nlayer adjustments $layer_adjustments"
+close $file
+exec sh -c "sed -n '/Final congestion report/,/^Total/p' $out/${stage}_usage.log >> $report_path"
+
+# Connect the supplies of cells added by this stage
+global_connect
+
+write_db $out/global_route.odb
+puts "runtime_s [expr {[clock seconds] - $start}]"

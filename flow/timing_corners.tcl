@@ -1,0 +1,30 @@
+# Timing setup at the slow and fast corners
+
+# Load both corners, since hold is repaired at both and setup at the slow
+# one. The macros have only a typical view, which serves both.
+source $platform_dir/liberty_suppressions.tcl
+# Skip the note on arcs that only one corner's files describe
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach lib [cell_libs $tag $synth_vts] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lib $macro_libs {
+        read_liberty -corner $corner $lib
+    }
+}
+read_sdc $::env(SDC)
+
+source $platform_dir/setRC.tcl
+
+# Estimate clock wires on M5, whose resistance is well below the platform's average
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set patterns {}
+foreach pattern $synth_dont_use {
+    lappend patterns {*}[get_lib_cells */$pattern]
+}
+set_dont_use $patterns

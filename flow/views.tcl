@@ -1,0 +1,41 @@
+# Abstract and timing views of the routed partition, one corner a session
+
+source flow/platform.tcl
+source flow/settings_$::env(LEVEL).tcl
+set out $::env(OUT_DIR)
+set start [clock seconds]
+set role $::env(VIEW_CORNER)
+set tag [dict get {slow SS typical TT fast FF} $role]
+read_db $out/final.odb
+
+# Read the constraints without port drivers, which write_timing_model would
+# count into every arc, the clock's above all
+rename set_driving_cell ""
+proc set_driving_cell {args} {}
+
+# Load this corner alone, since a second one would give every arc the slow
+# clock-to-output
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [cell_libs $tag $synth_vts] {
+    read_liberty $lib
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+# Time on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_timing_model -library_name ${design}_$role -cell_name $design $out/${design}_$role.lib
+
+# Write the abstract once, from the slow session
+if {$role eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
+}
+set clock_arrival [format %.1f [mean_clock_arrival clk]]
+puts "view $role: mean clock arrival $clock_arrival ps, worst setup\
+    [format %.1f [sta::worst_slack -max]] ps, worst hold [format %.1f [sta::worst_slack -min]] ps"
+puts "runtime_s [expr {[clock seconds] - $start}]"

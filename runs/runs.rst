@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Slack is at SS, 0.63 V, 100 C, in ``func`` unless the row says otherwise. Before the clock tree the clock is ideal. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 16 9 9 9 9 9 12
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - P1
+     - ``rochelle_channel``
+     - 157a5e3
+     - detailed placement
+     - +75.1
+     - 0
+     - +9.7
+     - -
+     - -
+     - 21,163 die, 4,929 cells
