@@ -83,10 +83,10 @@ Channel ``C`` runs from 0 to 3. All stream ports follow AXI4-Stream: a beat is t
      - MBIST has finished. Stays high until ``mbist_en`` falls
    * - ``mbist_fail[51:0]``
      - out
-     - One sticky fail bit for each macro: bits 13C to 13C+12 for channel C, ordered as in the partition
+     - Registered. One sticky fail bit for each macro: bits 13C to 13C+12 for channel C, ordered as in the partition
    * - ``status_error[3:0]``
      - out
-     - Sticky framing and packet error flag of each channel
+     - Registered. Sticky framing and packet error flag of each channel, one cycle after the partition's
 
 Port budgets at the top are in the plan. The Doppler bus has no back-pressure and no reset of its data.
 
@@ -241,7 +241,7 @@ Each partition buffers its output in a FIFO and asserts ``in_tready`` only while
 Reset
 -----
 
-``rst_n`` passes the ``reset_synchronizer``, which synchronizes both its assertion and its release with two flip-flops, so no output changes except on a clock edge. One register stage then drives the synchronous reset of each partition. Reset clears every valid bit, state machine, counter, setting, error flag, MBIST fail bit and the magnitude history, and leaves every channel discarding. It does not clear the macros or datapath registers.
+``rst_n`` passes the ``reset_synchronizer``, which synchronizes both its assertion and its release with two flip-flops, so no output changes except on a clock edge. One register stage then drives the synchronous reset of each partition. Reset clears every valid bit, state machine, counter, setting, error flag, MBIST fail bit and the magnitude history, and leaves every channel discarding. ``cubeC_tlast`` and ``cubeC_tuser`` read zero until the first output beat. Reset does not clear the macros or other datapath registers, so ``cubeC_tdata`` and ``doppler_out_data`` are unknown until their first beat.
 
 ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are low from the clock edge at which the synchronized reset falls until the first edge after it rises. No handshake completes in that time. A beat transferred in the cycle before the synchronized reset falls is lost, and so is every output beat not yet transferred at ``cubeC_``. A beat presented in the first cycle after the reset ends is accepted and discarded, since the channel waits for a valid packet. There is only one clock domain, so a reset of the whole block is the only reset.
 

@@ -217,9 +217,9 @@ Every flip-flop is scanned except the two of ``reset_synchronizer``. No ASAP7 sc
 Size and the window W
 ---------------------
 
-The first synthesis of the partition at W = 16 gave 41,340 cells, 39,798 without buffers and ties, with 4,541 flip-flops and 51 clock gates (4,795 um² of cells). A synthesis at W = 12 gave 36,282 cells (34,845 without buffers and ties). No window from 12 to 16 comes near the estimate of about 24,000 cells, because the interpolators, the magnitude pipelines, the output FIFO and the 13 collars already need about 25,000 cells in ASAP7. W = 12 would come nearest, but it would leave history macro 3 without a function and use 12 of the 16 chirps that the history holds, so W stays at 16. The specification's planned size for the partition is 48,000 cells.
+The first synthesis of the partition at W = 16 gave 41,340 cells, 39,798 without buffers and ties, with 4,541 flip-flops and 51 clock gates (4,795 um² of cells). A synthesis at W = 12 gave 36,282 cells (34,845 without buffers and ties). Once the collars' read registers were clock gated, W = 16 gave 39,362 cells (37,903 without buffers and ties), 4,721 flip-flops and 64 clock gates. No window from 12 to 16 comes near the estimate of about 24,000 cells, because the interpolators, the magnitude pipelines, the output FIFO and the 13 collars already need about 25,000 cells in ASAP7. W = 12 would come nearest, but it would leave history macro 3 without a function and use 12 of the 16 chirps that the history holds, so W stays at 16. The specification's planned size for the partition is 48,000 cells.
 
-The top has 3,077 cells of its own before scan (1,653 flip-flops and 19 clock gates), well below the estimate of about 12,000. Nothing is added to reach a size.
+The top's own logic synthesizes to 4,902 cells (4,245 without buffers and ties), with 1,653 flip-flops and 19 clock gates, well below the estimate of about 12,000. Nothing is added to reach a size.
 
 Floorplan of the partition
 --------------------------
@@ -239,7 +239,7 @@ The outline is set from the first synthesis. With scan flip-flops (331 um² more
    * - Middle band
      - Ingest, magnitude and output logic near the east edge, sorters above the history macros, interpolators in the center
    * - East edge
-     - ``in_`` at 25 to 45% of the height, ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55%, ``out_`` at 55 to 75%, on M4 and M6
+     - ``in_`` at 25 to 45% of the height, ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55%, ``out_`` at 55 to 75%, on the horizontal layers M4 and M6, whose tracks a mirrored copy keeps
 
 Each macro stands upright with its pin edge toward its partner, so a pair shares one channel of about 10 um for the collars and read registers, and the channel opens into the middle band. Macros have a halo of 1.08 um. The grid has M1 and M2 rails, M5 straps and M6 straps at a 5.4 um pitch over the whole core, macros included, and supply pins on M6. Signals route on M2 to M6.
 

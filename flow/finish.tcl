@@ -8,12 +8,13 @@ set start [clock seconds]
 read_db $out/detail_route.odb
 set block [ord::get_db_block]
 
-# Fill every row, largest cells first. The placer fills beside each cell
-# with filler of the cell's own flavour, so every flavour is given.
+# Fill every row. The placer fills beside each cell with filler of the
+# cell's own flavour, so every flavour is given. Decap cells are left out
+# because their M1 shapes, added after routing, can break spacing to wires.
 set filler_masters {}
 foreach vt $synth_vts {
     set suffix [vt_suffix $vt]
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach name {FILLER FILLERxp5} {
         lappend filler_masters ${name}_ASAP7_75t_$suffix
     }
 }

@@ -68,24 +68,36 @@ module stream_egress (
     );
 
     reg [66:0] skid_beat;
-    reg [66:0] output_beat;
+    reg [2:0]  output_control;
+    reg [63:0] output_data;
 
     always @(posedge skid_clk) begin
         skid_beat <= beat;
     end
 
+    // Reset tlast and the marks, so that no control output is unknown after reset
+    always @(posedge output_clk) begin
+        if (!rst_n) begin
+            output_control <= 3'd0;
+        end else if (skid_valid) begin
+            output_control <= skid_beat[66:64];
+        end else begin
+            output_control <= beat[66:64];
+        end
+    end
+
     always @(posedge output_clk) begin
         if (skid_valid) begin
-            output_beat <= skid_beat;
+            output_data <= skid_beat[63:0];
         end else begin
-            output_beat <= beat;
+            output_data <= beat[63:0];
         end
     end
 
     assign channel_tready = ready;
     assign cube_tvalid    = output_valid;
-    assign cube_tlast     = output_beat[66];
-    assign cube_tuser     = output_beat[65:64];
-    assign cube_tdata     = output_beat[63:0];
+    assign cube_tlast     = output_control[2];
+    assign cube_tuser     = output_control[1:0];
+    assign cube_tdata     = output_data;
 
 endmodule

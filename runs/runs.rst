@@ -27,3 +27,33 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - 21,163 die, 4,929 cells
+   * - P2
+     - ``rochelle_channel``
+     - 23e568d
+     - detailed placement
+     - +29.8
+     - 0
+     - +12.1
+     - -
+     - -
+     - 21,163 die, 4,674 cells (synthesis)
+   * - T1
+     - ``rochelle_im``
+     - 23e568d
+     - detailed placement
+     - +2.5
+     - 0
+     - +21.7
+     - -
+     - -
+     - 99,632 die
+   * - T2
+     - ``rochelle_im``
+     - 23e568d + fail registers
+     - detailed placement
+     - +10.2
+     - 0
+     - +20.9
+     - -
+     - -
+     - 99,632 die

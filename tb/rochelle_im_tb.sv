@@ -4,10 +4,10 @@
 module rochelle_im_tb;
 
   localparam integer CHANNELS = 4;
-  localparam integer VECTOR_DEPTH = 32768;
+  localparam integer VECTOR_DEPTH = 65536;
   localparam integer SEGMENTS = 8;
   localparam integer CUTS = 32;
-  localparam integer INPUT_DEPTH = 4096;
+  localparam integer INPUT_DEPTH = 8192;
   localparam integer LATENCY = 9;
   localparam integer MBIST_LIMIT = 10000;
   localparam integer CYCLE_LIMIT = 40000;
@@ -146,6 +146,7 @@ module rochelle_im_tb;
   integer gap_percent;
   reg doppler_through_reset;
   reg [51:0] expected_fail;
+  integer fail_rise [0:51];
   reg fail_check;
   integer mbist_idle;
   reg started;
@@ -501,6 +502,7 @@ module rochelle_im_tb;
 
   // Streams, port checks and back-pressure, one step per cycle
   integer channel;
+  integer fail_index;
   integer key;
   reg [95:0] word;
 
@@ -545,6 +547,11 @@ module rochelle_im_tb;
             note_failure;
           end
       end
+
+      // cycle at which each fail bit first reads high during MBIST
+      for (fail_index = 0; fail_index < 52; fail_index = fail_index + 1)
+        if (mbist_en && mbist_fail[fail_index] === 1'b1 && fail_rise[fail_index] < 0)
+          fail_rise[fail_index] = cycle;
 
       mbist_idle = mbist_en ? 0 : mbist_idle + 1;
 
@@ -786,12 +793,51 @@ module rochelle_im_tb;
     end
   endtask
 
+  // Session of a fail bit: A holds sample buffer macros 0 to 3, history macros 0 and 1 and the
+  // marks macros of channels 0 and 1
+  function in_session_a;
+    input integer bit_index;
+    integer macro;
+    begin
+      macro = bit_index % 13;
+      in_session_a = macro < 4 || macro == 8 || macro == 9 || (macro == 12 && bit_index < 26);
+    end
+  endfunction
+
+  // Every macro of a session is tested in lockstep, so one fault at the same word of several
+  // macros sets all their fail bits in one cycle.
+  task check_lockstep;
+    integer bit_index;
+    integer first_a;
+    integer first_b;
+    begin
+      first_a = -1;
+      first_b = -1;
+      for (bit_index = 0; bit_index < 52; bit_index = bit_index + 1) begin
+        if (fail_rise[bit_index] >= 0) begin
+          if (in_session_a(bit_index) && first_a < 0)
+            first_a = fail_rise[bit_index];
+          if (!in_session_a(bit_index) && first_b < 0)
+            first_b = fail_rise[bit_index];
+          if (fail_rise[bit_index] != (in_session_a(bit_index) ? first_a : first_b)) begin
+            $display("BENCH FAIL fail bit %0d rose at cycle %0d, the first of its session at cycle %0d", bit_index,
+                     fail_rise[bit_index], in_session_a(bit_index) ? first_a : first_b);
+            note_failure;
+          end
+        end
+      end
+      $display("check: fail bits of session A rose at cycle %0d, of session B at cycle %0d", first_a, first_b);
+    end
+  endtask
+
   // Run MBIST and return its cycle count.
   task run_mbist;
     output integer cycles;
     integer rise;
     begin
       $display("cycle %0d: mbist_en rises", cycle);
+      for (rise = 0; rise < 52; rise = rise + 1)
+        fail_rise[rise] = -1;
       mbist_en = 1'b1;
       fail_check = 1'b0;
       rise = cycle;
@@ -948,6 +994,7 @@ module rochelle_im_tb;
   // Main sequence
   integer index;
   integer fault_bit;
+  reg [51:0] fault_mask;
 
   initial begin
     failures = 0;
@@ -985,6 +1032,8 @@ module rochelle_im_tb;
     output_beats_total = 0;
     input_beats_total = 0;
     expected_fail = 52'd0;
+    for (index = 0; index < 52; index = index + 1)
+      fail_rise[index] = -1;
     fail_check = 1'b0;
     mbist_idle = 0;
     ready_mode = READY_HIGH;
@@ -1028,6 +1077,8 @@ module rochelle_im_tb;
       $readmemh("tests/cases/workload.hex", vectors);
     else if (test_name == "config")
       $readmemh("tests/cases/config.hex", vectors);
+    else if (test_name == "detection")
+      $readmemh("tests/cases/detection.hex", vectors);
     else if (test_name == "backpressure" || test_name == "backpressure_framing") begin
       if (test_name == "backpressure")
         $readmemh("tests/cases/config.hex", vectors);
@@ -1069,16 +1120,21 @@ module rochelle_im_tb;
 
     if (test_name == "mbist_fault") begin
 
-      // planted fault: exactly the named fail bit
+      // planted fault: exactly the named fail bit, or exactly the bits of a mask
       fault_bit = -1;
-      if (!$value$plusargs("expect_fail=%d", fault_bit) || fault_bit < 0 || fault_bit > 51) begin
-        $display("BENCH FAIL mbist_fault needs +expect_fail=N with N from 0 to 51");
+      if ($value$plusargs("expect_fail_mask=%h", fault_mask)) begin
+        $display("check: MBIST sets exactly fail bits %013h for the planted faults", fault_mask);
+      end else if ($value$plusargs("expect_fail=%d", fault_bit) && fault_bit >= 0 && fault_bit <= 51) begin
+        fault_mask = 52'd1 << fault_bit;
+        $display("check: MBIST sets exactly fail bit %0d for the planted fault", fault_bit);
+      end else begin
+        $display("BENCH FAIL mbist_fault needs +expect_fail=N with N from 0 to 51, or +expect_fail_mask=HEX");
         $finish;
       end
       wait_cycles(8);
-      expected_fail = 52'd1 << fault_bit;
-      $display("check: MBIST sets exactly fail bit %0d for the planted fault", fault_bit);
+      expected_fail = fault_mask;
       run_mbist(index);
+      check_lockstep;
     end else begin
       if (test_name == "mbist_stall") begin
         ready_mode = READY_LOW;

@@ -2,6 +2,7 @@
 # Rochelle-IM bench vectors
 
 import copy
+import math
 import os
 import random
 import sys
@@ -9,7 +10,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.rochelle import IN_FRAME, ChannelModel, make_packet, pack_beat  # noqa: E402
+from model.rochelle import IN_FRAME, ChannelModel, log_power, make_packet, pack_beat  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CHANNELS = 4
@@ -31,6 +32,8 @@ MBIST_STALL = 4
 
 NO_RELEASE = 0xFFFF
 RESET_CYCLES = 5
+FULL_SCALE = 32768
+TOP_LEVEL = 248
 
 # Beats that the top's ingress can take while the partition pads or flushes, exempt from the latency check
 HELD_BEATS = 2
@@ -69,6 +72,41 @@ class Stream:
         return len(self.beats) - 1
 
 
+# Samples of a chosen log magnitude
+
+def component(rng, magnitude):
+    # Only the negative end of the 16-bit scale reaches 32768.
+    if magnitude == FULL_SCALE:
+        return -FULL_SCALE
+    return rng.choice((-1, 1)) * magnitude
+
+
+def level_sample(rng, level):
+    """Return a random (I, Q) whose log magnitude is `level`, or the nearest one that a sample can reach."""
+    for target in sorted(range(TOP_LEVEL + 1), key=lambda other: (abs(other - level), other)):
+        if target == 0:
+            return rng.choice(((0, 0), (1, 0), (0, -1)))
+        exponent, fraction = divmod(target, 8)
+        low = ((8 + fraction) << exponent) >> 3
+        high = min(2 * FULL_SCALE * FULL_SCALE, max(low, (((9 + fraction) << exponent) - 1) >> 3))
+        if low > high:
+            continue
+        for _ in range(40):
+            power = rng.randint(low, high)
+            first = rng.randint(math.isqrt(max(0, power - FULL_SCALE * FULL_SCALE)), min(FULL_SCALE, math.isqrt(power)))
+            second = math.isqrt(power - first * first)
+            for other in (second, second + 1):
+                if other <= FULL_SCALE and log_power(first * first + other * other) == target:
+                    pair = [component(rng, first), component(rng, other)]
+                    rng.shuffle(pair)
+                    return tuple(pair)
+    raise ValueError(f"no sample reaches log magnitude {level}")
+
+
+def clamp_level(level):
+    return max(0, min(TOP_LEVEL, level))
+
+
 # Radar scene of one channel
 
 class Scene:
@@ -101,6 +139,9 @@ class Scene:
             values[rng.randrange(self.bins)] = rng.choice(((-32768, -32768), (32767, -32768), (0, 0),
                                                            (-32768, 0), (1, 0), (0, -1)))
         return values
+
+    def levels(self, levels):
+        return [level_sample(self.rng, level) for level in levels]
 
     def sweep(self, width=None):
         """Bins hit by a chirp-to-chirp interferer sweeping across the band."""
@@ -165,6 +206,8 @@ class Case:
                 if segment.action in (MBIST, MBIST_STALL):
                     after = None
                     for cut in segment.cuts[channel]:
+                        # The beat left waiting at the cut is taken after MBIST, which only a data beat survives.
+                        assert cut >= len(beats) or not beats[cut][1], f"{self.name}: packet waits at a cut"
                         trial = copy.deepcopy(start)
                         for gap, tuser, tlast, tdata in beats[:cut]:
                             trial.beat(tuser, tlast, tdata)
@@ -226,15 +269,64 @@ def workload():
     return case
 
 
+# Log magnitudes spread over the scale, for the sorting networks and the compare
+
+def chirp_levels(rng, base, regime):
+    """Return the log magnitude of every bin of one chirp. In the tied regime every bin takes one
+    of three adjacent levels above its base, so thresholds sit on ties. In the near regime the
+    chirp moves as a whole around the bases. In the wide regime the chirp takes one level from
+    tiny to full scale, or every bin its own, or it steps through every exponent on both bins
+    of a pair."""
+    bins = len(base)
+    if regime == "tied":
+        return [clamp_level(level + rng.randint(0, 2)) for level in base]
+    if regime == "near":
+        shift = rng.randint(-5, 5)
+        return [clamp_level(level + shift + rng.randint(-2, 2)) for level in base]
+    style = rng.random()
+    if style < 0.5:
+        floor = rng.choice((rng.randint(0, 40), rng.randint(0, TOP_LEVEL), rng.randint(200, TOP_LEVEL)))
+        return [clamp_level(floor + rng.randint(-6, 6)) for _ in range(bins)]
+    if style < 0.8:
+        return [rng.randint(0, TOP_LEVEL) for _ in range(bins)]
+    exponents = list(range(32))
+    rng.shuffle(exponents)
+    return [clamp_level(8 * exponents[(index // 2) % 32] + rng.randint(0, 7)) for index in range(bins)]
+
+
+def detection():
+    case = Case("detection", "log magnitudes over the whole scale with every order index and many offsets")
+    segment = case.segment(PLAIN)
+    regimes = ("tied",) * 8 + ("near",) * 4 + ("wide",) * 4
+    for channel in range(CHANNELS):
+        rng = random.Random(700 + channel)
+        stream = segment.streams[channel]
+        scene = Scene(710 + channel, 64)
+        base = [rng.randint(0, TOP_LEVEL) for _ in range(64)]
+        orders = list(range(1, 17)) * 2
+        rng.shuffle(orders)
+        for frame, order_index in enumerate(orders):
+            regime = regimes[(frame + 4 * channel) % len(regimes)]
+            if regime == "tied":
+                offset = rng.choice((0, 0, 1))
+            else:
+                offset = rng.choice((0, 1, 2, 3, 4, 6, rng.randint(8, 60), rng.randint(200, 255)))
+            stream.packet(order_index, offset, 64, bypass=int(frame % 9 == 4))
+            for chirp in range(rng.randint(3, 8)):
+                stream.chirp(scene.levels(chirp_levels(rng, base, regime)))
+
+            # move the bins to new levels while the chirps are wide
+            if regime == "wide":
+                base = [rng.randint(0, TOP_LEVEL) for _ in range(64)]
+        stream.packet(1, 0, 64)
+    return case
+
+
 # Configuration and flush
 
-def configuration():
-    case = Case("config", "settings, bins per chirp, short frames, bypass and interferers")
-    segment = case.segment(PLAIN)
-
-    # settings changes that keep the bins, an interferer in chirp 5 of the next frame (R2), bypass
-    stream = segment.streams[0]
-    scene = Scene(200, 64)
+def settings_changes(stream, seed):
+    """Settings changes that keep the bins, an interferer in chirp 5 of the next frame (R2), bypass."""
+    scene = Scene(seed, 64)
     stream.packet(4, 16, 64)
     for chirp in range(8):
         stream.chirp(scene.samples(scene.sweep() if chirp == 6 else ()))
@@ -252,13 +344,14 @@ def configuration():
         stream.chirp(scene.samples(scene.sweep(), extremes=3))
     stream.packet(2, 0, 64)
 
-    # bins changes, frames of one to three chirps, back-to-back packets
-    stream = segment.streams[1]
-    scene = Scene(201, 64)
+
+def bins_changes(stream, seed):
+    """Bins changes, frames of one to three chirps, back-to-back packets."""
+    scene = Scene(seed, 64)
     stream.packet(3, 10, 64)
     for chirp in range(5):
         stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
-    scene = Scene(202, 128)
+    scene = Scene(seed + 1, 128)
     stream.packet(3, 10, 128)
     for chirp in range(3):
         stream.chirp(scene.samples())
@@ -272,20 +365,21 @@ def configuration():
     stream.packet(2, 6, 128)
     for chirp in range(6):
         stream.chirp(scene.samples(scene.sweep() if chirp in (3, 4, 5) else ()))
-    scene = Scene(203, 66)
+    scene = Scene(seed + 2, 66)
     stream.packet(2, 6, 66)
     for chirp in range(5):
         stream.chirp(scene.samples(scene.sweep() if chirp == 3 else ()))
     stream.packet(2, 6, 64)
     stream.packet(1, 8, 64)
-    scene = Scene(204, 64)
+    scene = Scene(seed + 3, 64)
     for chirp in range(6):
         stream.chirp(scene.samples(scene.sweep() if chirp in (2, 5) else ()))
     stream.packet(1, 8, 64)
 
-    # 66 bins (R11), a four-chirp interference burst and marked samples in the last three chirps (R9)
-    stream = segment.streams[2]
-    scene = Scene(205, 66)
+
+def odd_beat_count(stream, seed):
+    """66 bins (R11), a four-chirp interference burst and marked samples in the last three chirps (R9)."""
+    scene = Scene(seed, 66)
     stream.packet(3, 10, 66)
     burst = scene.sweep(12)
     for chirp in range(12):
@@ -301,9 +395,10 @@ def configuration():
         stream.chirp(scene.samples(scene.sweep() | {chirp % 66} if chirp in (0, 1, 4, 5, 6, 7, 8) else ()))
     stream.packet(4, 0, 66)
 
-    # 64 bins with extremes, bypass frames and short frames
-    stream = segment.streams[3]
-    scene = Scene(206, 64, noise=400)
+
+def extremes_and_bypass(stream, seed):
+    """64 bins with extremes, bypass frames and short frames."""
+    scene = Scene(seed, 64, noise=400)
     stream.packet(2, 8, 64)
     for chirp in range(7):
         stream.chirp(scene.samples(scene.sweep() if chirp % 2 else (), extremes=6))
@@ -322,19 +417,27 @@ def configuration():
     for chirp in range(8):
         stream.chirp(scene.samples(set(range(64)) if chirp in (4, 5) else (), extremes=4))
     stream.packet(1, 0, 64)
+
+
+def rotated(segment, scenarios, seed):
+    """Give every channel every scenario, channel c starting with scenario c."""
+    for channel in range(CHANNELS):
+        for step in range(len(scenarios)):
+            number = (channel + step) % len(scenarios)
+            scenarios[number](segment.streams[channel], seed + 10 * number + 40 * step)
+
+
+def configuration():
+    case = Case("config", "settings, bins per chirp, short frames, bypass and interferers")
+    segment = case.segment(PLAIN)
+    rotated(segment, (settings_changes, bins_changes, odd_beat_count, extremes_and_bypass), 200)
     return case
 
 
 # Framing errors and invalid packets
 
-def framing():
-    case = Case("framing", "short and long chirps, invalid packets and the error flag")
-    first = case.segment(PLAIN)
-    second = case.segment(PLAIN)
-
-    # short chirp
-    stream = first.streams[0]
-    scene = Scene(300, 64)
+def short_chirps(stream, seed):
+    scene = Scene(seed, 64)
     stream.packet(2, 10, 64)
     for chirp in range(5):
         stream.chirp(scene.samples(scene.sweep() if chirp == 3 else ()))
@@ -345,9 +448,10 @@ def framing():
     stream.chirp(scene.samples())
     stream.packet(2, 10, 64)
 
-    # long chirps, one ended by tlast and one by a packet
-    stream = first.streams[1]
-    scene = Scene(301, 66)
+
+def long_chirps(stream, seed):
+    """Long chirps, one ended by tlast and one by a packet."""
+    scene = Scene(seed, 66)
     stream.packet(3, 12, 66)
     for chirp in range(5):
         stream.chirp(scene.samples())
@@ -362,9 +466,10 @@ def framing():
         stream.chirp(scene.samples())
     stream.packet(3, 12, 66)
 
-    # invalid packets, beats while discarding, then a valid packet
-    stream = first.streams[2]
-    scene = Scene(302, 64)
+
+def invalid_then_valid(stream, seed):
+    """Invalid packets, beats while discarding, then a valid packet."""
+    scene = Scene(seed, 64)
     stream.packet(0, 10, 64)
     stream.chirp(scene.samples())
     stream.packet(2, 10, 64)
@@ -385,9 +490,9 @@ def framing():
         stream.chirp(scene.samples(scene.sweep() if chirp == 5 else ()))
     stream.packet(4, 6, 64)
 
-    # packets in the middle of chirps
-    stream = first.streams[3]
-    scene = Scene(303, 64)
+
+def packets_mid_chirp(stream, seed):
+    scene = Scene(seed, 64)
     stream.packet(1, 6, 64)
     for chirp in range(6):
         stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
@@ -400,6 +505,42 @@ def framing():
     stream.chirp(scene.samples())
     stream.packet(1, 6, 64)
 
+
+def invalid_packets():
+    """Return one packet for each way a field can be out of range, and one for each reserved bit."""
+    packets = [make_packet(order_index, 10, 64) for order_index in (0, 17, 18, 20, 24, 31)]
+    packets += [make_packet(2, 10, bins) for bins in (0, 2, 62, 63, 65, 255, 257, 258, 260, 264, 272, 288, 320,
+                                                      384, 510, 511)]
+    reserved = list(range(5, 8)) + list(range(25, 32)) + list(range(34, 64))
+    packets += [make_packet(2, 10, 64) | 1 << bit for bit in reserved]
+    return packets
+
+
+def packet_sweep(stream, seed):
+    """Every invalid packet, each after a valid one whose frame holds one padded chirp, and each
+    followed by a beat that must be discarded."""
+    rng = random.Random(seed)
+    scene = Scene(seed, 256)
+    valid_bins = [64, 66, 96, 128, 130, 192, 254, 256]
+    packets = invalid_packets()
+    rng.shuffle(packets)
+    for number, raw in enumerate(packets):
+        bins = valid_bins[number % len(valid_bins)] if number < 2 * len(valid_bins) else 64
+        stream.packet(1 + number % 16, rng.randint(0, 255), bins, bypass=number % 2, clear_error=1)
+
+        # The last frame is not padded, so the flag at the end comes from the invalid packet alone.
+        stream.chirp(scene.samples(scene.sweep()), beats=bins // 2 if number == len(packets) - 1 else 1)
+        stream.packet(raw=raw)
+        stream.chirp(scene.samples(), beats=1)
+
+
+def framing():
+    case = Case("framing", "short and long chirps, invalid packets and the error flag")
+    first = case.segment(PLAIN)
+    second = case.segment(PLAIN)
+    third = case.segment(PLAIN)
+    rotated(first, (short_chirps, long_chirps, invalid_then_valid, packets_mid_chirp), 300)
+
     # clear the flag, with an invalid packet first on channel 2
     for channel in range(CHANNELS):
         stream = second.streams[channel]
@@ -410,45 +551,63 @@ def framing():
         for chirp in range(5):
             stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
         stream.packet(3, 5, 64)
+
+    for channel in range(CHANNELS):
+        packet_sweep(third.streams[channel], 320 + channel)
     return case
 
 
 # Reset in mid-traffic, in mid-flush and with the source mid-chirp
 
-def reset():
-    case = Case("reset", "reset during traffic and during a flush")
-    first = case.segment(RESET, 0, 0, 0, RESET_CYCLES)
-    layouts = [(64, 3, 12), (128, 2, 10), (66, 4, 14), (64, 1, 20)]
+def reset_in_traffic(segment, layouts, rotation, seed, short_chirp):
+    """Chirps on every channel, cut off mid-chirp 30 beats after the trigger on channel 0. With
+    `short_chirp`, the trigger is the tlast of a short chirp, so the reset meets its padding."""
     for channel in range(CHANNELS):
-        bins, order_index, offset = layouts[channel]
-        stream = first.streams[channel]
-        scene = Scene(400 + channel, bins)
+        bins, order_index, offset = layouts[(channel + rotation) % 4]
+        stream = segment.streams[channel]
+        scene = Scene(seed + channel, bins)
+        if rotation:
+            stream.chirp(scene.samples()[:20])
         stream.packet(order_index, offset, bins)
-        gaps = (lambda pair: (pair * 7) % 3 if pair % 5 == 0 else 0) if channel == 3 else None
+        gaps = (lambda pair: (pair * 7) % 3 if pair % 5 == 0 else 0) if (channel + rotation) % 4 == 3 else None
         for chirp in range(7):
-            stream.chirp(scene.samples(scene.sweep() if chirp in (3, 5) else ()), gaps=gaps)
+            if short_chirp and chirp == 4:
+                stream.chirp(scene.samples(), beats=3)
+            else:
+                stream.chirp(scene.samples(scene.sweep() if chirp in (3, 5) else ()), gaps=gaps)
             if channel == 0 and chirp == 4:
-                first.trigger_beat = len(stream) + 10
-    for stream in first.streams:
-        del stream.beats[first.trigger_beat + 30:]
+                segment.trigger_beat = len(stream) - 1 if short_chirp else len(stream) + 10
+    for stream in segment.streams:
+        del stream.beats[segment.trigger_beat + 30:]
 
-    second = case.segment(RESET, 0, 0, 25, RESET_CYCLES)
+
+def reset_in_flush(segment, layouts, rotation, seed):
+    """A packet that flushes a frame on every channel, the trigger being the one on channel 0."""
     for channel in range(CHANNELS):
-        bins, order_index, offset = layouts[(channel + 1) % 4]
-        stream = second.streams[channel]
-        scene = Scene(410 + channel, bins)
+        bins, order_index, offset = layouts[(channel + rotation) % 4]
+        stream = segment.streams[channel]
+        scene = Scene(seed + channel, bins)
         stream.chirp(scene.samples()[:20])
         stream.packet(order_index + 1, offset, bins)
         for chirp in range(5):
             stream.chirp(scene.samples(scene.sweep() if chirp == 4 else ()))
         packet = stream.packet(order_index + 1, offset, bins)
         if channel == 0:
-            second.trigger_beat = packet
+            segment.trigger_beat = packet
         stream.chirp(scene.samples())
 
-    third = case.segment(PLAIN)
+
+def reset():
+    case = Case("reset", "reset during traffic, during a flush and during padding")
+    layouts = [(64, 3, 12), (128, 2, 10), (66, 4, 14), (64, 1, 20)]
+    reset_in_traffic(case.segment(RESET, 0, 0, 0, RESET_CYCLES), layouts, 0, 400, False)
+    reset_in_flush(case.segment(RESET, 0, 0, 25, RESET_CYCLES), layouts, 1, 410)
+    reset_in_traffic(case.segment(RESET, 0, 0, 6, RESET_CYCLES), layouts, 2, 430, True)
+    reset_in_flush(case.segment(RESET, 0, 0, 60, RESET_CYCLES), layouts, 3, 440)
+
+    last = case.segment(PLAIN)
     for channel in range(CHANNELS):
-        stream = third.streams[channel]
+        stream = last.streams[channel]
         scene = Scene(420 + channel, 64)
         stream.chirp(scene.samples()[:6])
         stream.packet(1, 4, 64)
@@ -487,11 +646,20 @@ def mbist():
             stream.chirp(scene.samples(scene.sweep() if len(stream) % 3 == 0 else ()))
         del stream.beats[trigger + 40:]
 
-        # Hold channels 0 and 3 idle after the trigger so that their cut is known.
-        if channel in (0, 3):
+        # Hold channel 0 idle after the trigger so that its cut is known. Channel 3 ends a short chirp
+        # and takes a packet well before the trigger, then waits, so MBIST meets the packet's flush
+        # and then a frame without chirps. The short chirp sets the flag before every cut.
+        if channel == 0:
             gap, tuser, tlast, tdata = stream.beats[trigger + 1]
             stream.beats[trigger + 1] = (60, tuser, tlast, tdata)
             segment.cuts[channel] = [trigger, trigger + 1, trigger + 2]
+        elif channel == 3:
+            gap, tuser, tlast, tdata = stream.beats[trigger - 141]
+            stream.beats[trigger - 141] = (gap, tuser, 1, tdata)
+            stream.beats[trigger - 140] = (0, 1, 0, make_packet(order_index, offset, bins))
+            gap, tuser, tlast, tdata = stream.beats[trigger - 139]
+            stream.beats[trigger - 139] = (250, tuser, tlast, tdata)
+            segment.cuts[channel] = [trigger - 139, trigger - 138]
         else:
             segment.cuts[channel] = list(range(trigger - 2, trigger + 12))
     mbist_after(case, 510)
@@ -503,7 +671,7 @@ def mbist_stall():
     segment = case.segment(MBIST_STALL, 0, 0, 0, 0)
     trigger = 85
     segment.trigger_beat = trigger
-    layouts = [(64, 3, 10), (64, 2, 12), (66, 4, 8), (128, 1, 30)]
+    layouts = [(128, 3, 10), (256, 2, 12), (64, 4, 8), (66, 1, 30)]
     for channel in range(CHANNELS):
         bins, order_index, offset = layouts[channel]
         stream = segment.streams[channel]
@@ -524,7 +692,7 @@ def mbist_stall():
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for build in (workload, configuration, framing, reset, mbist, mbist_stall):
+    for build in (workload, configuration, framing, reset, mbist, mbist_stall, detection):
         build().write()
 
 
