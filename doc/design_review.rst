@@ -18,106 +18,130 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Both feedthrough stages gated by ``doppler_in_valid``: after the last beat of a burst stage 2 is not loaded, so a beat leaves twice and the last one is lost
      - Stage 1 data gated by ``doppler_in_valid``, stage 2 data by stage 1's valid, both valid bits ungated and reset
      - Bench: one- and two-beat bursts with gaps, checked two cycles later. Placed timing at SS
-     - open
+     - passes: bench, every run, placed T2
    * - R2
      - serious
      - Every packet emptied the history, so with W = 16 and k = 12 nothing was marked in the first 12 chirps of a frame
      - History kept across packets, emptied only after reset, after MBIST and when the bins per chirp change
      - Model test and bench case: interferer in chirp 5 after a packet that keeps the bins
-     - open
+     - passes: model, bench detection
    * - R3
      - serious
      - Framing by count alone: one short chirp, a reset mid-chirp at the source or a rejected packet misframed every later chirp
      - A chirp ends at ``tlast`` or the count. Short chirps padded, long ones dropped to ``tlast``, both flagged. Discard until a valid packet after reset, MBIST and an invalid packet
      - Bench: short chirp, long chirp, reset while the source is mid-chirp, invalid then valid packet
-     - open
+     - passes: bench framing, reset
    * - R4
      - serious
      - MBIST entry discarded the pipeline, so the cube memory got a chirp without ``tlast``
      - MBIST entry ends the frame as a packet does, and the channel discards until a valid packet afterwards. The cycle count includes the flush
      - Bench: MBIST in mid-traffic, every output chirp complete, ``mbist_cycles`` at most 10,000
-     - open
+     - passes: bench mbist, 6,775 cycles
    * - R5
      - serious
      - Clock gates closed during reset left synchronously reset registers unknown
      - The gate's enable is ORed with the reset. Valid bits, state machines and fail bits on ungated clocks
      - Four-state Icarus simulation: no control output unknown after reset
-     - open
+     - passes: four-state check
    * - R6
      - serious
      - A 128-address sweep aliases on the 64-word macro, and the kit's macro models have other ports and write by OR
      - Collar suppresses addresses 64 and above. Own two-port models with the LEF's pins, the mask and plain overwrite
      - MBIST on RTL and netlists with every fail bit clear. Planted fault sets exactly its bit
-     - open
+     - passes on RTL, netlists not run yet
    * - R7
      - serious
      - Division by 3, 5 or 6 with rounding in one stage needs about 1.0 to 1.1 ns at SS
      - Division over two stages. Latency 9 of 10 cycles
      - Placed timing at SS. ``latency_cycles`` at most 10
-     - open
+     - passes: latency 9, placed P2
    * - R8
      - serious
      - A 40 um spine is a 40 um gap between partitions, against the 12 um limit
      - Every gap at most 12 um. Long vertical top wires on M7 over the partitions
      - Floorplan check in CI. Global route of the top without overflow
-     - open
+     - floorplan check passes, top not routed yet
    * - R9
      - minor
      - A marked sample with an unmarked chirp on one side only was zeroed
      - Replaced by the one available sample
      - Model and bench: four-chirp burst, marked samples in the last three chirps of a frame
-     - open
+     - passes: model, bench config
    * - R10
      - minor
      - March C- writes whole words, so a write-mask bit stuck enabled passes MBIST
      - Masked-write element on the masked macros
      - Bench: planted stuck mask bit sets that macro's fail bit
-     - open
+     - passes: bench mask fault runs
    * - R11
      - minor
      - With 66 bins the last beat of a chirp has no partner, so its marks were never written
      - The last beat writes its two bits alone
      - Bench at 66 bins
-     - open
+     - passes: bench config
    * - R12
      - minor
      - A flush after reset or after back-to-back packets emitted four chirps of stale data
      - Only the chirps held are emitted, at most four
      - Bench: back-to-back packets, frames of one to three chirps
-     - open
+     - passes: bench config
    * - R13
      - minor
      - ``rst_n`` falling mid-cycle left the registered ready high at the edge where the ingress register resets, so a beat was accepted and lost
      - Port ready and valid gated by the reset synchronizer's output
      - Bench: no handshake completes during reset
-     - open
+     - passes: bench reset
    * - R14
      - minor
      - An outline at exactly 50% before hold buffers and routing growth routes at 54 to 61%
      - Partition sized for the routed cell area
      - Utilization of the routed partition against 50%
-     - open
+     - open: 42.9% placed and not routed yet
    * - R15
      - minor
      - A 104 um width is not a multiple of 0.432 um, so the mirrored copy leaves the site and track grid
      - Width a multiple of 0.432 um, every origin on the 0.432 um grid
      - Floorplan check in CI
-     - open
+     - passes: floorplan check
    * - R16
      - serious
      - With ``cubeC_tready`` held low the flush before MBIST never ends, so ``mbist_done`` never comes, and the partition had no output saying that its macros were free
      - ``mbist_ready`` output of the partition. After 2,048 cycles the macros are handed over and the rest of the flush leaves as marked zeros
      - Bench: MBIST with ``cubeC_tready`` held low, framing kept and ``mbist_done`` within 10,000 cycles
-     - open
+     - passes: bench mbist_stall, 8,204 cycles
    * - R17
      - serious
      - An asynchronous assertion of ``rst_n`` dropped ``rangeC_tready`` and ``cubeC_tvalid`` at any time, inside the neighbours' setup window
      - The reset synchronizer samples both edges, so the gated port signals change only on clock edges
      - Crossing check of ``rst_n`` as a two-stage synchronizer. Bench reset runs
-     - open
+     - bench reset passes, crossing check not run yet
    * - R18
      - minor
      - The single masked element wrote with the even mask only, so a stuck-enabled even mask bit was written on purpose and passed
      - A second masked write with the complementary mask and data that differs from the stored bits
      - Bench: stuck-enabled mask fault on an even and on an odd bit
-     - open
+     - passes: bench, mask bits 10 and 33
+
+Known weaknesses
+----------------
+
+These mutants of the RTL survive the bench, and each was judged unobservable at the ports of the top, so no test can catch them. They are listed here, and neither the design nor the draw was changed because of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it cannot be seen
+   * - ``clock_gate``: the reset term of the enable stuck at 0 or inverted, in datapath gates
+     - No register behind a clock gate has a reset, so the term only changes when datapath registers load, which no output shows. The four-state check passes with the term removed from every gate
+   * - ``channel_interpolator``: ``valid_4`` stuck at 1 in the high copy
+     - That valid chain drives only the high copy's clock gates, and the FIFO writes on the low copy's valid, so only power changes
+   * - ``mbist_collar``: the read register's load enable stuck at 1
+     - The register then loads every cycle, but the macro model holds its read data between reads, so it reloads the same word
+   * - ``mbist_collar``: ``test_active`` stuck at 1 in the history collar's test access
+     - It matters only while the collars do not own the macros, and then the partition's MBIST port holds the select and read low, also across reset
+   * - ``channel_ingest``: the drain before ``mbist_ready`` cut from 16 cycles to 1
+     - A drain follows either an empty frame or a flush of at least 32 beats, which outlasts the detector's last writes, so only the cycle of ``mbist_done`` moves
+   * - ``channel_ingest``: the timed-out flush flag kept one cycle longer after an aborted MBIST
+     - It matters only if ``mbist_en`` rises again in exactly that cycle, and then only ``mbist_done`` comes a few cycles earlier

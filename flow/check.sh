@@ -39,12 +39,16 @@ step signoff_channel signoff run signoff/rochelle_channel.toml --only lock,desig
 step signoff_top signoff run signoff/rochelle_im.toml --only lock,design,bench,mutants -j $jobs \
     --out build/ci/rochelle_im
 
+# No control output unknown after reset, in four-state simulation
+step four_state tests/four_state.sh build/ci/four_state
+
 # Partition through global placement and scan stitching, then its own checks
 step flow_channel make channel-scan_stitch
 step placed_channel env LEVEL=channel LEGALIZED=0 DATABASE=build/rochelle_channel/scan_stitch.odb \
     SDC=constraints/rochelle_channel.sdc SIGNOFF_MODE=flow openroad -exit -no_init flow/check_placed.tcl
 step floorplan_channel env LEVEL=channel DATABASE=build/rochelle_channel/scan_stitch.odb \
     openroad -exit -no_init flow/check_floorplan.tcl
+step scan_shift_channel flow/scan_shift.sh channel build/rochelle_channel/scan_stitch.odb
 step early_channel signoff run signoff/rochelle_channel.toml --early build/rochelle_channel/scan_stitch.odb \
     -j $jobs --out build/ci/rochelle_channel.early
 

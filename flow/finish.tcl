@@ -5,7 +5,7 @@ source flow/settings_$::env(LEVEL).tcl
 set out $::env(OUT_DIR)
 set stage finish
 set start [clock seconds]
-read_db $out/detail_route.odb
+read_db $out/route_repair.odb
 set block [ord::get_db_block]
 
 # Fill every row. The placer fills beside each cell with filler of the
@@ -59,9 +59,9 @@ if {![file exists $out/final.gds]} {
 }
 
 # Save a small picture of the routed partition without the power grid,
-# reduced to 64 colours to keep it near 200 KB
+# reduced to 32 colours to keep it near 200 KB
 save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$design.png
-exec convert $out/$design.png -colors 64 -define png:compression-level=9 $out/$design.png
+exec convert $out/$design.png -colors 32 -define png:compression-level=9 $out/$design.png
 
 # Report the filler and the written files
 set fillers 0

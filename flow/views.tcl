@@ -26,9 +26,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
-# Time on extracted parasitics
+# Time on extracted parasitics, which the timer sees only once read back
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/views_$role.spef
+read_spef $out/views_$role.spef
 write_timing_model -library_name ${design}_$role -cell_name $design $out/${design}_$role.lib
 
 # Write the abstract once, from the slow session
