@@ -67,8 +67,8 @@ $(call stage_rule,$(1),$(2),detail_place,detail_place.odb,$(openroad_common) flo
 $(1)-place: $(1)-detail_place
 endef
 
-# The top reads the partition's early abstract
-channel_views := build/$(channel)/$(channel).lef build/$(channel)/$(channel).lib
+# The top places on the routed partition's abstract and slow timing view
+channel_views := build/$(channel)/$(channel)_routed.lef build/$(channel)/$(channel)_slow.lib
 
 $(eval $(call level_rules,channel,$(channel),))
 $(eval $(call level_rules,top,$(top),$(channel_views)))
@@ -147,3 +147,22 @@ top-targets:
 .PHONY: check
 check:
 	flow/check.sh
+
+# Back end of the top: clock tree, routing and final database. It reads the
+# partition's final views and layout, so run it with -o on the partition's
+# final.odb and rochelle_channel_slow.lib while that back end is in other hands.
+top_channel_timing := build/$(channel)/$(channel)_slow.lib build/$(channel)/$(channel)_fast.lib
+top_channel_layout := build/$(channel)/$(channel)_routed.lef build/$(channel)/final.gds
+top_backend_common := $(common) flow/settings_top.tcl flow/timing_corners.tcl flow/report_stage.tcl \
+	constraints/$(top).sdc $(top_channel_timing)
+
+$(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_common) flow/clock_tree.tcl flow/image.tcl build/$(top)/detail_place.odb,$(call openroad_run,top,$(top),clock_tree)))
+$(eval $(call stage_rule,top,$(top),global_route,global_route.odb,$(top_backend_common) flow/global_route.tcl build/$(top)/clock_tree.odb,$(call openroad_run,top,$(top),global_route)))
+$(eval $(call stage_rule,top,$(top),detail_route,detail_route.odb,$(top_backend_common) flow/detail_route.tcl flow/image.tcl build/$(top)/global_route.odb,$(call openroad_run,top,$(top),detail_route)))
+$(eval $(call stage_rule,top,$(top),route_repair,route_repair.odb,$(top_backend_common) flow/route_repair.tcl build/$(top)/detail_route.odb,$(call openroad_run,top,$(top),route_repair)))
+$(eval $(call stage_rule,top,$(top),finish,final.odb,$(common) flow/settings_top.tcl flow/finish.tcl build/$(top)/route_repair.odb $(top_channel_layout),$(call openroad_run,top,$(top),finish)))
+build/$(top)/final.def build/$(top)/final.v build/$(top)/final.gds: build/$(top)/final.odb
+
+.PHONY: top-route top-final
+top-route: top-route_repair
+top-final: top-finish

@@ -33,10 +33,10 @@ done
 # Reference model
 step model python3 -m unittest discover -s model -p 'test_*.py' -t .
 
-# Lock, design descriptions, bench and mutants at both levels
-step signoff_channel signoff run signoff/rochelle_channel.toml --only lock,design,bench,mutants -j $jobs \
+# Lock, design descriptions, bench, coverage and mutants at both levels
+step signoff_channel signoff run signoff/rochelle_channel.toml --only lock,design,bench,coverage,mutants -j $jobs \
     --out build/ci/rochelle_channel
-step signoff_top signoff run signoff/rochelle_im.toml --only lock,design,bench,mutants -j $jobs \
+step signoff_top signoff run signoff/rochelle_im.toml --only lock,design,bench,coverage,mutants -j $jobs \
     --out build/ci/rochelle_im
 
 # No control output unknown after reset, in four-state simulation

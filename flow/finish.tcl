@@ -37,8 +37,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out/final.v
 
-# Stream the GDS with KLayout. The technology file names its LEFs relative
-# to the DEF's folder, and the macros have no layout, so they stay empty.
+# Stream the GDS with KLayout, merging the layout of any hardened block. The
+# technology file names its LEFs relative to the DEF's folder, and the
+# fakeregfile macros have no layout, so they stay empty.
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} {
     set flow_home $::env(FLOW_HOME)
@@ -49,6 +50,9 @@ exec python3 $flow_home/util/generate_klayout_tech.py \
 set cell_gds {}
 foreach vt $synth_vts {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[vt_suffix $vt]_220121a.gds
+}
+if {[info exists macro_gds]} {
+    lappend cell_gds {*}$macro_gds
 }
 set ::env(GDS_ALLOW_EMPTY) {fakeregfile_.*}
 exec klayout -zz -rd design_name=$design -rd in_def=$out/final.def -rd in_files=[join $cell_gds] \

@@ -7,7 +7,7 @@ set synth_parameters {}
 set synth_vts {LVT RVT SLVT}
 set synth_period_ps 889
 set partition rochelle_channel
-set synth_macro_libs [list build/$partition/$partition.lib]
+set synth_macro_libs [list build/$partition/${partition}_slow.lib]
 set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
@@ -17,7 +17,7 @@ set die_height 344.736
 set core_margin {0.864 1.08}
 set site asap7sc7p5t
 set macro_libs $synth_macro_libs
-set macro_lefs [list build/$partition/$partition.lef]
+set macro_lefs [list build/$partition/${partition}_routed.lef]
 set macro_halo {1.08 1.08}
 
 # Partition copies: instance, origin and orientation. Origins lie on the
@@ -84,3 +84,13 @@ set place_density 0.55
 # Let a repeater that global placement left over a partition reach a row
 # in the spine or a margin: 2,000 sites (108 um) across, 700 rows (189 um) up
 set detail_max_displacement {2000 700}
+
+# Clock tree and repair: the partition's timing view of each corner, and the
+# hardened blocks whose Liberty insertion delay the top's tree is balanced to
+set corner_macro_libs [dict create \
+    slow [list build/$partition/${partition}_slow.lib] \
+    fast [list build/$partition/${partition}_fast.lib]]
+set clock_tree_blocks [list $partition]
+
+# Finish: layout of the hardened partition, merged into the stream
+set macro_gds [list build/$partition/final.gds]

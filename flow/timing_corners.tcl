@@ -1,7 +1,8 @@
 # Timing setup at the slow and fast corners
 
 # Load both corners, since hold is repaired at both and setup at the slow
-# one. The macros have only a typical view, which serves both.
+# one. The partition's macros have only a typical view, which serves both.
+# A level whose macros have a view per corner names them in corner_macro_libs.
 source $platform_dir/liberty_suppressions.tcl
 # Skip the note on arcs that only one corner's files describe
 suppress_message STA 1111
@@ -11,7 +12,11 @@ foreach {corner tag} {slow SS fast FF} {
     foreach lib [cell_libs $tag $synth_vts] {
         read_liberty -corner $corner $lib
     }
-    foreach lib $macro_libs {
+    set libs $macro_libs
+    if {[info exists corner_macro_libs]} {
+        set libs [dict get $corner_macro_libs $corner]
+    }
+    foreach lib $libs {
         read_liberty -corner $corner $lib
     }
 }
