@@ -151,9 +151,23 @@ module fakeregfile_64x64 (
         end
     end
 
+    // Arm the check once both ports are idle in one cycle, which reset guarantees, because a
+    // random start can present any pair of enables before reset has acted.
+    reg armed;
+
+    initial begin
+        armed = 1'b0;
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in === 1'b0 && wen_in === 1'b0) begin
+            armed <= 1'b1;
+        end
+    end
+
     // Flag a read and a write of one address in one cycle
     always @(posedge rclk) begin
-        if (ren_in === 1'b1 && wen_in === 1'b1 && raddr_in == waddr_in) begin
+        if (armed && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in == waddr_in) begin
             $error("fakeregfile: read and write of address %0d in one cycle in %m", raddr_in);
         end
     end
