@@ -57,3 +57,23 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - 99,632 die
+   * - B1
+     - ``rochelle_channel``
+     - 7b2ad02
+     - detailed routing, GDS
+     - +30.1
+     - 0
+     - +16.3 SS, -12.8 FF
+     - 0
+     - 0
+     - 21,163 die, 44.5% utilization
+   * - S1
+     - ``rochelle_channel``
+     - 7b2ad02
+     - full sign-off of B1
+     - +22.2
+     - 0
+     - -12.8 FF
+     - 0
+     - 0 judged
+     - 21,163 die

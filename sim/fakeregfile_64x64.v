@@ -27,11 +27,10 @@ module fakeregfile_64x64 (
     reg [8*NAME_CHARS-1:0] own_key;
     reg [8*NAME_CHARS-1:0] fault_macro;
     reg [8*NAME_CHARS-1:0] fault_key;
+    reg [8*NAME_CHARS-1:0] part_key;
     reg [8*16-1:0]         fault_kind;
     integer                fault_bit;
-    integer                own_length;
     integer                key_length;
-    integer                start;
     integer                position;
     reg                    found;
     reg                    plusarg_given;
@@ -63,6 +62,33 @@ module fakeregfile_64x64 (
             for (index = 0; index < NAME_CHARS; index = index + 1) begin
                 if (text[8*index +: 8] != 8'h00) begin
                     text_length = index + 1;
+                end
+            end
+        end
+    endfunction
+
+    // Return 1 when the text holds the part
+    function contains;
+        input [8*NAME_CHARS-1:0] text;
+        input [8*NAME_CHARS-1:0] part;
+        integer text_chars;
+        integer part_chars;
+        integer first;
+        integer offset;
+        reg     equal;
+        begin
+            text_chars = text_length(text);
+            part_chars = text_length(part);
+            contains = 1'b0;
+            for (first = 0; first + part_chars <= text_chars; first = first + 1) begin
+                equal = (part_chars > 0);
+                for (offset = 0; offset < part_chars; offset = offset + 1) begin
+                    if (text[8*(first+offset) +: 8] != part[8*offset +: 8]) begin
+                        equal = 1'b0;
+                    end
+                end
+                if (equal) begin
+                    contains = 1'b1;
                 end
             end
         end
@@ -103,16 +129,18 @@ module fakeregfile_64x64 (
             $sformat(own_name, "%m");
             own_key = normalize(own_name);
             fault_key = normalize(fault_macro);
-            own_length = text_length(own_key);
+            // Every comma-separated part must appear, so that a channel and a macro can be named apart
+            found = 1'b1;
+            part_key = {8*NAME_CHARS{1'b0}};
             key_length = text_length(fault_key);
-            for (start = 0; start + key_length <= own_length; start = start + 1) begin
-                if (key_length > 0 && own_key[8*start +: 8] == fault_key[7:0] && !found) begin
-                    found = 1'b1;
-                    for (position = 1; position < key_length; position = position + 1) begin
-                        if (own_key[8*(start+position) +: 8] != fault_key[8*position +: 8]) begin
-                            found = 1'b0;
-                        end
+            for (position = key_length - 1; position >= -1; position = position - 1) begin
+                if (position < 0 || fault_key[8*position +: 8] == ",") begin
+                    if (!contains(own_key, part_key)) begin
+                        found = 1'b0;
                     end
+                    part_key = {8*NAME_CHARS{1'b0}};
+                end else begin
+                    part_key = {part_key[8*NAME_CHARS-9:0], fault_key[8*position +: 8]};
                 end
             end
             if (found) begin
