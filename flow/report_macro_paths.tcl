@@ -28,9 +28,16 @@ foreach iterm [$clock_net getITerms] {
 }
 set ::SIGNOFF_MODE func
 read_sdc $sdc
+# Read extracted parasitics of a routed database, else estimate them from placement
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-puts "clock [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics estimated from placement"
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics "read from [file tail $::env(SPEF)]"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "clock [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics $parasitics"
 
 # Collect the worst setup slack through every signal pin of every macro
 set rows {}
