@@ -45,8 +45,8 @@ $(1)-$(3): build/$(2)/$(4)
 endef
 
 # Yosys and OpenROAD commands of a level
-yosys_run = LEVEL=$(1) OUT_DIR=build/$(2) RTL_FILES="$(call rtl_files,$(2))" $(YOSYS) -c flow/synth.tcl
-openroad_run = LEVEL=$(1) OUT_DIR=build/$(2) SDC=constraints/$(2).sdc SIGNOFF_MODE=flow \
+yosys_run = LEVEL=$(1) $(if $(filter top,$(1)),PARTITION_VIEWS=$(PARTITION_VIEWS) )OUT_DIR=build/$(2) RTL_FILES="$(call rtl_files,$(2))" $(YOSYS) -c flow/synth.tcl
+openroad_run = LEVEL=$(1) $(if $(filter top,$(1)),PARTITION_VIEWS=$(PARTITION_VIEWS) )OUT_DIR=build/$(2) SDC=constraints/$(2).sdc SIGNOFF_MODE=flow \
 	$(OPENROAD) -no_init -exit flow/$(3).tcl
 
 # Synthesis reads only the first section of the settings
@@ -67,8 +67,15 @@ $(call stage_rule,$(1),$(2),detail_place,detail_place.odb,$(openroad_common) flo
 $(1)-place: $(1)-detail_place
 endef
 
-# The top places on the routed partition's abstract and slow timing view
+# The top places on the routed partition's abstract and slow timing view, or with
+# PARTITION_VIEWS=early on the abstract of the placed partition
+PARTITION_VIEWS ?= routed
+export PARTITION_VIEWS
+ifeq ($(PARTITION_VIEWS),early)
+channel_views := build/$(channel)/$(channel).lef build/$(channel)/$(channel).lib
+else
 channel_views := build/$(channel)/$(channel)_routed.lef build/$(channel)/$(channel)_slow.lib
+endif
 
 $(eval $(call level_rules,channel,$(channel),))
 $(eval $(call level_rules,top,$(top),$(channel_views)))
@@ -143,6 +150,28 @@ channel-targets:
 top-targets:
 	LEVEL=top DATABASE=$(TOP_DB) $(OPENROAD) -no_init -exit flow/report_targets.tcl
 
+# Static IR drop of both levels in func and mbist, on the databases above.
+# The top's run adds the partition's figures of the same mode, so ir_drop
+# runs the partition first and the top even when the partition misses.
+IR_DROP_DIR ?= build/ir_drop
+ir_drop_modes := func mbist
+channel_ir_runs := $(foreach mode,$(ir_drop_modes),channel-ir_drop-$(mode))
+top_ir_runs := $(foreach mode,$(ir_drop_modes),top-ir_drop-$(mode))
+
+.PHONY: ir_drop channel-ir_drop top-ir_drop $(channel_ir_runs) $(top_ir_runs)
+ir_drop:
+	$(MAKE) -k channel-ir_drop; status=$$?; $(MAKE) -k top-ir_drop && exit $$status
+channel-ir_drop: $(channel_ir_runs)
+top-ir_drop: $(top_ir_runs)
+$(channel_ir_runs): channel-ir_drop-%:
+	@mkdir -p $(IR_DROP_DIR)
+	LEVEL=channel DATABASE=$(CHANNEL_DB) OUT_DIR=$(IR_DROP_DIR) SDC=constraints/$(channel).sdc SIGNOFF_MODE=$* \
+		$(OPENROAD) -no_init -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DROP_DIR)/$(channel)_$*.log
+$(top_ir_runs): top-ir_drop-%:
+	@mkdir -p $(IR_DROP_DIR)
+	LEVEL=top DATABASE=$(TOP_DB) OUT_DIR=$(IR_DROP_DIR) SDC=constraints/$(top).sdc SIGNOFF_MODE=$* \
+		$(OPENROAD) -no_init -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DROP_DIR)/$(top)_$*.log
+
 # Checks of every landing, called by continuous integration
 .PHONY: check
 check:
@@ -156,7 +185,7 @@ top_channel_layout := build/$(channel)/$(channel)_routed.lef build/$(channel)/fi
 top_backend_common := $(common) flow/settings_top.tcl flow/timing_corners.tcl flow/report_stage.tcl \
 	constraints/$(top).sdc $(top_channel_timing)
 
-$(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_common) flow/clock_tree.tcl flow/image.tcl build/$(top)/detail_place.odb,$(call openroad_run,top,$(top),clock_tree)))
+$(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_common) flow/clock_tree.tcl flow/clock_balance.tcl flow/image.tcl build/$(top)/detail_place.odb,$(call openroad_run,top,$(top),clock_tree)))
 $(eval $(call stage_rule,top,$(top),global_route,global_route.odb,$(top_backend_common) flow/global_route.tcl build/$(top)/clock_tree.odb,$(call openroad_run,top,$(top),global_route)))
 $(eval $(call stage_rule,top,$(top),detail_route,detail_route.odb,$(top_backend_common) flow/detail_route.tcl flow/image.tcl build/$(top)/global_route.odb,$(call openroad_run,top,$(top),detail_route)))
 $(eval $(call stage_rule,top,$(top),route_repair,route_repair.odb,$(top_backend_common) flow/route_repair.tcl build/$(top)/detail_route.odb,$(call openroad_run,top,$(top),route_repair)))

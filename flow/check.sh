@@ -53,7 +53,7 @@ step early_channel signoff run signoff/rochelle_channel.toml --early build/roche
     -j $jobs --out build/ci/rochelle_channel.early
 
 # Top synthesis reads the abstract of the placed partition
-step flow_top make top-synth
+step flow_top make top-synth PARTITION_VIEWS=early
 step early_top signoff run signoff/rochelle_im.toml --early build/rochelle_im/synth.v -j $jobs \
     --out build/ci/rochelle_im.early
 

@@ -79,11 +79,10 @@ foreach name $block_pins {
         if {$error <= 0} {
             break
         }
-        set buffer clkbuf_balance_[llength $balance_buffers]
         set x [expr {[ord::dbu_to_microns $pin_x] + $step * ($count + 1)}]
         set y [ord::dbu_to_microns $pin_y]
-        insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] -location [list $x $y] \
-            -buffer_name $buffer -net_name clknet_balance_[llength $balance_buffers]
+        set buffer [get_full_name [insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
+            -location [list $x $y] -buffer_name clkbuf_balance_ -net_name clknet_balance_]]
         estimate_parasitics -placement
         set trial [clock_balance_measure $block_pins $insertion]
 

@@ -139,6 +139,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Balance the tree to the hardened blocks' own insertion delay
+if {[info exists clock_tree_blocks]} {
+    source flow/clock_balance.tcl
+}
+
 # Repair setup first, then hold at both corners with the delay cells freed
 set setup_margin 15
 set hold_margin 12
@@ -181,6 +186,10 @@ foreach scene {slow fast} {
 set file [open $report_path a]
 puts $file "\nmacro clock buffers, driven from the net above the nearest register's leaf"
 puts $file [join $hung "\n"]
+if {[info exists balance_report]} {
+    puts $file "\nbalance to the blocks' insertion delay, from their Liberty views"
+    puts $file [join $balance_report "\n"]
+}
 puts $file "runtime_s         [expr {[clock seconds] - $start}]"
 close $file
 

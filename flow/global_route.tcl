@@ -11,8 +11,12 @@ set ::clock_tree_built 1
 source flow/timing_corners.tcl
 
 # Reserve routing resources by layer. M2 loses most to pin access and the
-# M1 rails' vias, so it gets the largest share.
+# M1 rails' vias, so it gets the largest share. A level with few cells under
+# its routes sets its own shares in global_route_adjustments.
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20}
+if {[info exists global_route_adjustments]} {
+    set layer_adjustments $global_route_adjustments
+}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -7,7 +7,17 @@ set synth_parameters {}
 set synth_vts {LVT RVT SLVT}
 set synth_period_ps 889
 set partition rochelle_channel
-set synth_macro_libs [list build/$partition/${partition}_slow.lib]
+
+# The partition's views: those of the routed partition, or with PARTITION_VIEWS=early the
+# abstract of the placed one, which lets the top start before the partition is routed
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "early"} {
+    set partition_lib build/$partition/$partition.lib
+    set partition_lef build/$partition/$partition.lef
+} else {
+    set partition_lib build/$partition/${partition}_slow.lib
+    set partition_lef build/$partition/${partition}_routed.lef
+}
+set synth_macro_libs [list $partition_lib]
 set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
@@ -17,7 +27,7 @@ set die_height 344.736
 set core_margin {0.864 1.08}
 set site asap7sc7p5t
 set macro_libs $synth_macro_libs
-set macro_lefs [list build/$partition/${partition}_routed.lef]
+set macro_lefs [list $partition_lef]
 set macro_halo {1.08 1.08}
 
 # Partition copies: instance, origin and orientation. Origins lie on the
@@ -91,6 +101,10 @@ set corner_macro_libs [dict create \
     slow [list build/$partition/${partition}_slow.lib] \
     fast [list build/$partition/${partition}_fast.lib]]
 set clock_tree_blocks [list $partition]
+
+# Global routing: the spine's vertical wires need nearly every track of M3,
+# M5 and M7, and its cells are sparse, so little is held back for pin access
+set global_route_adjustments {M2 0.30 M3 0.05 M4 0.10 M5 0.05 M6 0.10 M7 0.0}
 
 # Finish: layout of the hardened partition, merged into the stream
 set macro_gds [list build/$partition/final.gds]
