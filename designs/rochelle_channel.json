@@ -60,7 +60,7 @@
       "+test=mbist_stall",
       "+test=mbist_fault +fault_macro=u_collar +fault_kind=stuck1 +fault_bit=17 +fault_addr=21 +expect_fail_mask=fffffffffffff",
       "+test=mbist_fault +fault_macro=u_history +fault_kind=mask_stuck +fault_bit=10 +expect_fail_mask=7803c01e00f00",
-      "+test=mbist_fault +fault_macro=u_channel3.u_marks.u_collar. +fault_kind=mask_stuck +fault_bit=33 +expect_fail=51",
+      "+test=mbist_fault +fault_macro=u_channel3.,u_marks.u_collar. +fault_kind=mask_stuck +fault_bit=33 +expect_fail=51",
       "+test=detection"
     ]
   },

@@ -214,6 +214,8 @@ There is one clock, ``clk``. Valid bits, state machines, counters and fail bits 
 
 Every flip-flop is scanned except the two of ``reset_synchronizer``. No ASAP7 scan flip-flop has an asynchronous reset, so every register resets synchronously, and only control state is reset. The reset synchronizer samples ``rst_n`` on both edges and is bypassed by ``test_mode``. One register stage after it drives the four partitions' ``rst_n``. The top's ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are gated by the synchronizer's output.
 
+The partition's clock tree is built on its registers with the clock wires estimated on M5. The macros' clock pins are taken off the clock before the tree is built, and each macro then gets its own clock buffer on the register tree, so the macros' clock arrives close to their registers'. The top's tree feeds its own registers and the four partition clock pins, and each partition pin is buffered toward the midpoint of the minimum and maximum insertion delay that the partition's Liberty view gives (247.8 ps at SS, 159.7 ps at FF). After each tree the constraints are read again with the clock propagated, and setup and hold are repaired at SS and FF together.
+
 Size and the window W
 ---------------------
 

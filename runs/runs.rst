@@ -77,3 +77,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0 judged
      - 21,163 die
+   * - T3
+     - ``rochelle_im``
+     - 4f06bee
+     - clock tree, global routing stopped
+     - -63.3
+     - -89.7
+     - +20.2 SS, +11.0 FF
+     - about 18,500
+     - -
+     - 99,632 die

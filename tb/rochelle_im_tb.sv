@@ -199,6 +199,11 @@ module rochelle_im_tb;
   integer output_beats_total;
   integer input_beats_total;
 
+  // Judge no output until the reset has reached the partitions, one register stage after the
+  // synchronizer, because from a random start every output is meaningless before that edge.
+  reg reset_partition;
+  reg reset_acted;
+
   // Reset window as seen from the ports: the synchronizer takes two edges each way.
   reg reset_sync1;
   reg reset_sync2;
@@ -206,15 +211,20 @@ module rochelle_im_tb;
   reg window_previous;
   reg reset_seen;
   wire in_reset_window = !reset_sync2 || !reset_sync2_previous;
-  wire first_after_reset = !in_reset_window && window_previous;
+  wire first_after_reset = reset_acted && !in_reset_window && window_previous;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     reset_sync1 <= rst_n;
     reset_sync2 <= reset_sync1;
     reset_sync2_previous <= reset_sync2;
+    reset_partition <= reset_sync2;
+    if (!reset_partition && !reset_acted) begin
+      reset_acted <= 1'b1;
+      $display("cycle %0d: reset has reached the partitions, output checks start", cycle + 1);
+    end
     window_previous <= in_reset_window;
-    if (!in_reset_window && window_previous)
+    if (reset_acted && !in_reset_window && window_previous)
       reset_seen <= 1'b1;
   end
 
@@ -510,7 +520,7 @@ module rochelle_im_tb;
     if (started) begin
 
       // port rules during and after reset
-      if (in_reset_window) begin
+      if (reset_acted && in_reset_window) begin
         if (range_tready !== 4'b0000 || cube_tvalid !== 4'b0000 || doppler_out_valid !== 1'b0) begin
           $display("BENCH FAIL cycle %0d: a port may complete a handshake during reset (range_tready %b, cube_tvalid %b, doppler_out_valid %b)",
                    cycle + 1, range_tready, cube_tvalid, doppler_out_valid);
@@ -550,20 +560,24 @@ module rochelle_im_tb;
 
       // cycle at which each fail bit first reads high during MBIST
       for (fail_index = 0; fail_index < 52; fail_index = fail_index + 1)
-        if (mbist_en && mbist_fail[fail_index] === 1'b1 && fail_rise[fail_index] < 0)
+        if (reset_acted && mbist_en && mbist_fail[fail_index] === 1'b1 && fail_rise[fail_index] < 0)
           fail_rise[fail_index] = cycle;
 
       mbist_idle = mbist_en ? 0 : mbist_idle + 1;
 
-      // output streams
+      // Hold cube_tready high until the reset has acted. Random back-pressure on the channels
+      // before their reset leads the macro model to report a read and write collision from the
+      // all-ones start, which its arming rule does not exclude.
       for (channel = 0; channel < CHANNELS; channel = channel + 1) begin
-        if (ready_mode == READY_LOW)
+        if (!reset_acted)
+          cube_tready[channel] = 1'b1;
+        else if (ready_mode == READY_LOW)
           cube_tready[channel] = 1'b0;
         else if (ready_mode == READY_RANDOM)
           cube_tready[channel] = ($random(seed) & 32'h7fffffff) % 100 < 55;
         else
           cube_tready[channel] = 1'b1;
-        if (cube_tvalid[channel] === 1'b1 && cube_tready[channel])
+        if (reset_acted && cube_tvalid[channel] === 1'b1 && cube_tready[channel])
           take_output(channel, cube_tuser[2 * channel +: 2], cube_tlast[channel], cube_tdata[64 * channel +: 64]);
       end
 
@@ -628,7 +642,7 @@ module rochelle_im_tb;
 
   always @(negedge clk) begin
     if (started) begin
-      if (in_reset_window)
+      if (!reset_acted || in_reset_window)
         doppler_known = 1'b0;
       else if (doppler_checkable[1]) begin
         if (doppler_out_valid !== doppler_valid_history[1]) begin
@@ -674,7 +688,7 @@ module rochelle_im_tb;
       doppler_checkable[1] = doppler_checkable[0];
       doppler_data_history[0] = doppler_in_data;
       doppler_valid_history[0] = doppler_in_valid;
-      doppler_checkable[0] = !in_reset_window && (reset_seen || first_after_reset);
+      doppler_checkable[0] = reset_acted && !in_reset_window && (reset_seen || first_after_reset);
     end
   end
 
@@ -1015,6 +1029,8 @@ module rochelle_im_tb;
     reset_sync1 = 1'b1;
     reset_sync2 = 1'b1;
     reset_sync2_previous = 1'b1;
+    reset_partition = 1'b1;
+    reset_acted = 1'b0;
     window_previous = 1'b0;
     reset_seen = 1'b0;
     doppler_valid_history = 2'b00;
