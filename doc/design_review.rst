@@ -48,7 +48,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - A 128-address sweep aliases on the 64-word macro, and the kit's macro models have other ports and write by OR
      - Collar suppresses addresses 64 and above. Own two-port models with the LEF's pins, the mask and plain overwrite
      - MBIST on RTL and netlists with every fail bit clear. Planted fault sets exactly its bit
-     - passes on RTL, netlists not run yet
+     - passes on RTL and on the synthesized and routed partition netlists
    * - R7
      - serious
      - Division by 3, 5 or 6 with rounding in one stage needs about 1.0 to 1.1 ns at SS
