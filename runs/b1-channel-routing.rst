@@ -43,3 +43,5 @@ The hold misses are macro write-data inputs launched by ``u_ingest.data_register
 The drop is at the marks macro. Of the 114.3 mW of the workload, 100.3 mW is macro power: the kit's fakeregfile Liberty gives each macro 6.18 mW, mostly clock-pin energy on ``rclk`` and ``wclk`` at 1.125 GHz, and the locked ``power.macro_mw`` adds 1.6 or 0.8 mW on top. The requirements take 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 in all, so this check, as configured by the locked limits, counts about five times the power that the requirements assign to the macros. It stays open, and the project's own IR script, which sets each macro to the requirements' figure, stands beside it.
 
 Every gate-level run stopped at time 0 in the macro model: from a random start, the collars' enable registers read and wrote one address before reset had acted. The model's check now arms in the first cycle with both ports idle, which reset guarantees.
+
+Run S2 repeated the full sign-off of the same database at commit 7e946ee, after the model and bench fixes, with ``--record``. It passed 26 checks, gatesim among them (24 of 24 items), left ir and slack open with the same figures as S1, and wrote the main figures to ``runs/signoff.csv`` (setup +22.2 ps, hold -12.8 ps, 39,362 synthesized cells, 5,441.6 um² of placed cells, 114.3 mW of workload power).

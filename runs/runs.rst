@@ -87,3 +87,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - about 18,500
      - -
      - 99,632 die
+   * - S2
+     - ``rochelle_channel``
+     - 7e946ee
+     - full sign-off of B1, recorded
+     - +22.2
+     - 0
+     - -12.8 FF
+     - 0
+     - 0 judged
+     - 21,163 die, 5,442 cells
