@@ -79,6 +79,9 @@ endif
 
 $(eval $(call level_rules,channel,$(channel),))
 $(eval $(call level_rules,top,$(top),$(channel_views)))
+build/$(top)/floorplan.stamp: flow/pins.tcl
+build/$(top)/global_place.stamp: flow/place_port_registers.tcl flow/place_feedthrough_repeaters.tcl
+build/$(top)/detail_place.stamp: flow/fanout_tree.tcl
 $(eval $(call stage_rule,channel,$(channel),abstract,$(channel).lib,$(openroad_common) flow/settings_channel.tcl flow/abstract.tcl build/$(channel)/detail_place.odb constraints/$(channel).sdc,$(call openroad_run,channel,$(channel),abstract)))
 build/$(channel)/$(channel).lef: build/$(channel)/$(channel).lib
 
@@ -172,6 +175,12 @@ $(top_ir_runs): top-ir_drop-%:
 	LEVEL=top DATABASE=$(TOP_DB) OUT_DIR=$(IR_DROP_DIR) SDC=constraints/$(top).sdc SIGNOFF_MODE=$* \
 		$(OPENROAD) -no_init -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DROP_DIR)/$(top)_$*.log
 
+# Full rebuild from a clean checkout and sign-off of both levels. It takes
+# hours, so continuous integration never runs it.
+.PHONY: signoff
+signoff:
+	flow/signoff.sh
+
 # Checks of every landing, called by continuous integration
 .PHONY: check
 check:
@@ -185,7 +194,7 @@ top_channel_layout := build/$(channel)/$(channel)_routed.lef build/$(channel)/fi
 top_backend_common := $(common) flow/settings_top.tcl flow/timing_corners.tcl flow/report_stage.tcl \
 	constraints/$(top).sdc $(top_channel_timing)
 
-$(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_common) flow/clock_tree.tcl flow/clock_balance.tcl flow/image.tcl build/$(top)/detail_place.odb,$(call openroad_run,top,$(top),clock_tree)))
+$(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_common) flow/clock_tree.tcl flow/clock_branches.tcl flow/clock_balance.tcl flow/image.tcl build/$(top)/detail_place.odb,$(call openroad_run,top,$(top),clock_tree)))
 $(eval $(call stage_rule,top,$(top),global_route,global_route.odb,$(top_backend_common) flow/global_route.tcl build/$(top)/clock_tree.odb,$(call openroad_run,top,$(top),global_route)))
 $(eval $(call stage_rule,top,$(top),detail_route,detail_route.odb,$(top_backend_common) flow/detail_route.tcl flow/image.tcl build/$(top)/global_route.odb,$(call openroad_run,top,$(top),detail_route)))
 $(eval $(call stage_rule,top,$(top),route_repair,route_repair.odb,$(top_backend_common) flow/route_repair.tcl build/$(top)/detail_route.odb,$(call openroad_run,top,$(top),route_repair)))

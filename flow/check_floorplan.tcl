@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source flow/platform.tcl
+source flow/pins.tcl
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings_$::env(LEVEL).tcl"}]
 source $settings
 set database $::env(DATABASE)
@@ -292,7 +293,7 @@ foreach bterm [$block getBTerms] {
     set band_ok 0
     foreach {group span patterns} $pin_groups {
         foreach pattern $patterns {
-            if {[string match $pattern $name]} {
+            if {[pin_pattern_match $pattern $name]} {
                 lassign $span low high
                 if {$top_level} {
                     set band_ok [expr {$group eq $side && ($x0 + $x1) / 2 >= $low * $die_width && ($x0 + $x1) / 2 <= $high * $die_width}]

@@ -13,8 +13,25 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Build trees on the quasi-static test nets that reach every register
+if {[info exists fanout_tree_ports]} {
+    source flow/fanout_tree.tcl
+}
+
 # Repair slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair again with the test controls free. Case analysis holds them in the
+# flow, so the nets behind them look constant, yet they switch in test.
+if {[info exists case_free_ports]} {
+    foreach port $case_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach port $case_free_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
 
 # Legalize, repair setup on the legal placement and legalize again
 detailed_placement -max_displacement $detail_max_displacement

@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/settings_top.tcl
+source flow/pins.tcl
 set_thread_count 8
 set out $::env(OUT_DIR)
 set start [clock seconds]
@@ -63,7 +64,7 @@ foreach {edge span patterns} $pin_groups {
     foreach pattern $patterns {
         set matches {}
         foreach bterm [$block getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
+            if {[pin_pattern_match $pattern [$bterm getName]]} {
                 lappend matches [$bterm getName]
             }
         }
@@ -94,6 +95,13 @@ if {[llength $missing]} {
     error "ports in no pin group: $missing"
 }
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 0.128
+
+# Keep the placer out of the spine
+foreach box $spine_keepouts {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+}
 
 # Write the floorplan and its report
 write_db $out/floorplan.odb

@@ -27,8 +27,63 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Hold the port registers beside their pins
+if {[info exists port_register_rows]} {
+    source flow/place_port_registers.tcl
+}
+
+# Hold the cells that the settings place by hand
+if {[info exists placed_cells]} {
+    foreach {pattern location} $placed_cells {
+        lassign $location x y
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+                $inst setPlacementStatus FIRM
+                lappend held_cells $inst
+            }
+        }
+    }
+}
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+if {[info exists held_cells]} {
+    foreach inst $held_cells {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Move each cell outside the bands straight up or down into the nearest one
+if {[info exists cell_bands]} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set height [[$inst getMaster] getHeight]
+        set best ""
+        foreach band $cell_bands {
+            lassign [lmap value $band {ord::microns_to_dbu $value}] low high
+            set target [expr {min(max($y, $low), $high - $height)}]
+            if {$best eq "" || abs($target - $y) < abs($best - $y)} {
+                set best $target
+            }
+        }
+        if {$best != $y} {
+            $inst setLocation $x $best
+            incr moved
+        }
+    }
+    puts "cells moved into the bands: $moved"
+}
+
+# Give each feedthrough wire a repeater in the nearer east or west margin,
+# once the rest is placed, since the placer diverges with them held there
+if {[info exists feedthrough_repeaters]} {
+    source flow/place_feedthrough_repeaters.tcl
+}
 
 # Move each collar cell beside the macro pin that it connects to, or else to
 # the middle of its channel, and hold it there while the rest is placed again

@@ -22,7 +22,7 @@ set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
-set die_width 289.008
+set die_width 294.192
 set die_height 344.736
 set core_margin {0.864 1.08}
 set site asap7sc7p5t
@@ -32,31 +32,76 @@ set macro_halo {1.08 1.08}
 
 # Partition copies: instance, origin and orientation. Origins lie on the
 # 0.432 um grid, with an 11.664 um spine and 6.048 um between stacked copies.
+# The east and west margins of 5.184 um carry the Doppler feedthrough.
 set partition_width 136.08
 set partition_height 155.52
 set partition_copies {
-    u_channel0 {2.592 13.824} R0
-    u_channel1 {150.336 13.824} MY
-    u_channel2 {2.592 175.392} R0
-    u_channel3 {150.336 175.392} MY
+    u_channel0 {5.184 13.824} R0
+    u_channel1 {152.928 13.824} MY
+    u_channel2 {5.184 175.392} R0
+    u_channel3 {152.928 175.392} MY
 }
 
-# Pins by interface from west to east, as fractions of the die width
+# Pins by interface from west to east, as fractions of the die width. A
+# pattern name[high:low] takes those bits of a bus. The Doppler bus is split
+# around the spine so that each bit runs straight on M7 over a partition.
 set pin_layers {M5 M7}
 set pin_groups {
-    south {0.01 0.18} {scan_in* scan_out* scan_en test_mode}
-    south {0.18 0.27} {range2_*}
-    south {0.27 0.36} {range0_*}
-    south {0.36 0.39} {clk rst_n}
-    south {0.39 0.61} {doppler_out_*}
-    south {0.61 0.70} {range1_*}
-    south {0.70 0.79} {range3_*}
-    south {0.79 0.99} {mbist_* status_error*}
-    north {0.18 0.27} {cube2_*}
-    north {0.27 0.36} {cube0_*}
-    north {0.39 0.61} {doppler_in_*}
-    north {0.61 0.70} {cube1_*}
-    north {0.70 0.79} {cube3_*}
+    south {0.01 0.20} {scan_in* scan_out* scan_en test_mode}
+    south {0.23 0.30} {range2_*}
+    south {0.30 0.373} {range0_*}
+    south {0.375 0.474} {doppler_out_data[127:0]}
+    south {0.478 0.522} {clk rst_n doppler_out_valid}
+    south {0.526 0.625} {doppler_out_data[255:128]}
+    south {0.627 0.70} {range1_*}
+    south {0.70 0.77} {range3_*}
+    south {0.80 0.99} {mbist_* status_error*}
+    north {0.23 0.30} {cube2_*}
+    north {0.30 0.373} {cube0_*}
+    north {0.375 0.474} {doppler_in_data[127:0]}
+    north {0.478 0.522} {doppler_in_valid}
+    north {0.526 0.625} {doppler_in_data[255:128]}
+    north {0.627 0.70} {cube1_*}
+    north {0.70 0.77} {cube3_*}
+}
+
+# Keep cells out of the spine between the margins and the stack gap, so that
+# its M3 and M5 tracks carry the partitions' wires. Repair buffers may still
+# be placed there.
+set spine_keepouts {
+    {141.264 14.904 152.928 168.264}
+    {141.264 176.472 152.928 329.832}
+}
+
+# Bands across the die where the top's cells stand: the south margin, the
+# stack gap and the north margin. Cells that global placement leaves over a
+# partition, in the spine or beside the partitions are moved straight to the
+# nearest band before legalization, which would otherwise move them to the
+# nearest free row, often far from their nets.
+set cell_bands {
+    {1.08 12.744}
+    {170.424 174.312}
+    {331.992 343.44}
+}
+
+# Port registers beside their pins: the margin rows that they may fill from
+# each edge, the ports whose registers the placer is left to place, and the
+# registers that serve many ports
+set port_register_rows 12
+set port_register_exclude {clk rst_n scan_* test_mode mbist_en}
+set port_register_shared {u_reset_synchronizer*}
+
+# Doppler feedthrough: the registers whose data input gets a repeater in the
+# middle of the nearer east or west margin. The global router sees no track
+# over a hardened block, so these wires would otherwise need a third of the
+# spine's vertical tracks.
+set feedthrough_repeaters {u_doppler_stage2.data* D}
+set feedthrough_repeater_cell BUFx4f_ASAP7_75t_R
+
+# Cells placed by hand before global placement: the reset synchronizer in
+# the middle of the die, which its output reaches at both edges within a cycle
+set placed_cells {
+    u_reset_synchronizer.stage* {144.504 172.368}
 }
 
 # Taps
@@ -95,12 +140,26 @@ set place_density 0.55
 # in the spine or a margin: 2,000 sites (108 um) across, 700 rows (189 um) up
 set detail_max_displacement {2000 700}
 
+# Ports that case analysis holds in the flow but that switch in test, whose
+# nets are repaired with the ports free
+set case_free_ports {test_mode}
+
+# Quasi-static ports that reach registers all over the die, and their trees
+set fanout_tree_ports {scan_en}
+set fanout_tree_size 24
+set fanout_tree_buffer BUFx6f_ASAP7_75t_R
+
 # Clock tree and repair: the partition's timing view of each corner, and the
 # hardened blocks whose Liberty insertion delay the top's tree is balanced to
 set corner_macro_libs [dict create \
     slow [list build/$partition/${partition}_slow.lib] \
     fast [list build/$partition/${partition}_fast.lib]]
 set clock_tree_blocks [list $partition]
+
+# Clock branches of the partitions: the longest wire between two of their
+# buffers, and the most buffers that may delay the registers' tree
+set branch_step 60.0
+set root_delay_limit 30
 
 # Global routing: the spine's vertical wires need nearly every track of M3,
 # M5 and M7, and its cells are sparse, so little is held back for pin access
