@@ -1,4 +1,4 @@
-# Balance to the hardened blocks' insertion delay
+# Clock branches of the hardened blocks
 
 # Read a block's insertion delay at one corner from its Liberty view: the
 # midpoint of the rising min and max clock_tree_path of its clock pin, in ps
@@ -51,24 +51,43 @@ proc clock_balance_error {measure name} {
     return $worst
 }
 
-set block_pins {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ [join $clock_tree_blocks |]" *] \
-    -filter "is_clock==1"] {
-    lappend block_pins [get_full_name $pin]
-}
+# Read the blocks' insertion delay at both corners
 set insertion [dict create \
     slow [liberty_insertion [lindex [dict get $corner_macro_libs slow] 0]] \
     fast [liberty_insertion [lindex [dict get $corner_macro_libs fast] 0]]]
+
 estimate_parasitics -placement
 set before [clock_balance_measure $block_pins $insertion]
+
+# Delay the registers' tree behind a chain at its root in the south margin
+# until no block is clocked later than the registers
+set root_buffers {}
+for {set count 0} {$count < $root_delay_limit} {incr count} {
+    set measure [clock_balance_measure $block_pins $insertion]
+    set worst 0.0
+    foreach name $block_pins {
+        foreach corner {slow fast} {
+            set worst [expr {min($worst, [dict get $measure $corner registers] - [dict get $measure $corner $name])}]
+        }
+    }
+    if {$worst >= 0} {
+        break
+    }
+    set x [expr {$root_x + ($count % 2 ? -1.0 : 1.0) * (2.0 + 1.5 * ($count / 2))}]
+    set buffer [get_full_name [insert_buffer -buffer_cell $clock_buffer -load_pins $root_pins \
+        -location [list $x $root_y] -buffer_name clkbuf_root_delay_ -net_name clknet_root_delay_]]
+    lappend root_buffers $buffer
+    set root_pins [list $buffer/A]
+    estimate_parasitics -placement
+}
+set balance_buffers [concat $branch_buffers $root_buffers]
 
 # Delay each block clock pin that is clocked ahead of the top's registers
 # with a chain of tree buffers beside the pin. The tree builder balances to
 # the Liberty's latest insertion, which sits at the macros, while the
 # registers at the block's ports lie near the midpoint of min and max.
-set balance_buffers {}
 foreach name $block_pins {
-    set measure $before
+    set measure [clock_balance_measure $block_pins $insertion]
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -116,5 +135,7 @@ foreach corner {slow fast} {
             [dict get $before $corner $name] [dict get $after $corner $name]]
     }
 }
-lappend balance_report "balance buffers   [llength $balance_buffers]"
+lappend balance_report "branch buffers    [llength $branch_buffers]"
+lappend balance_report "root delay        [llength $root_buffers] buffers"
+lappend balance_report "trim buffers      [expr {[llength $balance_buffers] - [llength $branch_buffers] - [llength $root_buffers]}]"
 puts [join $balance_report "\n"]

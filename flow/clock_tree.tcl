@@ -22,6 +22,20 @@ foreach pin [get_pins -of_objects $macros -filter "is_clock==1"] {
 }
 puts "macro clock pins off the tree: [llength $macro_clock_pins]"
 
+# Take the hardened blocks' clock pins off as well. Their own trees lie
+# inside them, so the tree is built for the registers alone and each block
+# pin gets a branch of its own once the tree stands (clock_balance.tcl).
+set block_clock_pins {}
+if {[info exists clock_tree_blocks]} {
+    set blocks [get_cells -filter "ref_name =~ [join $clock_tree_blocks |]" *]
+    foreach pin [get_pins -of_objects $blocks -filter "is_clock==1"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend block_clock_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+    puts "block clock pins off the tree: [llength $block_clock_pins]"
+}
+
 # Build the tree
 set clock_buffer BUFx12_ASAP7_75t_L
 estimate_parasitics -placement
@@ -134,12 +148,19 @@ dict for {name iterms} $pins_of_macro {
     incr index
 }
 
+# Hang the blocks' clock pins on branches of their own
+if {[info exists clock_tree_blocks]} {
+    source flow/clock_branches.tcl
+}
+
 # Time the built tree and count port budgets from its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Balance the tree to the hardened blocks' own insertion delay
+# Balance the tree and the blocks' branches to the blocks' own insertion
+# delay. The root delay moves every register alike, so the reference pin
+# that the constraints chose stays at the mean.
 if {[info exists clock_tree_blocks]} {
     source flow/clock_balance.tcl
 }
