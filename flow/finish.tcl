@@ -37,6 +37,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out/final.v
 
+# Extract the final parasitics for flat timing and the hand-off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+
 # Stream the GDS with KLayout, merging the layout of any hardened block. The
 # technology file names its LEFs relative to the DEF's folder, and the
 # fakeregfile macros have no layout, so they stay empty.
@@ -77,7 +82,7 @@ foreach inst [$block getInsts] {
 set report [open $out/$stage.rpt w]
 puts $report "stage             $stage"
 puts $report "filler cells      $fillers ([join $filler_masters {, }])"
-foreach file {final.odb final.def final.v final.gds} {
+foreach file {final.odb final.def final.v final.spef final.gds} {
     puts $report [format "%-17s %.1f MB" $file [expr {[file size $out/$file] / 1e6}]]
 }
 puts $report "stream            [exec sh -c "grep -c WARNING $out/${stage}_stream.log || true"] warnings:\
