@@ -121,6 +121,14 @@ The plan was reviewed before design work by working concrete cases through it, a
      - A second masked write with the complementary mask and data that differs from the stored bits
      - Bench: stuck-enabled mask fault on an even and on an odd bit
      - passes: bench, mask bits 10 and 33
+   * - R19
+     - serious
+     - The top's global router gives the whole footprint of a partition no routing capacity on any layer, M7 included, so no wire can run over a partition. The spine then needs about 740 vertical tracks for the partitions' wires and the 257 feedthrough wires, against about 700 after the supply straps
+     - The feedthrough is led down the east and west margins by a repeater in each, with the margins widened to 5.184 um (die 294.192 x 344.736 um). Port registers stand beside their pins and the spine holds no cells
+     - Global routing of the top with no overflow, as for R8
+     - open: run T4 placed and built the tree, global routing not converged yet
+
+R19 comes from a run of the flow, not from a review, and this change of the top's floorplan has not been reviewed yet.
 
 Known weaknesses
 ----------------

@@ -214,7 +214,7 @@ There is one clock, ``clk``. Valid bits, state machines, counters and fail bits 
 
 Every flip-flop is scanned except the two of ``reset_synchronizer``. No ASAP7 scan flip-flop has an asynchronous reset, so every register resets synchronously, and only control state is reset. The reset synchronizer samples ``rst_n`` on both edges and is bypassed by ``test_mode``. One register stage after it drives the four partitions' ``rst_n``. The top's ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are gated by the synchronizer's output.
 
-The partition's clock tree is built on its registers with the clock wires estimated on M5. The macros' clock pins are taken off the clock before the tree is built, and each macro then gets its own clock buffer on the register tree, so the macros' clock arrives close to their registers'. The top's tree feeds its own registers and the four partition clock pins, and each partition pin is buffered toward the midpoint of the minimum and maximum insertion delay that the partition's Liberty view gives (247.8 ps at SS, 159.7 ps at FF). After each tree the constraints are read again with the clock propagated, and setup and hold are repaired at SS and FF together.
+The partition's clock tree is built on its registers with the clock wires estimated on M5. The macros' clock pins are taken off the clock before the tree is built, and each macro then gets its own clock buffer on the register tree, so the macros' clock arrives close to their registers'. The top's tree is built for its own registers alone, with the four partition clock pins taken off the clock first. Each partition pin then gets a branch of its own from the clock port, a tree buffer at most every 60 um up the middle of the spine and the last one beside the pin. A delay at the root of the registers' tree, in the south margin, and trim buffers ahead of the partition pins bring every partition pin plus the midpoint of the minimum and maximum insertion delay that the partition's Liberty view gives (247.8 ps at SS, 159.7 ps at FF) to the mean latency of the top's registers at both corners. Balanced to the latest insertion instead, the tree builder would delay the top's registers through a chain of about 50 buffers in the spine. After each tree the constraints are read again with the clock propagated, and setup and hold are repaired at SS and FF together.
 
 Size and the window W
 ---------------------
@@ -248,11 +248,11 @@ Each macro stands upright with its pin edge toward its partner, so a pair shares
 Floorplan of the top
 --------------------
 
-The die is 289.008 x 344.736 um, 1.19 times taller than wide. The four copies stand as mirrored pairs: ``u_channel0`` south-west (R0), ``u_channel1`` south-east (MY), ``u_channel2`` north-west (R0) and ``u_channel3`` north-east (MY). The spine between the pairs is 11.664 um wide, the stacked copies are 6.048 um apart, the east and west margins are 2.592 um and the north and south margins 13.824 um. Every origin is on the 0.432 um grid.
+The die is 294.192 x 344.736 um, 1.17 times taller than wide. The four copies stand as mirrored pairs: ``u_channel0`` south-west (R0), ``u_channel1`` south-east (MY), ``u_channel2`` north-west (R0) and ``u_channel3`` north-east (MY). The spine between the pairs is 11.664 um wide, the stacked copies are 6.048 um apart, the east and west margins are 5.184 um and the north and south margins 13.824 um. Every origin is on the 0.432 um grid.
 
-The spine width follows from its wire count. At the middle of the die the spine carries the input streams of the north pair and the output streams of the south pair (4 x 68 wires), the MBIST command bus, ready, fail and status wires, resets and scan of the north pair (about 66), and the 257 wires of the Doppler feedthrough, whose stage 1 is at the north end and stage 2 at the south end. That is about 595 vertical wires. An 11.664 um spine has 324 tracks on M3, 243 on M5 and 182 on M7, 749 in all, and M7 also runs over the partitions, whose own layers end at M6.
+The top's global router gives the whole footprint of a hardened block no routing capacity on any layer, M7 included, and it does so with the abstract's obstructions and the supply straps removed as well. Wires therefore cannot run over the partitions, and every vertical wire must use the spine or the east and west margins. At the middle of the die the spine carries the input streams of the north pair and the output streams of the south pair (4 x 68 wires) and the MBIST command bus, ready, fail and status wires, resets and scan of the north pair (about 66), about 340 wires. Near the south partitions' pins it carries about 480. An 11.664 um spine has 324 tracks on M3, 243 on M5 and 182 on M7, 749 in all before the supply straps, so it cannot also take the 257 wires of the Doppler feedthrough. Each feedthrough wire therefore gets a repeater in the middle of the nearer east or west margin (bits 0 to 127 west, 128 to 255 east), which leads it along the north margin, down the die's edge and along the south margin. A 5.184 um margin holds about 300 vertical tracks for its 128 wires.
 
-On the south edge the four ``range`` streams sit by channel across the middle with ``doppler_out_`` centered, scan and test pins at the west end and MBIST and status pins at the east end. On the north edge the ``cube`` streams and ``doppler_in_`` sit centered. The ingress registers and decoders are in the south margin, the egress registers in the north margin, and the MBIST controller at the south end of the spine. The top routes signals on M2 to M7. Its grid has M7 straps joining the partitions' M6 supply pins, an M8 and M9 mesh, and supply pins on M9.
+On the south edge the four ``range`` streams sit by channel across the middle 150 um with ``doppler_out_`` centered and split around the spine, scan and test pins at the west end and MBIST and status pins at the east end. On the north edge the ``cube`` streams and ``doppler_in_`` sit likewise. The register behind each port is placed in the margin rows beside its pin before global placement, which covers the ingress and egress registers and both feedthrough stages, so stage 1 stands at the north end of the spine and stage 2 at its south end. The reset synchronizer is placed in the middle of the die, which its output must reach at both edges within a cycle. The spine has a soft placement blockage, and cells that global placement leaves over a partition, in the spine or beside the partitions are moved straight into the nearest of the south margin, the stack gap and the north margin before legalization. ``scan_en`` gets a buffer tree of at most 24 loads a buffer. The top routes signals on M2 to M7. Its grid has M7 straps joining the partitions' M6 supply pins, an M8 and M9 mesh, and supply pins on M9.
 
 Port budgets and static IR drop
 -------------------------------

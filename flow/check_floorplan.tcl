@@ -97,7 +97,7 @@ if {$top_level} {
 }
 
 # Check keep-outs: no row and, once legalized, no standard cell inside a macro's halo
-lassign [expr {$top_level ? $partition_halo : $macro_halo}] halo_x halo_y
+lassign $macro_halo halo_x halo_y
 set halos {}
 foreach macro [concat $macros $partitions] {
     set box [$macro getBBox]

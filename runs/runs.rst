@@ -97,3 +97,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0 judged
      - 21,163 die, 5,442 cells
+   * - T4
+     - ``rochelle_im``
+     - cb3e9cb
+     - clock tree, global routing in progress
+     - -191.7
+     - -1,845.5
+     - +27.5 SS, -5.9 FF
+     - not converged when recorded
+     - -
+     - 101,419 die, 1,929 cells
