@@ -107,3 +107,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not converged when recorded
      - -
      - 101,419 die, 1,929 cells
+   * - R1
+     - ``rochelle_channel``
+     - d8af9a9
+     - hold repair on the routed database, two rounds
+     - +30.0
+     - 0
+     - +16.4 SS, +5.8 FF
+     - -
+     - 0
+     - 21,163 die, 44.5% utilization
