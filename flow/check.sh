@@ -42,6 +42,9 @@ step signoff_top signoff run signoff/rochelle_im.toml --only lock,design,bench,c
 # No control output unknown after reset, in four-state simulation
 step four_state tests/four_state.sh build/ci/four_state
 
+# The macro models flag a read and a write of one address once reset has held them idle
+step macro_collision tests/macro_collision.sh build/ci/macro_collision
+
 # Partition through global placement and scan stitching, then its own checks
 step flow_channel make channel-scan_stitch
 step placed_channel env LEVEL=channel LEGALIZED=0 DATABASE=build/rochelle_channel/scan_stitch.odb \

@@ -179,17 +179,26 @@ module fakeregfile_64x64 (
         end
     end
 
-    // Arm the check once both ports are idle in one cycle, which reset guarantees, because a
-    // random start can present any pair of enables before reset has acted.
-    reg armed;
+    // Arm the check once both ports have been idle for five cycles in a row. A random start
+    // can present any pair of enables, and idle cycles among them, until reset reaches the
+    // collars about three cycles in, while reset then holds the ports idle for longer.
+    reg       armed;
+    reg [2:0] idle_cycles;
 
     initial begin
         armed = 1'b0;
+        idle_cycles = 3'd0;
     end
 
     always @(posedge rclk) begin
         if (ren_in === 1'b0 && wen_in === 1'b0) begin
-            armed <= 1'b1;
+            if (idle_cycles == 3'd4) begin
+                armed <= 1'b1;
+            end else begin
+                idle_cycles <= idle_cycles + 3'd1;
+            end
+        end else begin
+            idle_cycles <= 3'd0;
         end
     end
 
