@@ -52,6 +52,11 @@ if {[info exists ::env(FLOW_HOME)]} {
 exec python3 $flow_home/util/generate_klayout_tech.py \
     --template $platform_dir/KLayout/asap7.lyt --output $out/final.lyt \
     --lef-files $tech_lef {*}[cell_lefs $synth_vts] {*}$macro_lefs --reference-dir $out
+
+# Read only the listed LEFs. KLayout also reads every LEF in the DEF's folder
+# by default, where the partition's own abstracts lie, and stops on the
+# second definition of its macro.
+exec sed -i {s|<lefdef>|<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>|} $out/final.lyt
 set cell_gds {}
 foreach vt $synth_vts {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[vt_suffix $vt]_220121a.gds

@@ -64,6 +64,16 @@ foreach inst [$block getInsts] {
 }
 puts "hold buffers inserted: $hold_buffers"
 
+# Stop when a further round finds nothing to insert, since the last round's
+# database and report then stand
+if {$repair_round > 1 && $hold_buffers == 0} {
+    set file [open $out/${stage}_rounds.txt a]
+    puts $file "round $repair_round: no hold buffer inserted, the result of round [expr {$repair_round - 1}] stands"
+    close $file
+    puts "no hold buffer inserted in round $repair_round, stopping"
+    exit
+}
+
 # Legalize only the new and resized cells, with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
