@@ -42,4 +42,8 @@ The stage now locks every unchanged cell around detailed placement, so that only
      - +16.4 ps
      - +5.8 ps
 
-Each round took about 27 minutes at 8 threads on a shared machine, most of it in the router's pin access and its first pass. The figures are the flow's own extraction. The third round, finish, the views and a new sign-off of the partition were still running when this record was written, so the sign-off's own hold figure for the repaired partition is not known yet and ``rochelle_channel:slack`` stays in ``signoff/pending``.
+A third round found nothing to insert (the last endpoint, 0.2 ps short of the 6 ps margin, got no buffer) and rerouted an unchanged design for 16 minutes, so the stage now ends on a round that inserts no buffer and keeps the previous one. Each full round took about 27 minutes at 8 threads on a shared machine, most of it in the router's pin access and its first pass. Round 1 came out short because the rerouting of a neighbouring net lowered the load on ``u_ingest.data_register[7]`` from 7.7 to 5.6 fF, which cost that endpoint 11.8 ps of hold.
+
+Finish then stopped in KLayout with ``Duplicate MACRO name: rochelle_channel``, because the stream read every LEF in the DEF's folder, where both of the partition's abstracts lie. The technology file now turns that off. The views of the repaired partition, each written in a session of its own, give hold of +19.4 ps (slow), +13.7 ps (typical) and +6.4 ps (fast, -10.4 ps before).
+
+Sign-off S3 of the repaired partition (``signoff run --record``) passed 26 checks. Hold is +5.78 ps and setup +22.2 ps over all modes and corners, and gatesim passes 24 of 24 once the macro models arm their collision check after five idle cycles (a random start had stopped all 12 routed-netlist runs at 1,000 ps before reset reached the marks macro's collar). Its slack check failed only because ``signoff/pending`` still listed the hold miss; with the row removed, ``signoff run --only slack`` passes (run S3b). ir stays open as before.

@@ -117,3 +117,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - 0
      - 21,163 die, 44.5% utilization
+   * - S3
+     - ``rochelle_channel``
+     - 12049d9
+     - full sign-off of R1, recorded
+     - +22.2
+     - 0
+     - +5.8 FF
+     - 0
+     - 0 judged
+     - 21,163 die, 5,442 cells
