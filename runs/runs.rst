@@ -127,3 +127,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0 judged
      - 21,163 die, 5,442 cells
+   * - F1
+     - both levels, flat
+     - 84215b4
+     - flat timing, routed partition and top after its tree
+     - -251.1
+     - -7,268.1
+     - +18.3 SS, -5.9 FF
+     - -
+     - -
+     - -
