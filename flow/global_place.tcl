@@ -32,12 +32,12 @@ if {[info exists port_register_rows]} {
     source flow/place_port_registers.tcl
 }
 
-# Hold the cells that the settings place by hand
+# Hold the cells that the settings place by hand, unless held beside a pin
 if {[info exists placed_cells]} {
     foreach {pattern location} $placed_cells {
         lassign $location x y
         foreach inst [$block getInsts] {
-            if {[string match $pattern [$inst getName]]} {
+            if {[string match $pattern [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
                 $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
                 $inst setPlacementStatus FIRM
                 lappend held_cells $inst

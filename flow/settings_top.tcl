@@ -98,10 +98,12 @@ set port_register_shared {u_reset_synchronizer*}
 set feedthrough_repeaters {u_doppler_stage2.data* D}
 set feedthrough_repeater_cell BUFx4f_ASAP7_75t_R
 
-# Cells placed by hand before global placement: the reset synchronizer in
-# the middle of the die, which its output reaches at both edges within a cycle
+# Cells placed by hand before global placement, in the middle of the spine:
+# the reset synchronizer, whose output must reach both edges within a cycle,
+# and the MBIST controller, whose command bus reaches all four partitions
 set placed_cells {
-    u_reset_synchronizer.stage* {144.504 172.368}
+    u_reset_synchronizer.stage* {147.096 172.368}
+    u_mbist_controller.* {147.096 172.368}
 }
 
 # Taps

@@ -137,3 +137,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - T5
+     - ``rochelle_im``
+     - this commit
+     - clock tree, MBIST controller in the middle of the spine
+     - -131.9
+     - -1,220.3
+     - +10.1 SS, -29.3 FF
+     - -
+     - -
+     - 101,419 die, 1,865 cells

@@ -68,3 +68,27 @@ Global routing
 The flow's global routing of this tree was in its overflow iterations when this record was written (iteration 18 of 50 after an hour on a shared machine), so whether it converges is open. Scratch global routes with two overflow iterations are no guide here: they ended between 47,000 and 102,000 overflow on placements that differ little, because the first pass runs straight through the blocked partitions.
 
 Not checked: timing after global routing, detailed routing, the top's GDS and its sign-off.
+
+Run T5: the MBIST controller in the middle of the spine
+-------------------------------------------------------
+
+Flat timing (run F1) showed the worst path from ``u_mbist_controller.command_address[0]`` in the south margin into ``u_channel0``, with 150 ps wire stages on the way to four partitions. Run T5 places the controller, and the reset synchronizer, at the middle of the spine in the stack gap, where the command bus is about 80 um from every partition's pins, and repeats placement and the clock tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - After the clock tree
+     - T4, controller in the south margin
+     - T5, controller in the middle
+   * - setup WNS at SS
+     - -191.7 ps (MBIST command bus)
+     - -131.9 ps (``range2_tvalid`` into an ingress clock gate)
+   * - setup TNS, failing endpoints
+     - -1,845.5 ps, 26
+     - -1,220.3 ps, 19
+   * - hold at FF
+     - -5.9 ps, 2 endpoints
+     - -29.3 ps, 53 endpoints (scan shift paths into the fail registers)
+
+The command bus no longer appears among the worst paths. The worst now are the ``rangeC_tvalid`` inputs into the enables of the ingress clock gates, which the tree clocks ahead of the mean, and the feedthrough through the margins (-128.0 ps). Hold is repaired after global routing. Global routing of T5 has not run.
