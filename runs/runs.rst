@@ -139,7 +139,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
    * - T5
      - ``rochelle_im``
-     - this commit
+     - 05689d1
      - clock tree, MBIST controller in the middle of the spine
      - -131.9
      - -1,220.3
