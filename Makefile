@@ -72,10 +72,20 @@ endef
 PARTITION_VIEWS ?= routed
 export PARTITION_VIEWS
 ifeq ($(PARTITION_VIEWS),early)
-channel_views := build/$(channel)/$(channel).lef build/$(channel)/$(channel).lib
+channel_abstract := build/$(channel)/$(channel)
+channel_views := $(channel_abstract)_top.lef build/$(channel)/$(channel).lib
 else
-channel_views := build/$(channel)/$(channel)_routed.lef build/$(channel)/$(channel)_slow.lib
+channel_abstract := build/$(channel)/$(channel)_routed
+channel_views := $(channel_abstract)_top.lef build/$(channel)/$(channel)_slow.lib
 endif
+channel_obstructions := $(channel_abstract)_top_obstructions.tcl
+
+# The abstract that the top reads: the partition's own less its obstructions
+# on its highest routing layer, which the top's global routing puts back as
+# obstructions of its own (flow/top_abstract.py)
+channel_top_layer := M6
+build/$(channel)/%_top.lef build/$(channel)/%_top_obstructions.tcl: build/$(channel)/%.lef flow/top_abstract.py
+	$(PYTHON) flow/top_abstract.py $< build/$(channel)/$*_top.lef build/$(channel)/$*_top_obstructions.tcl $(channel_top_layer)
 
 $(eval $(call level_rules,channel,$(channel),))
 $(eval $(call level_rules,top,$(top),$(channel_views)))
@@ -195,7 +205,7 @@ top_backend_common := $(common) flow/settings_top.tcl flow/timing_corners.tcl fl
 	constraints/$(top).sdc $(top_channel_timing)
 
 $(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_common) flow/clock_tree.tcl flow/clock_branches.tcl flow/clock_balance.tcl flow/image.tcl build/$(top)/detail_place.odb,$(call openroad_run,top,$(top),clock_tree)))
-$(eval $(call stage_rule,top,$(top),global_route,global_route.odb,$(top_backend_common) flow/global_route.tcl build/$(top)/clock_tree.odb,$(call openroad_run,top,$(top),global_route)))
+$(eval $(call stage_rule,top,$(top),global_route,global_route.odb,$(top_backend_common) flow/global_route.tcl flow/partition_obstructions.tcl $(channel_obstructions) build/$(top)/clock_tree.odb,$(call openroad_run,top,$(top),global_route)))
 $(eval $(call stage_rule,top,$(top),detail_route,detail_route.odb,$(top_backend_common) flow/detail_route.tcl flow/image.tcl build/$(top)/global_route.odb,$(call openroad_run,top,$(top),detail_route)))
 $(eval $(call stage_rule,top,$(top),route_repair,route_repair.odb,$(top_backend_common) flow/route_repair.tcl build/$(top)/detail_route.odb,$(call openroad_run,top,$(top),route_repair)))
 $(eval $(call stage_rule,top,$(top),finish,final.odb,$(common) flow/settings_top.tcl flow/finish.tcl build/$(top)/route_repair.odb $(top_channel_layout),$(call openroad_run,top,$(top),finish)))

@@ -9,6 +9,9 @@ set start [clock seconds]
 read_db $out/clock_tree.odb
 set ::clock_tree_built 1
 source flow/timing_corners.tcl
+if {[info exists partition_obstruction_file]} {
+    source flow/partition_obstructions.tcl
+}
 
 # Reserve routing resources by layer. M2 loses most to pin access and the
 # M1 rails' vias, so it gets the largest share. A level with few cells under

@@ -12,11 +12,16 @@ set partition rochelle_channel
 # abstract of the placed one, which lets the top start before the partition is routed
 if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "early"} {
     set partition_lib build/$partition/$partition.lib
-    set partition_lef build/$partition/$partition.lef
+    set partition_abstract build/$partition/$partition
 } else {
     set partition_lib build/$partition/${partition}_slow.lib
-    set partition_lef build/$partition/${partition}_routed.lef
+    set partition_abstract build/$partition/${partition}_routed
 }
+# The top reads the abstract less its obstructions on M6, which global
+# routing puts back as the top's own routing obstructions, so that M7 keeps
+# its tracks over the partitions (flow/top_abstract.py)
+set partition_lef ${partition_abstract}_top.lef
+set partition_obstruction_file ${partition_abstract}_top_obstructions.tcl
 set synth_macro_libs [list $partition_lib]
 set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}

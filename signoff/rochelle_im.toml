@@ -30,7 +30,7 @@ sdc = ["constraints/rochelle_im.sdc"]
 # Hardened partition, four copies
 [[macro]]
 name = "rochelle_channel"
-lef = "build/rochelle_channel/rochelle_channel.lef"
+lef = "build/rochelle_channel/rochelle_channel_routed.lef"
 gds = "build/rochelle_channel/final.gds"
 lib = { slow = "$channel_slow", typical = "$channel_typical", fast = "$channel_fast" }
 
