@@ -1,9 +1,13 @@
-# Feedthrough repeaters in the east and west margins
+# Feedthrough repeaters
 
-# Insert a repeater ahead of each named register pin and place it in the
-# middle of the nearer east or west margin, packed in rows there. The wire
-# from the register before it then runs along the north margin and down the
-# die's edge instead of up the spine. Detailed placement legalizes them.
+# Insert a repeater ahead of each named register pin and place it beside the
+# spine, in the rows of the gap between the stacked partitions
+# (feedthrough_repeater_region gap), so that the wire from the register
+# before it runs on M7 straight over the partitions; or in the middle of the
+# nearer east or west margin (margins), where the wire runs along the north
+# margin and down the die's edge. The repeaters' order follows their
+# registers' x, so that the wires do not cross. Detailed placement
+# legalizes them.
 lassign $feedthrough_repeaters pattern pin_name
 set db_block [ord::get_db_block]
 set core [ord::get_db_core]
@@ -28,19 +32,62 @@ foreach inst [$db_block getInsts] {
     dict lappend sides [expr {$x < $die_middle_x ? "west" : "east"}] [list $x $inst]
 }
 
-# Find the room between the core edge and each side's partitions
+# Find the room: the margins between the core edge and each side's
+# partitions, or the gap rows beside the spine
+set halo [ord::microns_to_dbu [lindex $macro_halo 0]]
+set halo_y [ord::microns_to_dbu [lindex $macro_halo 1]]
 set partitions_west [$die xMax]
 set partitions_east [$die xMin]
+set spine_west [$die xMin]
+set spine_east [$die xMax]
+set gap_low [$die yMin]
+set gap_high [$die yMax]
 foreach inst [$db_block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set partitions_west [expr {min($partitions_west, [[$inst getBBox] xMin])}]
-        set partitions_east [expr {max($partitions_east, [[$inst getBBox] xMax])}]
+        set box [$inst getBBox]
+        set partitions_west [expr {min($partitions_west, [$box xMin])}]
+        set partitions_east [expr {max($partitions_east, [$box xMax])}]
+        if {[$box xMax] < $die_middle_x} {
+            set spine_west [expr {max($spine_west, [$box xMax])}]
+        } else {
+            set spine_east [expr {min($spine_east, [$box xMin])}]
+        }
+        if {[$box yMax] < $die_middle_y} {
+            set gap_low [expr {max($gap_low, [$box yMax])}]
+        } else {
+            set gap_high [expr {min($gap_high, [$box yMin])}]
+        }
     }
 }
-set halo [ord::microns_to_dbu [lindex $macro_halo 0]]
-set columns [dict create \
-    west [list [$core xMin] [expr {$partitions_west - $halo}]] \
-    east [list [expr {$partitions_east + $halo}] [$core xMax]]]
+set region margins
+if {[info exists feedthrough_repeater_region]} {
+    set region $feedthrough_repeater_region
+}
+if {$region eq "margins"} {
+    set columns [dict create \
+        west [list [$core xMin] [expr {$partitions_west - $halo}]] \
+        east [list [expr {$partitions_east + $halo}] [$core xMax]]]
+} elseif {$region eq "gap"} {
+    # Whole rows inside the gap, clear of the partitions' halo
+    set first_gap_row [expr {($gap_low + $halo_y - [$core yMin] + $row_height - 1) / $row_height}]
+    set gap_rows [expr {($gap_high - $halo_y - [$core yMin]) / $row_height - $first_gap_row}]
+    if {$gap_rows < 1} {
+        error "no row in the gap between the stacked partitions"
+    }
+    set columns [dict create]
+    dict for {side entries} $sides {
+        set side_columns [expr {([llength $entries] + $gap_rows - 1) / $gap_rows}]
+        if {$side eq "west"} {
+            set high [expr {$spine_west - $halo}]
+            dict set columns west [list [expr {$high - $side_columns * $width}] $high]
+        } else {
+            set low [expr {$spine_east + $halo}]
+            dict set columns east [list $low [expr {$low + $side_columns * $width}]]
+        }
+    }
+} else {
+    error "feedthrough_repeater_region must be margins or gap, not $region"
+}
 
 set repeater_count 0
 dict for {side entries} $sides {
@@ -50,12 +97,22 @@ dict for {side entries} $sides {
         error "no room for a repeater in the $side margin"
     }
     set rows [expr {([llength $entries] + $per_row - 1) / $per_row}]
-    set first_row [expr {($die_middle_y - [$core yMin]) / $row_height - $rows / 2}]
+    if {$region eq "gap"} {
+        set first_row $first_gap_row
+    } else {
+        set first_row [expr {($die_middle_y - [$core yMin]) / $row_height - $rows / 2}]
+    }
     set index 0
     foreach entry [lsort -integer -index 0 $entries] {
         lassign $entry x inst
-        set row [expr {$first_row + $index / $per_row}]
-        set column [expr {$index % $per_row}]
+        if {$region eq "gap"} {
+            # Fill column by column, so that x follows the registers' order
+            set row [expr {$first_row + $index % $rows}]
+            set column [expr {$index / $rows}]
+        } else {
+            set row [expr {$first_row + $index / $per_row}]
+            set column [expr {$index % $per_row}]
+        }
         set location_x [expr {$low + $column * $width}]
         set location_y [expr {[$core yMin] + $row * $row_height}]
         set name [$inst getName]/$pin_name
@@ -69,5 +126,5 @@ dict for {side entries} $sides {
         incr index
         incr repeater_count
     }
-    puts "feedthrough repeaters in the $side margin: [llength $entries] in $rows rows"
+    puts "feedthrough repeaters, $side side of the $region: [llength $entries] in $rows rows"
 }

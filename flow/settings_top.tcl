@@ -37,7 +37,8 @@ set macro_halo {1.08 1.08}
 
 # Partition copies: instance, origin and orientation. Origins lie on the
 # 0.432 um grid, with an 11.664 um spine and 6.048 um between stacked copies.
-# The east and west margins of 5.184 um carry the Doppler feedthrough.
+# The east and west margins of 5.184 um, widened for the Doppler feedthrough
+# in run T4 before M7 had tracks over the partitions, are kept.
 set partition_width 136.08
 set partition_height 155.52
 set partition_copies {
@@ -97,11 +98,11 @@ set port_register_exclude {clk rst_n scan_* test_mode mbist_en}
 set port_register_shared {u_reset_synchronizer*}
 
 # Doppler feedthrough: the registers whose data input gets a repeater in the
-# middle of the nearer east or west margin. The global router sees no track
-# over a hardened block, so these wires would otherwise need a third of the
-# spine's vertical tracks.
+# rows of the stack gap beside the spine, so that each wire runs on M7 over
+# the partitions from stage 1 at the north end to stage 2 at the south end
 set feedthrough_repeaters {u_doppler_stage2.data* D}
 set feedthrough_repeater_cell BUFx4f_ASAP7_75t_R
+set feedthrough_repeater_region gap
 
 # Cells placed by hand before global placement, in the middle of the spine:
 # the reset synchronizer, whose output must reach both edges within a cycle,
