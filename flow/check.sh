@@ -5,22 +5,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 jobs=4
-passed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: PASS in $((SECONDS - start)) s"
-    else
-        failures+=("$name")
-        echo "=== $name: FAIL in $((SECONDS - start)) s"
-    fi
-}
+source flow/steps.sh
 
 # Stop early when an installed tool is missing, since nothing below can run without it
 for tool in signoff openroad yosys verilator iverilog; do
@@ -60,8 +45,4 @@ step flow_top make top-synth PARTITION_VIEWS=early
 step early_top signoff run signoff/rochelle_im.toml --early build/rochelle_im/synth.v -j $jobs \
     --out build/ci/rochelle_im.early
 
-echo "$passed passed, ${#failures[@]} failed"
-if [ ${#failures[@]} -gt 0 ]; then
-    echo "failed: ${failures[*]}"
-    exit 1
-fi
+finish_steps

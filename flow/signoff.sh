@@ -6,35 +6,25 @@ export TMPDIR=/tmp
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=${SIGNOFF_DIR:-build/signoff}
 jobs=${SIGNOFF_JOBS:-8}
-passed=0
-failures=()
+source flow/steps.sh
 
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: PASS in $((SECONDS - start)) s"
-    else
-        failures+=("$name")
-        echo "=== $name: FAIL in $((SECONDS - start)) s"
-    fi
-}
-
-# Build both levels to their final layout and views, since nothing below can run without them
-for target in channel-views top-finish; do
-    echo "=== build $target"
-    if ! make "$target"; then
-        echo "=== build $target: FAIL, sign-off not run"
-        exit 1
-    fi
-done
-
-# Sign-off of the partition first, since the top's check of its levels reads that run
+# The partition: build it to its final layout and views, and sign it off,
+# since the top's check of its levels reads that run
+echo "=== build channel-views"
+if ! make channel-views; then
+    echo "=== build channel-views: FAIL, sign-off not run"
+    exit 1
+fi
 step signoff_channel signoff run signoff/rochelle_channel.toml --record -j "$jobs" --out "$out/rochelle_channel"
-step signoff_top signoff run signoff/rochelle_im.toml --record -j "$jobs" --out "$out/rochelle_im"
+
+# The top on the partition's views, then its sign-off
+step build_top make top-finish
+if [[ " ${failures[*]} " != *" build_top "* ]]; then
+    step signoff_top signoff run signoff/rochelle_im.toml --record -j "$jobs" --out "$out/rochelle_im"
+else
+    failures+=("signoff_top")
+    echo "=== signoff_top: FAIL, not run, since the top's build failed"
+fi
 
 # The project's own checks on the final databases
 step scan_shift_channel make channel-scan_shift
@@ -45,5 +35,4 @@ step targets_channel make channel-targets
 step targets_top make top-targets
 step ir_drop make ir_drop
 
-echo "$passed passed, ${#failures[@]} failed: ${failures[*]:-none}"
-[ ${#failures[@]} -eq 0 ]
+finish_steps
