@@ -63,6 +63,19 @@ if {[info exists cell_bands]} {
         }
         lassign [$inst getLocation] x y
         set height [[$inst getMaster] getHeight]
+        set in_column 0
+        if {[info exists cell_columns]} {
+            set width [[$inst getMaster] getWidth]
+            foreach column $cell_columns {
+                lassign [lmap value $column {ord::microns_to_dbu $value}] low high
+                if {$x >= $low && $x + $width <= $high} {
+                    set in_column 1
+                }
+            }
+        }
+        if {$in_column} {
+            continue
+        }
         set best ""
         foreach band $cell_bands {
             lassign [lmap value $band {ord::microns_to_dbu $value}] low high

@@ -71,13 +71,9 @@ set pin_groups {
     north {0.70 0.77} {cube3_*}
 }
 
-# Keep cells out of the spine between the margins and the stack gap, so that
-# its M3 and M5 tracks carry the partitions' wires. Repair buffers may still
-# be placed there.
-set spine_keepouts {
-    {141.264 14.904 152.928 168.264}
-    {141.264 176.472 152.928 329.832}
-}
+# Keep cells out of the spine: none, since M7 carries the long vertical wires
+# over the partitions and the spine's cells sit beside the partitions' pins
+set spine_keepouts {}
 
 # Bands across the die where the top's cells stand: the south margin, the
 # stack gap and the north margin. Cells that global placement leaves over a
@@ -88,6 +84,10 @@ set cell_bands {
     {1.08 12.744}
     {170.424 174.312}
     {331.992 343.44}
+}
+# Columns where cells stay where global placement put them: the spine
+set cell_columns {
+    {141.264 152.928}
 }
 
 # Port registers beside their pins: the margin rows that they may fill from
