@@ -54,45 +54,12 @@ if {[info exists held_cells]} {
     }
 }
 
-# Move each cell outside the bands straight up or down into the nearest one
+# Move the cells outside the top's bands and columns into the nearest band
 if {[info exists cell_bands]} {
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set height [[$inst getMaster] getHeight]
-        set in_column 0
-        if {[info exists cell_columns]} {
-            set width [[$inst getMaster] getWidth]
-            foreach column $cell_columns {
-                lassign [lmap value $column {ord::microns_to_dbu $value}] low high
-                if {$x >= $low && $x + $width <= $high} {
-                    set in_column 1
-                }
-            }
-        }
-        if {$in_column} {
-            continue
-        }
-        set best ""
-        foreach band $cell_bands {
-            lassign [lmap value $band {ord::microns_to_dbu $value}] low high
-            set target [expr {min(max($y, $low), $high - $height)}]
-            if {$best eq "" || abs($target - $y) < abs($best - $y)} {
-                set best $target
-            }
-        }
-        if {$best != $y} {
-            $inst setLocation $x $best
-            incr moved
-        }
-    }
-    puts "cells moved into the bands: $moved"
+    source flow/cell_bands.tcl
 }
 
-# Give each feedthrough wire a repeater in the nearer east or west margin,
+# Give each feedthrough wire a repeater beside the spine or in a margin,
 # once the rest is placed, since the placer diverges with them held there
 if {[info exists feedthrough_repeaters]} {
     source flow/place_feedthrough_repeaters.tcl

@@ -24,9 +24,16 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route
+# Route. A level whose overflow only the detailed router can settle names
+# global_route_overflow_iterations: the router then stops after that many
+# rip-up iterations and keeps its overflow, which this stage's report gives.
+set route_args {}
+if {[info exists global_route_overflow_iterations]} {
+    set route_args [list -allow_congestion -congestion_iterations $global_route_overflow_iterations]
+}
 pin_access
-tee -file $out/${stage}_usage.log {global_route -congestion_report_file $out/congestion.rpt -verbose}
+tee -file $out/${stage}_usage.log \
+    [concat global_route -congestion_report_file $out/congestion.rpt -verbose $route_args]
 
 # Repair slew and capacitance, then timing, on the routed parasitics
 estimate_parasitics -global_routing
@@ -41,7 +48,7 @@ global_route -start_incremental
 detailed_placement
 check_placement -verbose
 tee -file $out/${stage}_usage.log -append \
-    {global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt -verbose}
+    [concat global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt -verbose $route_args]
 estimate_parasitics -global_routing
 
 source flow/report_stage.tcl

@@ -171,6 +171,13 @@ set root_delay_limit 30
 
 # Global routing: the spine's vertical wires need nearly every track of M3,
 # M5 and M7, and its cells are sparse, so little is held back for pin access
+# The router's gcells that straddle the partitions' pin edges hold few
+# vertical tracks in its model, and every partition pin starts its net in
+# one of them, so rip-up and reroute converges slowly there (runs T6, T7:
+# minutes an iteration, no end after 45 minutes). Global routing stops
+# after this many iterations and keeps its overflow for the detailed
+# router, which sees the spine's real tracks (run T8).
+set global_route_overflow_iterations 2
 set global_route_adjustments {M2 0.30 M3 0.05 M4 0.10 M5 0.05 M6 0.10 M7 0.0}
 
 # Finish: layout of the hardened partition, merged into the stream

@@ -1,0 +1,71 @@
+T6 to T8: M7 over the partitions, the feedthrough over them, cells in the spine
+=============================================================================
+
+Runs T3 to T5 left the top's global routing unconverged. These runs found why the router gave M7 no track over a partition, gave it those tracks back, and placed the top again for them. They all read the routed partition of run R1 (its abstract and timing views, S3's database) at SS with the top's own layer shares.
+
+Why M7 had no track over a partition
+------------------------------------
+
+A scratch session routed one net from a buffer at the south edge to one at the north edge, straight across the west pair of partitions, with every other net made special so that the router saw no congestion:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition abstract in the session
+     - M7 resource
+     - The net's route
+   * - as written by the flow (obstructions on M1 to M6)
+     - 422,572
+     - around the partitions on M2 and M3, 480 um
+   * - without the obstructions on M6
+     - 2,455,672
+     - straight over both partitions on M7, 334 um
+   * - without them, and M6 obstructions of the top's own block over each copy
+     - 2,455,672 (M6 391,466, as with the abstract's own)
+     - straight over both partitions on M7, 334 um
+
+The global router closes the layer just above a block's highest obstruction over the whole block. Run T4's scratch test, which seemed to show the footprint closed on every layer with the obstructions removed, had not removed them: ``odb::dbBox_destroy`` on a master's obstruction leaves it in place (the session printed 12 obstructions left after the loop). The top now reads the abstract less its M6 obstructions (``flow/top_abstract.py``, a generated file under ``build/``), and global routing puts the removed rectangles back as obstructions of the top's block over each copy, short of the signal pins on M6 (``flow/partition_obstructions.tcl``). The sign-off still names the routed abstract as the flow writes it.
+
+T6: the feedthrough on M7
+-------------------------
+
+Each stage 2 register's repeater stands in the rows of the stack gap beside the spine (``feedthrough_repeater_region gap``, 128 a side in 13 rows), ordered by its register's x, so that the wire from stage 1 at the north end runs down on M7 over the partitions, about 340 um, instead of along the north margin and down a die edge, about 630 um.
+
+T7: cells in the spine
+----------------------
+
+T4 had kept the spine free of cells, moving every cell that global placement put there into the stack gap or a margin, so that the spine carried only wires. With M7 open, T7 lets the spine's cells stay (``cell_columns``), and drops the spine's soft placement blockages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placed top, SS
+     - T5
+     - T6
+     - T7
+   * - WNS after detailed placement (ideal clock)
+     - -90.5 ps
+     - +2.1 ps
+     - +2.9 ps
+   * - WNS after the tree
+     - -131.9 ps, 19 endpoints
+     - -58.9 ps, 8 endpoints
+     - +5.1 ps, 0 endpoints
+   * - hold at FF after the tree, before the repairs after global routing
+     - -29.3 ps
+     - -39.3 ps
+     - -37.6 ps
+   * - cells in the spine / in the stack gap near the spine
+     - -
+     - 653 / 1,810
+     - 2,027 / 689
+   * - first-pass global route: overflow, wire
+     - -
+     - 14,470, 426,148 um
+     - 7,954, 383,957 um
+
+In T7's first pass, 2,258 of the vertical overflow lies in the gcell column x = 152.76 to 153.33 um and 627 in x = 140.79 to 141.36 um: the columns that straddle the partitions' pin edges (141.264 and 152.928 um), where the router's model holds only the few tracks of the spine's sliver and M7, and where every partition pin starts its net. The rest is horizontal, over the partitions within 20 um of the spine, where nets from those columns turn. Rip-up and reroute took from one to five minutes an iteration there (T6 was at iteration 24 of 50 after 50 minutes, T7 at 22 after 45), and neither ended. Neither shifting the router's grid origin (``-grid_origin``) nor a gcell grid written into the block changed the grid. CUGR (``-use_cugr``) ended at 18,513 overflow with 662,303 um of wire.
+
+T8 therefore stops global routing after two rip-up iterations and keeps the overflow (``global_route_overflow_iterations``) for the detailed router, which sees the spine's real tracks beside the pins. A run with ten iterations was in its third round of them (the router starts a round again with the non-default rules dropped) after 35 minutes and was stopped; with two, global routing took 55 s and left 3,378 overflow, 3,152 of it horizontal on M6 over the partitions within 20 um of the spine, on 1,232 nets from cells in the spine to cells in the stack gap.
