@@ -122,7 +122,13 @@ foreach net [$block getNets] {
     }
 }
 puts "nets to route again: [llength $rerouted]"
-global_route -end_incremental -congestion_report_file $out/congestion_$stage.rpt
+# A level whose global routing keeps its overflow (flow/global_route.tcl)
+# keeps it here too
+set route_args {}
+if {[info exists global_route_overflow_iterations]} {
+    set route_args [list -allow_congestion -congestion_iterations $global_route_overflow_iterations]
+}
+global_route -end_incremental -congestion_report_file $out/congestion_$stage.rpt {*}$route_args
 
 # Lift the tree's non-default rule from the clock nets that keep their
 # wires, and give it back after routing. Read back from the database, their
