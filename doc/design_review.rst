@@ -124,9 +124,9 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - R19
      - serious
      - The top's global router gives the layer just above a block's highest obstruction no capacity anywhere over the block. With the partition's obstructions on M6, M7 had no track over any partition, so every vertical wire of the top had to pass the spine or the east and west margins (runs T3 to T5). An earlier scratch test had seemed to show the same with the obstructions removed, but its session had not removed them
-     - The top reads the partition's abstract without its M6 obstructions (``flow/top_abstract.py``), and global routing puts them back as obstructions of the top's own block over each copy, short of the pins (``flow/partition_obstructions.tcl``), so M6 stays closed and M7 keeps its tracks. The Doppler feedthrough then runs on M7 straight over the partitions from stage 1 at the north end to stage 2 at the south end, through a repeater per bit in the stack gap beside the spine (run T6). The east and west margins of 5.184 um, widened in run T4 for the feedthrough, are kept
+     - The top reads the partition's abstract without its M6 obstructions (``flow/top_abstract.py``), and global routing puts them back as obstructions of the top's own block over each copy, 0.256 um short of the pins so that the detailed router can reach them (``flow/partition_obstructions.tcl``), so M6 stays closed and M7 keeps its tracks. The Doppler feedthrough then runs on M7 straight over the partitions from stage 1 at the north end to stage 2 at the south end, through a repeater per bit in the stack gap beside the spine (run T6). The east and west margins of 5.184 um, widened in run T4 for the feedthrough, are kept
      - Global routing of the top with no overflow, as for R8
-     - open: run T6 in global routing
+     - open: global routing of run T8 keeps 3,378 overflow for the detailed router
 
 R19 comes from a run of the flow, not from a review, and this change of the top's floorplan has not been reviewed yet.
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the partition abstract that the top's flow reads.
 
-usage: top_abstract.py ABSTRACT_LEF OUT_LEF OUT_TCL LAYER
+usage: top_abstract.py ABSTRACT_LEF OUT_LEF OUT_TCL LAYER [CLEARANCE]
 
 OpenROAD's global router gives the routing layer just above a block's
 highest obstruction no capacity anywhere over the block. With the
@@ -12,8 +12,11 @@ obstructions on LAYER and writes those rectangles, in the abstract's own
 frame, to OUT_TCL. flow/partition_obstructions.tcl puts them back as
 routing obstructions of the top's block before global routing, so that the
 layer stays closed to the top's wires while the layer above it keeps its
-tracks. Each rectangle stops short of the block's signal pins on LAYER
-that lie on its edge, so that the pins stay reachable from outside.
+tracks. Each rectangle stops CLEARANCE um (default 0.256, four M6 pitches)
+short of the block's signal pins on LAYER that lie on its edge: the
+detailed router keeps a foreign obstruction at a spacing from any via or
+wire on a pin, and found no path to pins that the obstruction touched
+(DRT-0255, run T8).
 
 The output files are generated; they live under build/ and are not
 committed.
@@ -27,9 +30,10 @@ def parse_rect(line):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__)
-    src, out_lef, out_tcl, layer = sys.argv[1:]
+    src, out_lef, out_tcl, layer = sys.argv[1:5]
+    clearance = float(sys.argv[5]) if len(sys.argv) == 6 else 0.256
     lines = open(src).read().split("\n")
 
     # Signal pin shapes on the layer, and the obstruction shapes on it
@@ -96,13 +100,13 @@ def main():
             if py1 <= y0 or py0 >= y1 or px1 <= x0 or px0 >= x1:
                 continue
             if px1 >= x1 - eps:
-                x1 = min(x1, px0)
+                x1 = min(x1, px0 - clearance)
             elif px0 <= x0 + eps:
-                x0 = max(x0, px1)
+                x0 = max(x0, px1 + clearance)
             elif py1 >= y1 - eps:
-                y1 = min(y1, py0)
+                y1 = min(y1, py0 - clearance)
             elif py0 <= y0 + eps:
-                y0 = max(y0, py1)
+                y0 = max(y0, py1 + clearance)
             else:
                 sys.exit(f"{src}: pin shape {px0} {py0} {px1} {py1} lies inside the obstruction")
         if x1 > x0 and y1 > y0:

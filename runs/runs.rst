@@ -147,3 +147,43 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - 101,419 die, 1,865 cells
+   * - M1
+     - ``rochelle_channel``
+     - c6e3631
+     - ``make signoff`` from a clean checkout: partition to its views, then its sign-off, recorded
+     - +22.2
+     - 0
+     - +5.8 FF
+     - 0
+     - 0 judged
+     - 21,163 die, 5,442 cells
+   * - T6
+     - ``rochelle_im``
+     - 9e22c53
+     - clock tree, feedthrough on M7 over the partitions
+     - -58.9
+     - -174.7
+     - -4.6 SS, -39.3 FF
+     - 14,470 first pass
+     - -
+     - 101,419 die, 1,707 cells
+   * - T7
+     - ``rochelle_im``
+     - 1ede876
+     - clock tree, cells in the spine
+     - +5.1
+     - 0
+     - +0.6 SS, -37.6 FF
+     - 7,954 first pass
+     - -
+     - 101,419 die, 1,665 cells
+   * - T8
+     - ``rochelle_im``
+     - e493ad5
+     - global route after two rip-up iterations, repair on its parasitics
+     - -4.8
+     - -5.9
+     - +16.5 SS, -4.6 FF
+     - 3,378, 4,152 after repair
+     - -
+     - 101,419 die, 1,707 cells

@@ -69,3 +69,8 @@ T4 had kept the spine free of cells, moving every cell that global placement put
 In T7's first pass, 2,258 of the vertical overflow lies in the gcell column x = 152.76 to 153.33 um and 627 in x = 140.79 to 141.36 um: the columns that straddle the partitions' pin edges (141.264 and 152.928 um), where the router's model holds only the few tracks of the spine's sliver and M7, and where every partition pin starts its net. The rest is horizontal, over the partitions within 20 um of the spine, where nets from those columns turn. Rip-up and reroute took from one to five minutes an iteration there (T6 was at iteration 24 of 50 after 50 minutes, T7 at 22 after 45), and neither ended. Neither shifting the router's grid origin (``-grid_origin``) nor a gcell grid written into the block changed the grid. CUGR (``-use_cugr``) ended at 18,513 overflow with 662,303 um of wire.
 
 T8 therefore stops global routing after two rip-up iterations and keeps the overflow (``global_route_overflow_iterations``) for the detailed router, which sees the spine's real tracks beside the pins. A run with ten iterations was in its third round of them (the router starts a round again with the non-default rules dropped) after 35 minutes and was stopped; with two, global routing took 55 s and left 3,378 overflow, 3,152 of it horizontal on M6 over the partitions within 20 um of the spine, on 1,232 nets from cells in the spine to cells in the stack gap.
+
+T8: detailed routing
+--------------------
+
+The first detailed route of T8 stopped after 25 minutes, 60% into its first pass, on DRT-0255 (the maze router found no path) for five nets at the east pins of ``u_channel2`` (``channel2_in_tdata[32]``, ``channel2_in_tlast``, ``channel_fail[28]``, ``channel_error[2]`` and one more), all M6 pins. The top's M6 obstruction then ended exactly at the pins' inner edge, and the detailed router keeps a foreign obstruction at a spacing from any via or wire on a pin, so a pin that could not be reached along M6 from the spine had no access at all. The obstruction now stops 0.256 um (four M6 pitches) short of the pins (``flow/top_abstract.py``), and the stage ran again from global routing.
