@@ -72,7 +72,7 @@ The stream and Doppler budgets are the specification's. The others are set by th
 Partition
 ---------
 
-The partition's budgets follow from the top's floorplan, as the flow sets it: a partition of 136.08 x 155.52 um, four copies in a die of 294.192 x 344.736 um, an 11.664 um spine and 6.048 um between the stacked copies, whose south edges stand at 13.824 and 175.392 um. The partition's ports are on its east edge, which faces the spine: ``in_`` at 25 to 45% of its height (39 to 70 um), ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55% (70 to 86 um), and ``out_`` at 55 to 75% (86 to 117 um). The top's ingress registers and decoders are in the south margin under their ``range`` pins, the egress registers in the north margin under their ``cube`` pins, and the MBIST controller at the south end of the spine. Each partition has its own reset register, which should stand beside it, but its budget is taken as the controller's so that the register can stand anywhere along the spine. The scan and test pins are at the west end of the south edge (1 to 20% of the width), and the MBIST and status pins at its east end (80 to 99%). The top's global router sees no track over a partition, so the top's wires to a partition run up the spine.
+The partition's budgets follow from the top's floorplan, as the flow sets it: a partition of 136.08 x 155.52 um, four copies in a die of 294.192 x 344.736 um, an 11.664 um spine and 6.912 um between the stacked copies, whose south edges stand at 13.824 and 176.256 um. The partition's ports are on its east edge, which faces the spine: ``in_`` at 25 to 45% of its height (39 to 70 um), ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55% (70 to 86 um), and ``out_`` at 55 to 75% (86 to 117 um). The top's ingress registers and decoders are in the south margin under their ``range`` pins, the egress registers in the north margin under their ``cube`` pins, and the MBIST controller at the south end of the spine. Each partition has its own reset register, which should stand beside it, but its budget is taken as the controller's so that the register can stand anywhere along the spine. The scan and test pins are at the west end of the south edge (1 to 20% of the width), and the MBIST and status pins at its east end (80 to 99%). The top's global router sees no track over a partition, so the top's wires to a partition run up the spine.
 
 Wire delay comes from an optimally buffered wire on M4 to M6 (0.017 kOhm/um and 0.179 fF/um on average, from the platform's RC), timed in OpenSTA with the SS Liberty and 5% derates. The wire is launched by ``SDFHx1_ASAP7_75t_R`` through ``BUFx12f_ASAP7_75t_R`` repeaters, and the receiving register's setup time includes the effect of the slower slew. Above 100 um the arrival after the clock edge is close to t(L) = 92 ps + 0.6 ps/um x L.
 

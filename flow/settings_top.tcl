@@ -36,7 +36,11 @@ set macro_lefs [list $partition_lef]
 set macro_halo {1.08 1.08}
 
 # Partition copies: instance, origin and orientation. Origins lie on the
-# 0.432 um grid, with an 11.664 um spine and 6.048 um between stacked copies.
+# 0.432 um grid and on the 0.064 um M6 grid (a multiple of 1.728 um in y),
+# so that the partitions' M6 pins stay on the top's M6 tracks: with the
+# north pair at 175.392 um, half an M6 pitch off, the detailed router found
+# no path to some of their pins (DRT-0255, run T8). The spine is 11.664 um
+# and the stacked copies stand 6.912 um apart.
 # The east and west margins of 5.184 um, widened for the Doppler feedthrough
 # in run T4 before M7 had tracks over the partitions, are kept.
 set partition_width 136.08
@@ -44,8 +48,8 @@ set partition_height 155.52
 set partition_copies {
     u_channel0 {5.184 13.824} R0
     u_channel1 {152.928 13.824} MY
-    u_channel2 {5.184 175.392} R0
-    u_channel3 {152.928 175.392} MY
+    u_channel2 {5.184 176.256} R0
+    u_channel3 {152.928 176.256} MY
 }
 
 # Pins by interface from west to east, as fractions of the die width. A
@@ -82,8 +86,8 @@ set spine_keepouts {}
 # nearest free row, often far from their nets.
 set cell_bands {
     {1.08 12.744}
-    {170.424 174.312}
-    {331.992 343.44}
+    {170.424 175.176}
+    {332.856 343.44}
 }
 # Columns where cells stay where global placement put them: the spine
 set cell_columns {

@@ -73,4 +73,9 @@ T8 therefore stops global routing after two rip-up iterations and keeps the over
 T8: detailed routing
 --------------------
 
-The first detailed route of T8 stopped after 25 minutes, 60% into its first pass, on DRT-0255 (the maze router found no path) for five nets at the east pins of ``u_channel2`` (``channel2_in_tdata[32]``, ``channel2_in_tlast``, ``channel_fail[28]``, ``channel_error[2]`` and one more), all M6 pins. The top's M6 obstruction then ended exactly at the pins' inner edge, and the detailed router keeps a foreign obstruction at a spacing from any via or wire on a pin, so a pin that could not be reached along M6 from the spine had no access at all. The obstruction now stops 0.256 um (four M6 pitches) short of the pins (``flow/top_abstract.py``), and the stage ran again from global routing.
+The first detailed route of T8 stopped after 25 minutes, 60% into its first pass, on DRT-0255 (the maze router found no path) for five nets at the east pins of ``u_channel2`` (``channel2_in_tdata[32]``, ``channel2_in_tlast``, ``channel_fail[28]``, ``channel_error[2]`` and one more), all M6 pins. The top's M6 obstruction then ended exactly at the pins' inner edge, and the detailed router keeps a foreign obstruction at a spacing from any via or wire on a pin, so a pin that could not be reached along M6 from the spine had no access at all. The obstruction now stops 0.256 um (four M6 pitches) short of the pins (``flow/top_abstract.py``), and the stage ran again from global routing, with the same global routes (3,378 overflow). The detailed route stopped again after 25 minutes on DRT-0255 at the same pins of ``u_channel2``. The global route of ``channel2_in_tlast`` runs on M6 from the pin straight east into the spine, and the top's supply straps lie 0.18 um and more from the pin, so neither the obstruction nor the straps block it. The cause is the pins' place on the track grid: the north pair stood at y = 175.392 um, which is 2,740.5 M6 pitches (0.064 um), so every M6 pin of ``u_channel2`` and ``u_channel3`` lies half a pitch off the top's M6 tracks, while the south pair at 13.824 um (216 pitches) has its pins on them. Only north-pair pins failed, in both runs.
+
+T9: the north pair on the M6 grid
+---------------------------------
+
+The north pair now stands at y = 176.256 um, a multiple of 1.728 um and so on both the 0.432 um grid of the origins and the 0.064 um M6 grid. The stacked copies stand 6.912 um apart (limit 12 um), the north margin is 12.96 um, the stack gap's band of rows runs from 170.424 to 175.176 um and the north band from 332.856 um. The top ran again from its floorplan.
