@@ -187,3 +187,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 3,378, 4,152 after repair
      - -
      - 101,419 die, 1,707 cells
+   * - T9
+     - ``rochelle_im``
+     - 508f527
+     - global route, north pair on the M6 grid (clock tree: +4.1 ps, hold -33.4 ps at FF)
+     - -3.0
+     - -3.0
+     - +13.0 SS, -2.0 FF
+     - 3,828, 3,942 after repair
+     - -
+     - 101,419 die, 1,731 cells

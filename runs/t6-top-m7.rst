@@ -79,3 +79,10 @@ T9: the north pair on the M6 grid
 ---------------------------------
 
 The north pair now stands at y = 176.256 um, a multiple of 1.728 um and so on both the 0.432 um grid of the origins and the 0.064 um M6 grid. The stacked copies stand 6.912 um apart (limit 12 um), the north margin is 12.96 um, the stack gap's band of rows runs from 170.424 to 175.176 um and the north band from 332.856 um. The top ran again from its floorplan.
+
+.. code-block:: text
+
+   stage             detail_place   clock_tree                     global_route (after repair)
+   setup WNS, SS     +1.4 ps        +4.1 ps, 0 failing             -3.0 ps, 1 failing
+   hold WNS, FF      -              -33.4 ps, 10 failing           -2.0 ps, 1 failing
+   overflow          -              -                              3,828, 3,942 after repair
