@@ -86,3 +86,11 @@ The north pair now stands at y = 176.256 um, a multiple of 1.728 um and so on bo
    setup WNS, SS     +1.4 ps        +4.1 ps, 0 failing             -3.0 ps, 1 failing
    hold WNS, FF      -              -33.4 ps, 10 failing           -2.0 ps, 1 failing
    overflow          -              -                              3,828, 3,942 after repair
+
+T9's detailed routing ran past the point where T8 had stopped, with no DRT-0255: the first pass ended at 23,239 violations and the first optimization iteration at 16,900, about 20 minutes an iteration (the partition's went from 6,660 to 602 in its first). It was in its second optimization iteration when this record was written, and the session's end stops it. The violations follow the global routing's overflow beside the spine; ideas for the next run are fewer cells in the stack gap away from the spine, which reach spine cells only through the gap, and more rip-up iterations of global routing in a long run.
+
+.. image:: pictures/rochelle_im_t9_clock_tree.png
+   :width: 350
+   :alt: Top of run T9 after the clock tree
+
+The top of run T9 after the clock tree, as ``flow/image.tcl`` drew it (reduced to 700 pixels with ImageMagick's ``convert``): the top's cells in the spine, along the stack gap and in the north and south margins beside their pins; no cell stands in the east and west margins any more.
