@@ -126,7 +126,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - The top's global router gives the layer just above a block's highest obstruction no capacity anywhere over the block. With the partition's obstructions on M6, M7 had no track over any partition, so every vertical wire of the top had to pass the spine or the east and west margins (runs T3 to T5). An earlier scratch test had seemed to show the same with the obstructions removed, but its session had not removed them
      - The top reads the partition's abstract without its M6 obstructions (``flow/top_abstract.py``), and global routing puts them back as obstructions of the top's own block over each copy, 0.256 um short of the pins so that the detailed router can reach them (``flow/partition_obstructions.tcl``), so M6 stays closed and M7 keeps its tracks. The Doppler feedthrough then runs on M7 straight over the partitions from stage 1 at the north end to stage 2 at the south end, through a repeater per bit in the stack gap beside the spine (run T6). The east and west margins of 5.184 um, widened in run T4 for the feedthrough, are kept
      - Global routing of the top with no overflow, as for R8
-     - open: global routing of run T9 keeps 3,828 overflow for the detailed router, whose violations fell from 23,239 to 16,900 in its first optimization iteration
+     - open: global routing of run T9 keeps 3,828 overflow for the detailed router, whose violations fell from 23,239 to 13,249 in two optimization iterations
    * - R20
      - serious
      - The north pair stood at y = 175.392 um, on the 0.432 um grid but half an M6 pitch off the top's M6 tracks, so the partitions' M6 pins there lay between tracks and the detailed router found no path to some of them (DRT-0255 at ``u_channel2``, run T8)

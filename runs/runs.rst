@@ -190,10 +190,10 @@ Each row is one run of the flow or of the sign-off command that decided somethin
    * - T9
      - ``rochelle_im``
      - 508f527
-     - detailed routing, 2nd optimization iteration, not finished; north pair on the M6 grid (clock tree: +4.1 ps, hold -33.4 ps at FF; slack and overflow here after global routing)
+     - detailed routing, 3rd optimization iteration, not finished; north pair on the M6 grid (clock tree: +4.1 ps, hold -33.4 ps at FF; slack and overflow here after global routing)
      - -3.0
      - -3.0
      - +13.0 SS, -2.0 FF
      - 3,828, 3,942 after repair
-     - 16,900 router violations after the 1st iteration
+     - 13,249 router violations after the 2nd iteration
      - 101,419 die, 1,731 cells

@@ -87,7 +87,9 @@ The north pair now stands at y = 176.256 um, a multiple of 1.728 um and so on bo
    hold WNS, FF      -              -33.4 ps, 10 failing           -2.0 ps, 1 failing
    overflow          -              -                              3,828, 3,942 after repair
 
-T9's detailed routing ran past the point where T8 had stopped, with no DRT-0255: the first pass ended at 23,239 violations and the first optimization iteration at 16,900, about 20 minutes an iteration (the partition's went from 6,660 to 602 in its first). It was in its second optimization iteration when this record was written, and the session's end stops it. The violations follow the global routing's overflow beside the spine; ideas for the next run are fewer cells in the stack gap away from the spine, which reach spine cells only through the gap, and more rip-up iterations of global routing in a long run.
+T9's detailed routing ran past the point where T8 had stopped, with no DRT-0255: the first pass ended at 23,239 violations and the first optimization iteration at 16,900, about 20 minutes an iteration (the partition's went from 6,660 to 602 in its first). The second optimization iteration ended at 13,249; the third was running when this record was written, and the session's end stops it. The violations follow the global routing's overflow beside the spine.
+
+A scratch variant of T9 without the stack gap's band of rows (cells that global placement left over a partition near the middle moved to the north or south margin instead, 766 cells) was far worse: -447.9 ps on 193 endpoints after the tree, and 17,874 overflow with 852,019 of demand after two rip-up iterations. The stack gap's rows stay. Ideas for the next run: fewer of the gap's cells far from the spine, more rip-up iterations of global routing in a long run, and room for the partitions' pins along more of their edge (a partition rebuild).
 
 .. image:: pictures/rochelle_im_t9_clock_tree.png
    :width: 350
