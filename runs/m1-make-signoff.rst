@@ -1,7 +1,7 @@
 M1: make signoff from a clean checkout
 ======================================
 
-``make signoff`` ran in a clean clone of commit c6e3631, with an empty ``build/`` folder and 8 threads for every stage, from 18:07 to 20:26 UTC. It rebuilt the partition from the RTL to its final layout and views, and then began the top. The version of ``flow/signoff.sh`` at that commit built the top before signing off either level, and its top flow could not finish global routing (runs T6 to T8 changed that flow after this commit), so the run was stopped when the top's build began. Since then, ``make signoff`` signs the partition off before it builds the top, and a failed top build no longer stops the partition's sign-off.
+``make signoff`` ran in a clean clone of commit c6e3631, with an empty ``build/`` folder and 8 threads for every stage, from 18:07 to 20:26 UTC. It rebuilt the partition from the RTL to its final layout and views, and then began the top. The version of ``flow/signoff.sh`` at that commit built the top before signing off either level, and its top flow at that commit ran global routing until the overflow was gone, which runs T6 and T7 on the same router showed does not end in useful time (runs T6 to T8 changed that flow after this commit). The run was therefore stopped when the top's build began, before the top's synthesis had finished; the top was not built by M1. Since then, ``make signoff`` signs the partition off before it builds the top, and a failed top build no longer stops the partition's sign-off.
 
 The partition's sign-off then ran by hand in the same clone, with the command that ``make signoff`` runs for it (``signoff run signoff/rochelle_channel.toml --record -j 8``).
 
