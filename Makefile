@@ -82,10 +82,19 @@ channel_obstructions := $(channel_abstract)_top_obstructions.tcl
 
 # The abstract that the top reads: the partition's own less its obstructions
 # on its highest routing layer, which the top's global routing puts back as
-# obstructions of its own (flow/top_abstract.py)
+# obstructions of its own (flow/top_abstract.py). Those of the routed
+# partition are its own wires and straps on that layer, from an abstract
+# without bloat, so that the top routes across it between them.
 channel_top_layer := M6
-build/$(channel)/%_top.lef build/$(channel)/%_top_obstructions.tcl: build/$(channel)/%.lef flow/top_abstract.py
-	$(PYTHON) flow/top_abstract.py $< build/$(channel)/$*_top.lef build/$(channel)/$*_top_obstructions.tcl $(channel_top_layer)
+build/$(channel)/$(channel)_top.lef build/$(channel)/$(channel)_top_obstructions.tcl &: \
+		build/$(channel)/$(channel).lef flow/top_abstract.py
+	$(PYTHON) flow/top_abstract.py $< build/$(channel)/$(channel)_top.lef \
+		build/$(channel)/$(channel)_top_obstructions.tcl $(channel_top_layer)
+build/$(channel)/$(channel)_routed_top.lef build/$(channel)/$(channel)_routed_top_obstructions.tcl &: \
+		build/$(channel)/$(channel)_routed.lef build/$(channel)/$(channel)_routed_shapes.lef flow/top_abstract.py
+	$(PYTHON) flow/top_abstract.py $< build/$(channel)/$(channel)_routed_top.lef \
+		build/$(channel)/$(channel)_routed_top_obstructions.tcl $(channel_top_layer) \
+		build/$(channel)/$(channel)_routed_shapes.lef
 
 $(eval $(call level_rules,channel,$(channel),))
 $(eval $(call level_rules,top,$(top),$(channel_views)))
@@ -117,7 +126,8 @@ $(eval $(call stage_rule,channel,$(channel),route_repair,route_repair.odb,$(back
 $(eval $(call stage_rule,channel,$(channel),finish,final.odb,$(common) flow/settings_channel.tcl flow/finish.tcl build/$(channel)/route_repair.odb,$(call openroad_run,channel,$(channel),finish)))
 $(eval $(call stage_rule,channel,$(channel),views,$(channel)_slow.lib,$(common) flow/settings_channel.tcl flow/views.tcl build/$(channel)/final.odb constraints/$(channel).sdc,$(views_run)))
 build/$(channel)/final.def build/$(channel)/final.v build/$(channel)/final.gds: build/$(channel)/final.odb
-build/$(channel)/$(channel)_typical.lib build/$(channel)/$(channel)_fast.lib build/$(channel)/$(channel)_routed.lef: \
+build/$(channel)/$(channel)_typical.lib build/$(channel)/$(channel)_fast.lib build/$(channel)/$(channel)_routed.lef \
+		build/$(channel)/$(channel)_routed_shapes.lef: \
 	build/$(channel)/$(channel)_slow.lib
 
 .PHONY: channel-route channel-final

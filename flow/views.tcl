@@ -33,9 +33,12 @@ write_spef $out/views_$role.spef
 read_spef $out/views_$role.spef
 write_timing_model -library_name ${design}_$role -cell_name $design $out/${design}_$role.lib
 
-# Write the abstract once, from the slow session
+# Write the abstracts once, from the slow session. The second keeps every
+# shape unbloated, and gives the top the partition's own M6 wiring as its
+# obstructions on that layer (flow/top_abstract.py).
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
+    write_abstract_lef -bloat_factor 0 $out/${design}_routed_shapes.lef
 }
 set clock_arrival [format %.1f [mean_clock_arrival clk]]
 puts "view $role: mean clock arrival $clock_arrival ps, worst setup\
