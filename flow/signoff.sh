@@ -8,6 +8,14 @@ out=${SIGNOFF_DIR:-build/signoff}
 jobs=${SIGNOFF_JOBS:-8}
 source flow/steps.sh
 
+# Sign a level off, and count the step as passed only on SIGNOFF PASS, since
+# the command also ends with status 0 on an open item
+sign_off() {
+    mkdir -p "$out"
+    signoff run "signoff/$1.toml" --record -j "$jobs" --out "$out/$1" | tee "$out/$1.log" || return 1
+    grep -q "^SIGNOFF PASS" "$out/$1.log"
+}
+
 # The partition: build it to its final layout and views, and sign it off,
 # since the top's check of its levels reads that run
 echo "=== build channel-views"
@@ -15,12 +23,12 @@ if ! make channel-views; then
     echo "=== build channel-views: FAIL, sign-off not run"
     exit 1
 fi
-step signoff_channel signoff run signoff/rochelle_channel.toml --record -j "$jobs" --out "$out/rochelle_channel"
+step signoff_channel sign_off rochelle_channel
 
 # The top on the partition's views, then its sign-off
 step build_top make top-finish
 if [[ " ${failures[*]} " != *" build_top "* ]]; then
-    step signoff_top signoff run signoff/rochelle_im.toml --record -j "$jobs" --out "$out/rochelle_im"
+    step signoff_top sign_off rochelle_im
 else
     failures+=("signoff_top")
     echo "=== signoff_top: FAIL, not run, since the top's build failed"

@@ -27,10 +27,12 @@ sdc = ["constraints/rochelle_im.sdc"]
 name = "shift"
 sdc = ["constraints/rochelle_im.sdc"]
 
-# Hardened partition, four copies
+# Hardened partition, four copies. The layout is made with the abstract
+# less its M6 obstructions, and carries the partition's own M6 wiring as
+# obstructions of the top over each copy (flow/top_abstract.py).
 [[macro]]
 name = "rochelle_channel"
-lef = "build/rochelle_channel/rochelle_channel_routed.lef"
+lef = "build/rochelle_channel/rochelle_channel_routed_top.lef"
 gds = "build/rochelle_channel/final.gds"
 lib = { slow = "$channel_slow", typical = "$channel_typical", fast = "$channel_fast" }
 
