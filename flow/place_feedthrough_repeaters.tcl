@@ -90,6 +90,7 @@ if {$region eq "margins"} {
 }
 
 set repeater_count 0
+set chain_cells 0
 dict for {side entries} $sides {
     lassign [dict get $columns $side] low high
     set per_row [expr {($high - $low) / $width}]
@@ -125,6 +126,55 @@ dict for {side entries} $sides {
         $repeater setPlacementStatus PLACED
         incr index
         incr repeater_count
+
+        # Move the buffers and inverters between the repeater and the
+        # register before it to that register. Global placement put them
+        # beside the register that the repeater now drives, so the wire ran
+        # from there back to the gap and out again (run T10).
+        set chain {}
+        set cell $repeater
+        while 1 {
+            set inputs {}
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1} {
+                break
+            }
+            set net [[lindex $inputs 0] getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] findMTerm CLK] ne "NULL"} {
+                break
+            }
+            set driver_outputs {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend driver_outputs [$iterm getNet]
+                }
+            }
+            set output [lindex $driver_outputs 0]
+            if {[llength $driver_outputs] != 1 || [$output getITermCount] != 2 || [$output getBTermCount] != 0} {
+                break
+            }
+            lappend chain $driver
+            set cell $driver
+        }
+        if {$driver ne "" && [llength $chain]} {
+            lassign [$driver getLocation] source_x source_y
+            foreach inst $chain {
+                $inst setLocation $source_x $source_y
+                $inst setPlacementStatus PLACED
+                incr chain_cells
+            }
+        }
     }
     puts "feedthrough repeaters, $side side of the $region: [llength $entries] in $rows rows"
 }
+puts "feedthrough repeaters: $chain_cells cells before them moved to their registers"

@@ -55,8 +55,21 @@ foreach inst [$block getInsts] {
 set setup_margin 20
 set hold_margin 6
 global_route -start_incremental
+
+# Repair setup misses first, with no margin, which leaves a level that meets
+# setup untouched. At the top, one register path still missed by 23 ps
+# after global routing (run T11).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set setup_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        incr setup_cells
+    }
+}
+puts "setup repair cells inserted: $setup_cells"
+
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-set hold_buffers 0
+set hold_buffers [expr {-$setup_cells}]
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
         incr hold_buffers
@@ -66,7 +79,7 @@ puts "hold buffers inserted: $hold_buffers"
 
 # Stop when a further round finds nothing to insert, since the last round's
 # database and report then stand
-if {$repair_round > 1 && $hold_buffers == 0} {
+if {$repair_round > 1 && $hold_buffers == 0 && $setup_cells == 0} {
     set file [open $out/${stage}_rounds.txt a]
     puts $file "round $repair_round: no hold buffer inserted, the result of round [expr {$repair_round - 1}] stands"
     close $file
