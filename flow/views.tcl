@@ -8,6 +8,13 @@ set role $::env(VIEW_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $role]
 read_db $out/final.odb
 
+# Write an abstract that keeps every shape unbloated, once, before extraction
+# drops the router's patches. It gives the top the partition's own M6 wiring
+# as its obstructions on that layer (flow/top_abstract.py).
+if {$role eq "slow"} {
+    write_abstract_lef -bloat_factor 0 $out/${design}_routed_shapes.lef
+}
+
 # Read the constraints without port drivers, which write_timing_model would
 # count into every arc, the clock's above all
 rename set_driving_cell ""
@@ -33,12 +40,9 @@ write_spef $out/views_$role.spef
 read_spef $out/views_$role.spef
 write_timing_model -library_name ${design}_$role -cell_name $design $out/${design}_$role.lib
 
-# Write the abstracts once, from the slow session. The second keeps every
-# shape unbloated, and gives the top the partition's own M6 wiring as its
-# obstructions on that layer (flow/top_abstract.py).
+# Write the abstract once, from the slow session
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
-    write_abstract_lef -bloat_factor 0 $out/${design}_routed_shapes.lef
 }
 set clock_arrival [format %.1f [mean_clock_arrival clk]]
 puts "view $role: mean clock arrival $clock_arrival ps, worst setup\
