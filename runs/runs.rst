@@ -197,3 +197,33 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 3,828, 3,942 after repair
      - 13,249 router violations after the 2nd iteration
      - 101,419 die, 1,731 cells
+   * - T10
+     - ``rochelle_im``
+     - 2c62938
+     - detailed routing stopped at its 12th optimization iteration; the partition's own M6 wiring as the top's obstructions (slack and overflow here after global routing and its repair)
+     - +2.3
+     - 0
+     - +16.0 SS, +4.2 FF
+     - 110, 190 after repair
+     - 628 router violations after the 11th iteration, all in the spine south of the gap
+     - 101,419 die, 1,739 cells
+   * - M2
+     - both
+     - 2c62938
+     - ``make signoff``: partition to its views and its sign-off (27 passed, ir open), top through global routing as T10, stopped in detailed routing
+     - +22.2 partition
+     - 0
+     - +5.8 FF partition
+     - 190 top
+     - 0 judged partition
+     - as M1 and T10
+   * - T11
+     - ``rochelle_im``
+     - f787801
+     - feedthrough chains at their stage 1 registers; slack and overflow after global routing and its repair
+     - -23.1
+     - -23.1
+     - +32.6 SS, -12.4 FF
+     - 3, 4 after repair
+     - 4,734 router violations after the first pass
+     - 101,419 die, 1,740 cells
