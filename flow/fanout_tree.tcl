@@ -75,10 +75,13 @@ foreach port $fanout_tree_ports {
             set count [llength $group]
             set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / $count}]
             set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / $count}]
+            # Name the nets apart from the buffers, since a Verilog netlist
+            # cannot hold a wire and a cell of one name (run S5's netlist
+            # stopped Yosys at scan_en_tree_7144)
             set buffer [get_full_name [insert_buffer -buffer_cell $fanout_tree_buffer \
                 -load_pins [lmap entry $group {lindex $entry 0}] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${port}_tree_ -net_name ${port}_tree_]]
+                -buffer_name ${port}_tree_ -net_name ${port}_tree_net_]]
             lappend next [list $buffer/A $x $y]
             incr buffers
         }
