@@ -220,10 +220,40 @@ Each row is one run of the flow or of the sign-off command that decided somethin
    * - T11
      - ``rochelle_im``
      - f787801
-     - feedthrough chains at their stage 1 registers; slack and overflow after global routing and its repair
-     - -23.1
-     - -23.1
-     - +32.6 SS, -12.4 FF
+     - routed, route repair's first round, GDS; feedthrough chains at their stage 1 registers (global route: -23.1 ps, 3 overflow; detailed route: -57.1 ps, hold -43.3 ps at FF)
+     - -7.1
+     - -38.8
+     - +15.1 SS, +0.5 FF
      - 3, 4 after repair
-     - 4,734 router violations after the first pass
-     - 101,419 die, 1,740 cells
+     - 0 router violations
+     - 101,419 die, 1,760 cells
+   * - S4
+     - ``rochelle_channel``
+     - ab47378
+     - sign-off of the partition that T11 reads: 27 passed, ir open
+     - +22.2
+     - 0
+     - +5.8 FF
+     - -
+     - 0 judged
+     - 21,163 die, 5,442 cells
+   * - S5
+     - ``rochelle_im``
+     - ab47378
+     - sign-off of T11 after route repair's first round, all modes
+     - -16.0
+     - -121.8
+     - +0.5 FF
+     - -
+     - 69 judged markers on 210 of 1,050 windows; routing clean; 1 LVS short group
+     - 101,419 die
+   * - F2
+     - both
+     - ab47378
+     - flat timing of T11 and the partition, routed and extracted; ``func`` and ``mbist`` here, ``shift`` passes
+     - -110.3
+     - -1,558.9
+     - +15.1 SS, -4.4 FF
+     - -
+     - -
+     - 178,846 cells linked

@@ -7,10 +7,25 @@ rochelle_channel,core_area_um2,20604.2
 rochelle_channel,die_area_um2,21163.2
 rochelle_channel,excepted_endpoints,0
 rochelle_channel,exceptions,2
-rochelle_channel,hold_slack_ns,0.005846
+rochelle_channel,hold_slack_ns,0.005783
 rochelle_channel,period_ns,0.889
 rochelle_channel,power_mw,114.278
 rochelle_channel,setup_slack_ns,0.022181
 rochelle_channel,synth_cells,39362
 rochelle_channel,timed_endpoints,34404
 rochelle_channel,wire_length_um,236445
+rochelle_im,bench_bins_per_cycle,2
+rochelle_im,bench_latency_cycles,9
+rochelle_im,bench_mbist_cycles,6775
+rochelle_im,cell_area_um2,1532.43
+rochelle_im,core_area_um2,100128
+rochelle_im,die_area_um2,101419
+rochelle_im,excepted_endpoints,14
+rochelle_im,exceptions,6
+rochelle_im,hold_slack_ns,0.000521
+rochelle_im,max_delays_ns,0.4
+rochelle_im,period_ns,0.889
+rochelle_im,setup_slack_ns,-0.015989
+rochelle_im,synth_cells,5122
+rochelle_im,timed_endpoints,13349
+rochelle_im,wire_length_um,317779

@@ -81,6 +81,38 @@ T11 runs the top again from global placement with that change, in a scratch chec
      - -23.1 ps (1 endpoint), -12.4 ps (9 endpoints)
    * - detailed routing, violations after the first pass
      - 5,783
-     -
+     - 4,734
+   * - detailed routing, end
+     - 628 after the 11th iteration, stopped
+     - 0 after 8 iterations, 4,090 s
 
 T11's one setup miss after global routing is ``u_stream_egress0.skid_valid`` to ``u_stream_egress0.output_data[4]``, whose last buffer drives 30.5 fF over a long wire (288.9 ps of slew at the register). The route repair stage now repairs setup with no margin ahead of hold, which changes nothing on a level that meets setup.
+
+T11's detailed routing went from 4,734 violations to 1,080, 1,142, 162 and 11 in its first four optimization iterations, and to 0 in the router's third pass over its stubborn tiles, in 68 minutes. T10 never left its optimization iterations. A scratch run of global and detailed routing on T11's clock tree database with the stock layer shares (M2 0.50, M3 0.30, M4 0.25, M5 0.20, M6 0.20, M7 0.10) left 24 overflow and 2,602 violations after its first pass; it was stopped when T11 finished, so the top keeps its own shares.
+
+After detailed routing, on extracted parasitics:
+
+.. code-block:: text
+
+   stage             detail_route
+   setup WNS         -57.1 ps at SS
+   setup TNS         -338.2 ps
+   setup failing     23 endpoints
+   hold WNS          18.0 ps at SS, -43.3 ps at FF
+   hold failing      11 endpoints
+   router violations 0
+
+Every setup miss runs from ``u_stream_egress0.skid_valid`` or ``u_stream_egress1.skid_valid`` to their output registers. The egress registers of the cube ports stand in the north band, beside the feedthrough's stage 1 registers, which now also hold the 945 cells of the feedthrough's chains. Route repair's setup pass resized 17 cells (15 of them to a faster threshold voltage) and reached +2.9 ps on the routed estimate, and its hold pass inserted 265 buffers.
+
+Route repair's first round then routed the 557 changed nets again with no violation left (948, 128, 106, 3 and 0 after its passes) and ended at -7.1 ps of setup at SS on 10 endpoints (TNS -38.8 ps) and +0.5 ps of hold at FF, in 2,556 s. Its hold was below the stage's 6 ps margin, so a second round started (5 cells resized for setup, 20 hold buffers, 50 nets to route again, 413 violations after the first pass). It was stopped after 28 minutes for lack of time, and the sign-off below ran on the first round's database: the finish stage (filler, 379,575 cells; GDS with the partition's layout merged, 72 s) ran on it in a checkout of ab47378, whose flow files are those of T11.
+
+.. image:: pictures/rochelle_im_t11_routed.png
+   :width: 350
+   :alt: Routed top of run T11
+
+The routed top of run T11 without its supply grid, as ``flow/image.tcl`` drew it (reduced to 700 pixels): the top's M6 obstructions over each copy, the feedthrough's M7 wires over the partitions either side of the spine, and the top's cells in the spine, the stack gap and the north and south margins.
+
+Weaknesses
+----------
+
+Two weaknesses of this scheme are known from reasoning and are not yet covered by a check of the project's own. The top's wires over a partition couple to the partition's wires below them, which neither the partition's sign-off nor flat timing sees, since each level is extracted alone. Within 0.256 um of each partition pin on M6 the top sees no obstruction, though the partition's own wire to the pin lies there. The merged GDS is where both would show, and S5's drc and lvs found markers and a short at the east copies' pin edge and over the partitions (``runs/s5-top-signoff.rst``).
