@@ -34,7 +34,30 @@ define_pdn_grid -name partitions -macro -cells $partition -halo [list $halo_x $h
 set pitch [dict get $pdn_cut_pitch M6]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [list $pitch $pitch]
 
+# Keep the core straps off the partitions on the layers that the top reads
+# without the partition's obstructions. Built across the copies, the M6
+# straps shorted the partition's own M6 wires and pins (run S5: one short
+# group between VDD, VSS and two partition inputs, and 61 spacing and bend
+# markers). The partitions' grid still joins their M6 pins to the M7 straps.
+set keep_outs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo_dbu_x [ord::microns_to_dbu $halo_x]
+    set halo_dbu_y [ord::microns_to_dbu $halo_y]
+    foreach layer_name $pdn_partition_keepout_layers {
+        lappend keep_outs [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer_name] \
+            [expr {[$box xMin] - $halo_dbu_x}] [expr {[$box yMin] - $halo_dbu_y}] \
+            [expr {[$box xMax] + $halo_dbu_x}] [expr {[$box yMax] + $halo_dbu_y}]]
+    }
+}
+
 pdngen
+foreach keep_out $keep_outs {
+    odb::dbObstruction_destroy $keep_out
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -133,6 +133,8 @@ set pdn_straps {
 }
 set pdn_cut_pitch {M6 0.078 M7 0.078 M8 0.114}
 set pdn_pin_layer M9
+# Layers on which the core straps stop at the partitions' halo
+set pdn_partition_keepout_layers {M6}
 
 # Scan: flops left out, flops that must not end a chain, chain count
 set scan_exclude {*reset_synchronizer.stage1 *reset_synchronizer.stage2}
