@@ -1,13 +1,12 @@
 # Feedthrough repeaters
 
-# Insert a repeater ahead of each named register pin and place it beside the
-# spine, in the rows of the gap between the stacked partitions
-# (feedthrough_repeater_region gap), so that the wire from the register
-# before it runs on M7 straight over the partitions; or in the middle of the
-# nearer east or west margin (margins), where the wire runs along the north
-# margin and down the die's edge. The repeaters' order follows their
-# registers' x, so that the wires do not cross. Detailed placement
-# legalizes them.
+# Insert a repeater ahead of each named register pin and place it in the
+# rows of the gap between the stacked partitions (feedthrough_repeater_region
+# gap), in columns above the registers, so that the wires on both sides run
+# on M7 straight over the partitions; or in the middle of the nearer east or
+# west margin (margins), where the wire runs along the north margin and down
+# the die's edge. The repeaters' order follows their registers' x, so that
+# the wires do not cross. Detailed placement legalizes them.
 lassign $feedthrough_repeaters pattern pin_name
 set db_block [ord::get_db_block]
 set core [ord::get_db_core]
@@ -15,6 +14,7 @@ set die [$db_block getDieArea]
 set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set row_height [[[lindex [$db_block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$db_block getRows] 0] getSite] getWidth]
 set row_orients [dict create]
 foreach row [$db_block getRows] {
     dict set row_orients [[$row getBBox] yMin] [$row getOrient]
@@ -74,15 +74,18 @@ if {$region eq "margins"} {
     if {$gap_rows < 1} {
         error "no row in the gap between the stacked partitions"
     }
+    # Keep the columns clear of the spine. Packed beside it (run T11), the
+    # repeaters' wires crowded M7 there, and the router took the spine's M3
+    # instead: 160 um of M3 gave 504 ps of slew at the registers.
+    set spine_clearance [ord::microns_to_dbu 4.0]
     set columns [dict create]
     dict for {side entries} $sides {
-        set side_columns [expr {([llength $entries] + $gap_rows - 1) / $gap_rows}]
         if {$side eq "west"} {
-            set high [expr {$spine_west - $halo}]
-            dict set columns west [list [expr {$high - $side_columns * $width}] $high]
+            dict set columns west [list [expr {$partitions_west + $halo}] \
+                [expr {$spine_west - $spine_clearance - $width}]]
         } else {
-            set low [expr {$spine_east + $halo}]
-            dict set columns east [list $low [expr {$low + $side_columns * $width}]]
+            dict set columns east [list [expr {$spine_east + $spine_clearance}] \
+                [expr {$partitions_east - $halo - $width}]]
         }
     }
 } else {
@@ -97,24 +100,40 @@ dict for {side entries} $sides {
     if {$per_row < 1} {
         error "no room for a repeater in the $side margin"
     }
-    set rows [expr {([llength $entries] + $per_row - 1) / $per_row}]
+    set entries [lsort -integer -index 0 $entries]
     if {$region eq "gap"} {
+        set rows $gap_rows
         set first_row $first_gap_row
     } else {
+        set rows [expr {([llength $entries] + $per_row - 1) / $per_row}]
         set first_row [expr {($die_middle_y - [$core yMin]) / $row_height - $rows / 2}]
     }
+
+    # Put each gap column at the mean x of its registers
+    set column_x {}
+    if {$region eq "gap"} {
+        for {set first 0} {$first < [llength $entries]} {incr first $rows} {
+            set sum 0
+            set members [lrange $entries $first [expr {$first + $rows - 1}]]
+            foreach member $members {
+                incr sum [lindex $member 0]
+            }
+            set x [expr {$sum / [llength $members]}]
+            set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+            lappend column_x [expr {min(max($x, $low), $high)}]
+        }
+    }
     set index 0
-    foreach entry [lsort -integer -index 0 $entries] {
+    foreach entry $entries {
         lassign $entry x inst
         if {$region eq "gap"} {
             # Fill column by column, so that x follows the registers' order
             set row [expr {$first_row + $index % $rows}]
-            set column [expr {$index / $rows}]
+            set location_x [lindex $column_x [expr {$index / $rows}]]
         } else {
             set row [expr {$first_row + $index / $per_row}]
-            set column [expr {$index % $per_row}]
+            set location_x [expr {$low + ($index % $per_row) * $width}]
         }
-        set location_x [expr {$low + $column * $width}]
         set location_y [expr {[$core yMin] + $row * $row_height}]
         set name [$inst getName]/$pin_name
         set buffer [get_full_name [insert_buffer -buffer_cell $feedthrough_repeater_cell -load_pins [list $name] \
