@@ -40,6 +40,32 @@ write_spef $out/views_$role.spef
 read_spef $out/views_$role.spef
 write_timing_model -library_name ${design}_$role -cell_name $design $out/${design}_$role.lib
 
+# Give each data input the slew budget of the view. Its arcs are taken with
+# sharp edges at the pins, so a slow edge from the top costs time inside
+# that the view does not show: 320 ps at an input cost 110 ps in flat
+# timing (run F2). The top's repair and sign-off keep to the budget, in ps.
+set input_slew_budget 80
+if {$input_slew_budget > 0} {
+    set file [open $out/${design}_$role.lib]
+    set lines [split [read $file] \n]
+    close $file
+    set budgeted 0
+    set text {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        lappend text $line
+        if {[regexp {^(\s*)direction : input;} $line -> indent]
+            && ![string match "*clock : true;*" [lindex $lines [expr {$index + 1}]]]} {
+            lappend text "${indent}max_transition : $input_slew_budget;"
+            incr budgeted
+        }
+    }
+    set file [open $out/${design}_$role.lib w]
+    puts -nonewline $file [join $text \n]
+    close $file
+    puts "view $role: slew budget of $input_slew_budget ps on $budgeted inputs"
+}
+
 # Write the abstract once, from the slow session
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
