@@ -56,11 +56,22 @@ set setup_margin 20
 set hold_margin 6
 global_route -start_incremental
 
+# Repair slew and capacitance on the extracted wires, since the detailed
+# router's layers can differ from those that global routing estimated
+repair_design -slew_margin 0 -cap_margin 0
+set design_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        incr design_cells
+    }
+}
+puts "design repair cells inserted: $design_cells"
+
 # Repair setup misses first, with no margin, which leaves a level that meets
 # setup untouched. At the top, one register path still missed by 23 ps
 # after global routing (run T11).
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-set setup_cells 0
+set setup_cells [expr {-$design_cells}]
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
         incr setup_cells
@@ -69,7 +80,7 @@ foreach inst [$block getInsts] {
 puts "setup repair cells inserted: $setup_cells"
 
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-set hold_buffers [expr {-$setup_cells}]
+set hold_buffers [expr {-$setup_cells - $design_cells}]
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
         incr hold_buffers
@@ -79,7 +90,7 @@ puts "hold buffers inserted: $hold_buffers"
 
 # Stop when a further round finds nothing to insert, since the last round's
 # database and report then stand
-if {$repair_round > 1 && $hold_buffers == 0 && $setup_cells == 0} {
+if {$repair_round > 1 && $hold_buffers == 0 && $setup_cells == 0 && $design_cells == 0} {
     set file [open $out/${stage}_rounds.txt a]
     puts $file "round $repair_round: no hold buffer inserted, the result of round [expr {$repair_round - 1}] stands"
     close $file
