@@ -148,6 +148,217 @@ dict for {name iterms} $pins_of_macro {
     incr index
 }
 
+# Give registers whose leaf buffer stands far away a leaf buffer of their
+# own beside them. At the top, the tree's branch points fall on the
+# partitions and legalization moves them to the spine or the die's edge, so
+# the port registers at the ends of the margins were clocked over 170 um of
+# wire, with 276 ps of slew and 70 ps of port skew (run S5). Where no
+# register nearby has a leaf of its own, two new buffers stand in for a
+# leaf buffer and the one above it, driven from the net two levels above
+# the leaf of the nearest such register. The first stands at the corner of
+# the route from that net's driver that lies outside the partitions.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+proc over_partition {x y} {
+    global partition_boxes
+    foreach box $partition_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+if {[info exists clock_stranded_distance]} {
+    set stranded_distance [ord::microns_to_dbu $clock_stranded_distance]
+    set cluster_distance [ord::microns_to_dbu 20.0]
+    set cluster_size 16
+    set leaf_reach [ord::microns_to_dbu 60.0]
+    set stranded {}
+    set parents {}
+    set leaves {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        if {[[$inst getMaster] isBlock] || $net eq "NULL" || ![ungated $net]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $stranded_distance} {
+            lappend stranded [list $x $y $iterm]
+        } else {
+            set parent [input_net $driver]
+            if {$parent eq "" || [set parent_driver [net_driver $parent]] eq ""} {
+                continue
+            }
+            set grandparent [input_net $parent_driver]
+            if {$grandparent ne "" && [set grandparent_driver [net_driver $grandparent]] ne ""} {
+                lassign [$grandparent_driver getLocation] parent_x parent_y
+                lappend parents [list $parent_x $parent_y $grandparent]
+            }
+        }
+    }
+
+    # Note where each free-running leaf net's buffer stands beside a register
+    # or clock gate that it drives, since most port registers sit behind a gate
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            if {[$iterm getInst] ne $driver && abs($x - $driver_x) + abs($y - $driver_y) <= $stranded_distance} {
+                lappend leaves [list $x $y $net]
+            }
+        }
+    }
+    set partition_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend partition_boxes [$inst getBBox]
+        }
+    }
+
+    # Group them by place
+    set stranded [lsort -integer -index 0 $stranded]
+    set taken [dict create]
+    set stranded_buffers 0
+    set stranded_groups {}
+    foreach seed $stranded {
+        lassign $seed seed_x seed_y seed_iterm
+        if {[dict exists $taken $seed_iterm]} {
+            continue
+        }
+        set group {}
+        foreach sink $stranded {
+            lassign $sink x y iterm
+            if {![dict exists $taken $iterm] && [llength $group] < $cluster_size
+                && abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_distance} {
+                lappend group $sink
+                dict set taken $iterm 1
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 0]
+            incr sum_y [lindex $sink 1]
+        }
+        set center_x [expr {$sum_x / [llength $group]}]
+        set center_y [expr {$sum_y / [llength $group]}]
+
+        # Near a register on a leaf of its own, hang one buffer on that
+        # leaf, which clocks the group a buffer later than that register
+        set near ""
+        foreach candidate $leaves {
+            lassign $candidate x y leaf
+            set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+            if {$near eq "" || $distance < $near_distance} {
+                set near $leaf
+                set near_distance $distance
+            }
+        }
+        if {$near ne "" && $near_distance <= $leaf_reach} {
+            set driver $near
+            set locations [list [list $center_x $center_y]]
+            set route "beside a register [format %.1f [ord::dbu_to_microns $near_distance]] um away"
+        } else {
+            set best ""
+            foreach candidate $parents {
+                lassign $candidate x y net
+                set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                    set best_x $x
+                    set best_y $y
+                }
+            }
+            set corners [list [list $best_x $center_y] [list $center_x $best_y] \
+                [list [expr {($best_x + $center_x) / 2}] [expr {($best_y + $center_y) / 2}]]]
+            foreach corner $corners {
+                if {![over_partition {*}$corner]} {
+                    break
+                }
+            }
+            set driver $best
+            set locations [list $corner [list $center_x $center_y]]
+            set route [format "from (%.1f, %.1f) um through (%.1f, %.1f) um" \
+                [ord::dbu_to_microns $best_x] [ord::dbu_to_microns $best_y] \
+                [ord::dbu_to_microns [lindex $corner 0]] [ord::dbu_to_microns [lindex $corner 1]]]
+        }
+        set on [$driver getName]
+        foreach location $locations {
+            set buffer [odb::dbInst_create $block $buffer_master clkbuf_stranded_$stranded_buffers]
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block clknet_stranded_$stranded_buffers]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $driver
+            [$buffer findITerm Y] connect $net
+            set driver $net
+            incr stranded_buffers
+        }
+        foreach sink $group {
+            [lindex $sink 2] connect $net
+        }
+        lappend stranded_groups [list [$buffer getName] [lindex $group 0 2]]
+        puts [format "stranded registers: %2d at (%.1f, %.1f) um on %s %s" [llength $group] \
+            [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y] $on $route]
+    }
+
+    # Remove the clock buffers left without a load
+    set removed 1
+    set removed_buffers 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^BUF} $master]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {[$output getITermCount] == 1 && [$output getBTermCount] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                set removed 1
+                incr removed_buffers
+            }
+        }
+    }
+    puts "stranded registers: [llength $stranded] on $stranded_buffers new buffers, $removed_buffers clock buffers removed"
+}
+
 # Hang the blocks' clock pins on branches of their own
 if {[info exists clock_tree_blocks]} {
     source flow/clock_branches.tcl
@@ -157,6 +368,42 @@ if {[info exists clock_tree_blocks]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# Delay each group of stranded registers that the tree now clocks early,
+# such as those behind a leaf that feeds clock gates, by buffers ahead of its
+# own, until it is within half a buffer of the registers' mean
+if {[info exists stranded_groups]} {
+    proc register_mean_arrival {} {
+        set sum 0.0
+        set count 0
+        foreach pin [sta::all_registers -clock_pins] {
+            if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+                set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+                incr count
+            }
+        }
+        return [expr {$sum / $count}]
+    }
+    set delay_buffers 0
+    foreach entry $stranded_groups {
+        lassign $entry name iterm
+        set sink [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        for {set count 0} {$count < 6} {incr count} {
+            set early [expr {[register_mean_arrival] - [get_property $sink arrival_max_rise]}]
+            if {$early < 12.0} {
+                break
+            }
+            lassign [[$block findInst $name] getLocation] x y
+            insert_buffer -buffer_cell $clock_buffer -load_pins [list $name/A] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clkbuf_stranded_delay_ -net_name clknet_stranded_delay_
+            estimate_parasitics -placement
+            incr delay_buffers
+        }
+        puts [format "stranded registers on %s: %.1f ps before the mean" $name $early]
+    }
+    puts "stranded registers: $delay_buffers delay buffers"
+}
 
 # Balance the tree and the blocks' branches to the blocks' own insertion
 # delay. The root delay moves every register alike, so the reference pin

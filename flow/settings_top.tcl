@@ -170,6 +170,10 @@ set corner_macro_libs [dict create \
     fast [list build/$partition/${partition}_fast.lib]]
 set clock_tree_blocks [list $partition]
 
+# Registers farther than this from their leaf clock buffer get one of their
+# own beside them, in um
+set clock_stranded_distance 30.0
+
 # Clock branches of the partitions: the longest wire between two of their
 # buffers, and the most buffers that may delay the registers' tree
 set branch_step 60.0
