@@ -257,3 +257,43 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - 178,846 cells linked
+   * - T13
+     - ``rochelle_im``
+     - e850d36 + fanout tree net names
+     - detailed routing stopped in its second iteration (slack and overflow after global routing)
+     - -18.9
+     - -
+     - -
+     - 6
+     - 1,214 router violations after the 1st iteration
+     - 101,419 die
+   * - T14
+     - ``rochelle_im``
+     - e3953a2 to 90e2ac9
+     - routed, route repair's first round, GDS; grid off the partitions, feedthrough columns, 80 ps partition input budget (global route: -0.6 ps, no overflow; detailed route: -68.6 ps, hold -8.2 ps at FF)
+     - -20.3
+     - -
+     - -2.9 FF
+     - 0
+     - 0 router violations
+     - 101,419 die
+   * - S6
+     - ``rochelle_im``
+     - 92310cd
+     - sign-off of T14, all modes; drc, levels and the verdict not read (machine replaced)
+     - -36.1
+     - -183
+     - -2.9 FF
+     - -
+     - LVS clean; drc not read
+     - 101,419 die
+   * - T15
+     - ``rochelle_im``
+     - 92310cd
+     - routed, route repair's first round, on T14's placement; clock tree with stranded registers on nearby leaf nets (global route: -10.3 ps, no overflow)
+     - -49.5
+     - -
+     - +4.6 FF
+     - 0
+     - 0 router violations
+     - 101,419 die
