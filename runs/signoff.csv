@@ -7,7 +7,7 @@ rochelle_channel,core_area_um2,20604.2
 rochelle_channel,die_area_um2,21163.2
 rochelle_channel,excepted_endpoints,0
 rochelle_channel,exceptions,2
-rochelle_channel,hold_slack_ns,0.005783
+rochelle_channel,hold_slack_ns,0.005846
 rochelle_channel,period_ns,0.889
 rochelle_channel,power_mw,114.278
 rochelle_channel,setup_slack_ns,0.022181
