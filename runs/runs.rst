@@ -297,3 +297,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0 router violations
      - 101,419 die
+   * - M3
+     - both
+     - 92310cd
+     - ``make signoff`` on a new machine: partition to its views and its sign-off (27 passed, ir open), top through global routing as T15, detailed routing running when recorded
+     - +22.2 partition, -10.3 top at global route
+     - 0
+     - +5.8 FF partition
+     - 0 top
+     - 0 judged partition
+     - 21,163 and 101,419 die
