@@ -17,15 +17,16 @@ rochelle_channel,wire_length_um,236445
 rochelle_im,bench_bins_per_cycle,2
 rochelle_im,bench_latency_cycles,9
 rochelle_im,bench_mbist_cycles,6775
-rochelle_im,cell_area_um2,1532.43
+rochelle_im,cell_area_um2,1564.58
 rochelle_im,core_area_um2,100128
 rochelle_im,die_area_um2,101419
 rochelle_im,excepted_endpoints,14
 rochelle_im,exceptions,6
-rochelle_im,hold_slack_ns,0.000521
+rochelle_im,hold_slack_ns,0.005646
 rochelle_im,max_delays_ns,0.4
 rochelle_im,period_ns,0.889
-rochelle_im,setup_slack_ns,-0.015989
+rochelle_im,power_mw,465.897
+rochelle_im,setup_slack_ns,-0.059397
 rochelle_im,synth_cells,5122
 rochelle_im,timed_endpoints,13349
-rochelle_im,wire_length_um,317779
+rochelle_im,wire_length_um,367523
