@@ -31,3 +31,9 @@ fakeregfile_64x64 = 0.8
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 2.0
+
+# Outline at 50% utilization: 9,170 um2 of cells, taps and macros after
+# routing (44.5% of the 136.08 x 155.52 um outline's core) over a 50% core
+[[goal]]
+figure = "die_area_um2"
+max = 19000

@@ -65,3 +65,9 @@ max = 10
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 10000
+
+# Die outline: four partitions at 50% utilization (19,000 um2 each at most),
+# the 11.7 um spine, the 6.9 um gap between stacked copies and the edge bands
+[[goal]]
+figure = "die_area_um2"
+max = 92000
