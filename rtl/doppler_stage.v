@@ -9,22 +9,34 @@ module doppler_stage (
     output wire         out_valid
 );
 
-    // Load the data only with a valid beat
-    wire data_clk;
-
-    clock_gate u_clock_gate (
-        .clk       (clk),
-        .enable    (in_valid),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (data_clk)
-    );
+    // Load the data only with a valid beat, through one clock gate for each
+    // group of 16 bits. A single gate for all 256 registers sat at the root of
+    // a gated subtree about 190 ps deep, so its enable, from an input port,
+    // had to arrive that much ahead of the registers' clock (top setup report
+    // of the global route of run T15). A gate of 16 registers stands beside
+    // them with a shallow subtree.
+    localparam GROUP = 16;
 
     reg [255:0] data;
 
-    always @(posedge data_clk) begin
-        data <= in_data;
-    end
+    genvar g;
+    generate
+        for (g = 0; g < 256 / GROUP; g = g + 1) begin : g_group
+            wire data_clk;
+
+            clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (in_valid),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                data[g * GROUP +: GROUP] <= in_data[g * GROUP +: GROUP];
+            end
+        end
+    endgenerate
 
     // Keep the valid bit on the free-running clock
     reg valid;

@@ -181,6 +181,18 @@ module mbist_controller (
     assign channel_low_select  = session ? 3'b010 : 3'b101;
     assign channel_high_select = session ? 3'b110 : 3'b001;
 
+    // The next request and done, decoded from the state, the drain count and
+    // the enable alone. They equal (next_state != IDLE) and (next_state ==
+    // DONE), but leave out the test position, which decides only between RUN
+    // and DRAIN: taken through next_state, the cone from phase, element, op
+    // and address to done missed setup at the top by 59.4 ps at SS (route
+    // repair of the top in run M3, slack report of its sign-off).
+    wire request_next;
+    wire done_next;
+    assign request_next = mbist_enable & (((state == IDLE) & (mbist_ready == 4'b0000)) |
+                                          (state == WAIT) | (state == RUN) | (state == DRAIN) | (state == DONE));
+    assign done_next    = mbist_enable & (((state == DRAIN) & (drain_count == DRAIN_LAST)) | (state == DONE));
+
     reg        request;
     reg        done;
     reg        command_write;
@@ -195,8 +207,8 @@ module mbist_controller (
             command_read  <= 1'b0;
             select        <= 12'd0;
         end else begin
-            request       <= (next_state != IDLE);
-            done          <= (next_state == DONE);
+            request       <= request_next;
+            done          <= done_next;
             command_write <= issue & op_write;
             command_read  <= issue & ~op_write;
             if (issue) begin

@@ -30,7 +30,10 @@ module stream_egress (
     assign accept      = channel_tvalid & ready;
     assign output_free = ~output_valid | cube_tready;
     assign output_load = output_free & (skid_valid | accept);
-    assign skid_load   = accept & ~output_free;
+    // The skid register loads every accepted beat, and is read only when the
+    // output register was not free, so its gate's enable does not wait for
+    // cube_tready, an input port
+    assign skid_load   = accept;
 
     wire skid_valid_next;
     assign skid_valid_next = (skid_valid | accept) & ~output_free;
@@ -47,17 +50,14 @@ module stream_egress (
         end
     end
 
-    // Load the data registers on gated clocks
-    wire output_clk;
-    wire skid_clk;
+    // Load the data registers on gated clocks: the skid register through one
+    // gate, the output register through one gate for each of four groups of
+    // bits, so that each gate stands beside its registers with a shallow
+    // subtree and its enable, which waits for cube_tready, an input port,
+    // need not arrive far ahead of the registers' clock
+    localparam GATES = 4;
 
-    clock_gate u_output_gate (
-        .clk       (clk),
-        .enable    (output_load),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (output_clk)
-    );
+    wire skid_clk;
 
     clock_gate u_skid_gate (
         .clk       (clk),
@@ -75,24 +75,45 @@ module stream_egress (
         skid_beat <= beat;
     end
 
-    // Reset tlast and the marks, so that no control output is unknown after reset
-    always @(posedge output_clk) begin
-        if (!rst_n) begin
-            output_control <= 3'd0;
-        end else if (skid_valid) begin
-            output_control <= skid_beat[66:64];
-        end else begin
-            output_control <= beat[66:64];
-        end
-    end
+    genvar g;
+    generate
+        for (g = 0; g < GATES; g = g + 1) begin : g_output
+            localparam LOW  = g * 64 / GATES;
+            localparam HIGH = (g + 1) * 64 / GATES - 1;
 
-    always @(posedge output_clk) begin
-        if (skid_valid) begin
-            output_data <= skid_beat[63:0];
-        end else begin
-            output_data <= beat[63:0];
+            wire output_clk;
+
+            clock_gate u_output_gate (
+                .clk       (clk),
+                .enable    (output_load),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (output_clk)
+            );
+
+            always @(posedge output_clk) begin
+                if (skid_valid) begin
+                    output_data[HIGH:LOW] <= skid_beat[HIGH:LOW];
+                end else begin
+                    output_data[HIGH:LOW] <= beat[HIGH:LOW];
+                end
+            end
+
+            // Reset tlast and the marks, so that no control output is unknown
+            // after reset. They go with the last group.
+            if (g == GATES - 1) begin : g_control
+                always @(posedge output_clk) begin
+                    if (!rst_n) begin
+                        output_control <= 3'd0;
+                    end else if (skid_valid) begin
+                        output_control <= skid_beat[66:64];
+                    end else begin
+                        output_control <= beat[66:64];
+                    end
+                end
+            end
         end
-    end
+    endgenerate
 
     assign channel_tready = ready;
     assign cube_tvalid    = output_valid;

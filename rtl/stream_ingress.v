@@ -48,7 +48,10 @@ module stream_ingress #(
     assign accept      = range_tvalid & ready;
     assign output_free = ~output_valid | channel_tready;
     assign output_load = output_free & (skid_valid | accept);
-    assign skid_load   = accept & ~output_free;
+    // The skid register loads every accepted beat, and is read only when the
+    // output register was not free, so its gate's enable does not wait for
+    // the partition's ready
+    assign skid_load   = accept;
 
     wire skid_valid_next;
     assign skid_valid_next = (skid_valid | accept) & ~output_free;
@@ -65,17 +68,14 @@ module stream_ingress #(
         end
     end
 
-    // Load the data registers on gated clocks
-    wire output_clk;
-    wire skid_clk;
+    // Load the data registers on gated clocks: the skid register through one
+    // gate, the output register through one gate for each of four groups of
+    // bits, so that each gate stands beside its registers with a shallow
+    // subtree and its enable, which waits for range_tvalid, an input port,
+    // need not arrive far ahead of the registers' clock
+    localparam GATES = 4;
 
-    clock_gate u_output_gate (
-        .clk       (clk),
-        .enable    (output_load),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (output_clk)
-    );
+    wire skid_clk;
 
     clock_gate u_skid_gate (
         .clk       (clk),
@@ -92,13 +92,31 @@ module stream_ingress #(
         skid_beat <= beat;
     end
 
-    always @(posedge output_clk) begin
-        if (skid_valid) begin
-            output_beat <= skid_beat;
-        end else begin
-            output_beat <= beat;
+    genvar g;
+    generate
+        for (g = 0; g < GATES; g = g + 1) begin : g_output
+            localparam LOW  = g * 66 / GATES;
+            localparam HIGH = (g + 1) * 66 / GATES - 1;
+
+            wire output_clk;
+
+            clock_gate u_output_gate (
+                .clk       (clk),
+                .enable    (output_load),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (output_clk)
+            );
+
+            always @(posedge output_clk) begin
+                if (skid_valid) begin
+                    output_beat[HIGH:LOW] <= skid_beat[HIGH:LOW];
+                end else begin
+                    output_beat[HIGH:LOW] <= beat[HIGH:LOW];
+                end
+            end
         end
-    end
+    endgenerate
 
     assign range_tready   = ready;
     assign channel_tvalid = output_valid;
