@@ -24,7 +24,8 @@ module mbist_controller (
     localparam DONE  = 3'd4;
 
     // Wait eight cycles after the last command before raising done. Its compare sets the
-    // fail bit five cycles after the command leaves this block.
+    // fail bit five cycles after the command leaves this block, and the top's two fail
+    // registers bring it to its pin two cycles later.
     localparam DRAIN_LAST = 3'd7;
 
     reg [2:0] state;

@@ -133,20 +133,41 @@ module rochelle_im (
         .mbist_done    (mbist_done)
     );
 
-    // Register the fail bits and error flags beside their pins, because the wires from the far
-    // partitions to the outer ends of the south edge take most of a cycle.
+    // Register the fail bits and error flags twice: beside each partition's
+    // pins in the spine, and beside the top's pins at the east end of the
+    // south edge. In one stage the wire from the north-west partition to
+    // those pins, about 340 um, missed setup by 147 ps at SS after the top's
+    // clock tree on the 50% outline (fail_register[38]). The second stage
+    // delays a fail bit by one cycle: it reaches its pin seven cycles after
+    // its command leaves the MBIST controller, within the eight cycles that
+    // the controller waits before raising done.
     wire [51:0] channel_fail;
     wire [3:0]  channel_error;
+    reg  [12:0] fail_near0;
+    reg  [12:0] fail_near1;
+    reg  [12:0] fail_near2;
+    reg  [12:0] fail_near3;
+    reg  [3:0]  error_near;
     reg  [51:0] fail_register;
     reg  [3:0]  error_register;
 
     always @(posedge clk) begin
         if (!sync_rst_n) begin
+            fail_near0     <= 13'd0;
+            fail_near1     <= 13'd0;
+            fail_near2     <= 13'd0;
+            fail_near3     <= 13'd0;
+            error_near     <= 4'd0;
             fail_register  <= 52'd0;
             error_register <= 4'd0;
         end else begin
-            fail_register  <= channel_fail;
-            error_register <= channel_error;
+            fail_near0     <= channel_fail[12:0];
+            fail_near1     <= channel_fail[25:13];
+            fail_near2     <= channel_fail[38:26];
+            fail_near3     <= channel_fail[51:39];
+            error_near     <= channel_error;
+            fail_register  <= {fail_near3, fail_near2, fail_near1, fail_near0};
+            error_register <= error_near;
         end
     end
 
