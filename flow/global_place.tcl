@@ -65,6 +65,12 @@ if {[info exists feedthrough_repeaters]} {
     source flow/place_feedthrough_repeaters.tcl
 }
 
+# Give each long leg between a partition pin and the top's registers its
+# repeaters along the spine and the margins
+if {[info exists leg_repeater_pins]} {
+    source flow/place_leg_repeaters.tcl
+}
+
 # Move each collar cell beside the macro pin that it connects to, or else to
 # the middle of its channel, and hold it there while the rest is placed again
 set halo [ord::microns_to_dbu [lindex $macro_halo 0]]
@@ -100,6 +106,11 @@ foreach channel $channels {
 if {[llength $held]} {
     global_placement -timing_driven -routability_driven -density $place_density -incremental
     foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+if {[info exists leg_held]} {
+    foreach inst $leg_held {
         $inst setPlacementStatus PLACED
     }
 }

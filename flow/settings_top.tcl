@@ -27,8 +27,8 @@ set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
-set die_width 294.192
-set die_height 344.736
+set die_width 278.64
+set die_height 327.456
 set core_margin {0.864 1.08}
 set site asap7sc7p5t
 set macro_libs $synth_macro_libs
@@ -38,18 +38,18 @@ set macro_halo {1.08 1.08}
 # Partition copies: instance, origin and orientation. Origins lie on the
 # 0.432 um grid and on the 0.064 um M6 grid (a multiple of 1.728 um in y),
 # so that the partitions' M6 pins stay on the top's M6 tracks: with the
-# north pair at 175.392 um, half an M6 pitch off, the detailed router found
+# north pair half an M6 pitch off (at 175.392 um in the first outline), half an M6 pitch off, the detailed router found
 # no path to some of their pins (DRT-0255, run T8). The spine is 11.664 um
 # and the stacked copies stand 6.912 um apart.
 # The east and west margins of 5.184 um, widened for the Doppler feedthrough
 # in run T4 before M7 had tracks over the partitions, are kept.
-set partition_width 136.08
-set partition_height 155.52
+set partition_width 128.304
+set partition_height 146.88
 set partition_copies {
     u_channel0 {5.184 13.824} R0
-    u_channel1 {152.928 13.824} MY
-    u_channel2 {5.184 176.256} R0
-    u_channel3 {152.928 176.256} MY
+    u_channel1 {145.152 13.824} MY
+    u_channel2 {5.184 167.616} R0
+    u_channel3 {145.152 167.616} MY
 }
 
 # Pins by interface from west to east, as fractions of the die width. A
@@ -86,12 +86,12 @@ set spine_keepouts {}
 # nearest free row, often far from their nets.
 set cell_bands {
     {1.08 12.744}
-    {170.424 175.176}
-    {332.856 343.44}
+    {161.784 166.536}
+    {315.576 326.376}
 }
 # Columns where cells stay where global placement put them: the spine
 set cell_columns {
-    {141.264 152.928}
+    {133.488 145.152}
 }
 
 # Port registers beside their pins: the margin rows that they may fill from
@@ -108,12 +108,41 @@ set feedthrough_repeaters {u_doppler_stage2.data* D}
 set feedthrough_repeater_cell BUFx4f_ASAP7_75t_R
 set feedthrough_repeater_region gap
 
-# Cells placed by hand before global placement, in the middle of the spine:
-# the reset synchronizer, whose output must reach both edges within a cycle,
-# and the MBIST controller, whose command bus reaches all four partitions
+# Long legs between the partitions' stream pins and the top's registers: a
+# repeater beside the pin in the spine and one every step along the wire
+# (flow/place_leg_repeaters.tcl)
+set leg_repeater_pins {in_* out_*}
+set leg_repeater_cell BUFx4f_ASAP7_75t_R
+set leg_repeater_step 70.0
+
+# Cells placed by hand before global placement. The reset synchronizer in
+# the middle of the spine, whose output must reach both edges within a cycle.
+# The MBIST controller in the south margin at the foot of the spine: held at
+# the middle of the spine, where the stack gap's rows cannot hold it, its
+# cells spread along the gap and its own counters missed setup by 95 ps
+# after the clock tree on the 50% outline. The first fail register stage of
+# each partition in the spine beside its status pins.
+# Each stream's ingress and egress stand in the margin at the middle of their
+# pins, so that the long leg of each stream is the wire between the module
+# and the partition pin, which gets the leg repeaters. Left to the placer,
+# the egress's skid registers and output multiplexers of the south pair stood
+# in the stack gap, and a placement buffer there drove 160 um up to the
+# output register in the north margin (global placement of this outline).
 set placed_cells {
-    u_reset_synchronizer.stage* {147.096 172.368}
-    u_mbist_controller.* {147.096 172.368}
+    u_reset_synchronizer.stage* {139.32 163.728}
+    u_mbist_controller.* {139.32 6.912}
+    fail_near0* {135.072 87.264}
+    fail_near1* {142.128 87.264}
+    fail_near2* {135.072 241.056}
+    fail_near3* {142.128 241.056}
+    u_stream_ingress2.* {73.84 6.912}
+    u_stream_ingress0.* {93.76 6.912}
+    u_stream_ingress1.* {184.88 6.912}
+    u_stream_ingress3.* {204.8 6.912}
+    u_stream_egress2.* {73.84 320.976}
+    u_stream_egress0.* {93.76 320.976}
+    u_stream_egress1.* {184.88 320.976}
+    u_stream_egress3.* {204.8 320.976}
 }
 
 # Taps
@@ -128,8 +157,8 @@ set pdn_straps {
     M5 0.12 0.072 5.4 0.3
     M6 0.288 0.096 5.4 0.513
     M7 0.544 0.352 10.8 2.0
-    M8 1.6 1.6 21.6 4.0
-    M9 1.6 1.6 21.6 4.0
+    M8 1.6 1.0 5.4 4.0
+    M9 1.6 1.0 5.4 4.0
 }
 set pdn_cut_pitch {M6 0.078 M7 0.078 M8 0.114}
 set pdn_pin_layer M9
