@@ -45,9 +45,9 @@ The stream and Doppler budgets are the specification's. The others are set by th
      - 4,000 in
      - In shift the chip's test controller gets 40% of the 10 ns period at each end. Outside shift the chains are not read, and a small budget leaves the time to the wire from the south edge to a chain's first register deep in a partition
    * - ``scan_out``
-     - 200 out
+     - 100 out
      - 4,000 out
-     - As ``scan_in``
+     - As ``scan_in``. Outside shift nothing samples it, and the chains of the north pair run about 340 um from the partition's pin to the west end of the south edge, which 200 ps did not leave time for on the 50% outline
    * - ``rst_n``
      - asynchronous, 400 max
      - 4,000 in
@@ -72,7 +72,7 @@ The stream and Doppler budgets are the specification's. The others are set by th
 Partition
 ---------
 
-The partition's budgets follow from the top's floorplan, as the flow sets it: a partition of 136.08 x 155.52 um, four copies in a die of 294.192 x 344.736 um, an 11.664 um spine and 6.912 um between the stacked copies, whose south edges stand at 13.824 and 176.256 um. The partition's ports are on its east edge, which faces the spine: ``in_`` at 25 to 45% of its height (39 to 70 um), ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55% (70 to 86 um), and ``out_`` at 55 to 75% (86 to 117 um). The top's ingress registers and decoders are in the south margin under their ``range`` pins, the egress registers in the north margin under their ``cube`` pins, and the MBIST controller at the south end of the spine. Each partition has its own reset register, which should stand beside it, but its budget is taken as the controller's so that the register can stand anywhere along the spine. The scan and test pins are at the west end of the south edge (1 to 20% of the width), and the MBIST and status pins at its east end (80 to 99%). The top's global router sees no track over a partition, so the top's wires to a partition run up the spine.
+The partition's budgets follow from the top's floorplan, as the flow sets it: a partition of 128.304 x 146.88 um, four copies in a die of 278.64 x 327.456 um, an 11.664 um spine and 6.912 um between the stacked copies, whose south edges stand at 13.824 and 167.616 um. The partition's ports are on its east edge, which faces the spine: ``in_`` at 25 to 45% of its height (36.7 to 66.1 um), ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55% (66.1 to 80.8 um), and ``out_`` at 55 to 75% (80.8 to 110.2 um). The top's ingress registers and decoders are in the south margin under their ``range`` pins, the egress registers in the north margin under their ``cube`` pins, and the MBIST controller at the south end of the spine. Each partition has its own reset register, which should stand beside it, but its budget is taken as the controller's so that the register can stand anywhere along the spine. The scan and test pins are at the west end of the south edge (1 to 20% of the width), and the MBIST and status pins at its east end (80 to 99%). The top's global router sees no track over a partition, so the top's wires to a partition run up the spine.
 
 Wire delay comes from an optimally buffered wire on M4 to M6 (0.017 kOhm/um and 0.179 fF/um on average, from the platform's RC), timed in OpenSTA with the SS Liberty and 5% derates. The wire is launched by ``SDFHx1_ASAP7_75t_R`` through ``BUFx12f_ASAP7_75t_R`` repeaters, and the receiving register's setup time includes the effect of the slower slew. Above 100 um the arrival after the clock edge is close to t(L) = 92 ps + 0.6 ps/um x L.
 

@@ -405,6 +405,183 @@ if {[info exists stranded_groups]} {
     puts "stranded registers: $delay_buffers delay buffers"
 }
 
+# Registers that the tree left on a net which also drives clock buffers get
+# a leaf buffer of their own beside them. On such a net, which spans the
+# tree's branch points, a register of the first partition on this outline
+# saw 82.9 ps of clock slew at TT against 60 (u_interpolator_high.valid_4,
+# on a level-2 net spanning 90 um).
+proc drives_clock_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set trunk_buffers 0
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[[$inst getMaster] isBlock] || $net eq "NULL" || ![drives_clock_buffers $net]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $clock_buffer -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_trunk_leaf_ -net_name clknet_trunk_leaf_
+    incr trunk_buffers
+}
+puts "registers on trunk nets: $trunk_buffers given a leaf buffer"
+
+# Registers at the ports whose clock arrives more than port_register_late ps
+# after the mean of the port registers are clocked from the net two levels
+# above their leaf, through a buffer of their own beside them, which takes
+# one buffer stage and the leaf's wire off their insertion delay. The
+# partition's port skew limit counts each port register's distance from
+# that mean, and the collars' mismatch registers in the north-west channel
+# stood 47.6 ps late at SS (first partition on this outline).
+if {[info exists port_register_late]} {
+    estimate_parasitics -placement
+    # Registers whose data or scan input an input port reaches through
+    # logic, and registers that reach an output port through logic, as the
+    # sign-off's port skew counts them. The synchronous reset counts, so
+    # every register that resets is a port register; the clock and the test
+    # controls are left out; the scan chains' ports count, so the chains'
+    # first and last registers are port registers too.
+    set port_registers [dict create]
+    proc port_sequential {inst} {
+        return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+    }
+    set visited [dict create]
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getNet] eq "NULL" || [string match {*clk*} $name]
+            || $name eq "scan_en" || $name eq "test_mode"} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend frontier [$bterm getNet]
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $visited [$net getName]]} {
+                continue
+            }
+            dict set visited [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {[port_sequential $inst]} {
+                    if {[[$iterm getMTerm] getName] in {D SI}} {
+                        dict set port_registers [$inst getName] $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    set visited [dict create]
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            lappend frontier [$bterm getNet]
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $visited [$net getName]]} {
+                continue
+            }
+            dict set visited [$net getName] 1
+            set driver [net_driver $net]
+            if {$driver eq "" || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            if {[port_sequential $driver]} {
+                dict set port_registers [$driver getName] $driver
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend next [$input getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    set arrivals {}
+    set sum 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set name [[$iterm getInst] getName]
+        if {![dict exists $port_registers $name] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals [list $name $arrival]
+        set sum [expr {$sum + $arrival}]
+    }
+    set port_mean [expr {$sum / max(1, [llength $arrivals])}]
+    set rehung 0
+    foreach entry $arrivals {
+        lassign $entry name arrival
+        if {$arrival <= $port_mean + $port_register_late} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set clock_iterm [$inst findITerm CLK]
+        set leaf_driver [net_driver [$clock_iterm getNet]]
+        if {$leaf_driver eq "" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+            continue
+        }
+        set parent [input_net $leaf_driver]
+        if {$parent eq "" || [set parent_driver [net_driver $parent]] eq ""
+            || ![regexp {^BUF} [[$parent_driver getMaster] getName]]} {
+            continue
+        }
+        set grandparent [input_net $parent_driver]
+        if {$grandparent eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_early_$rehung]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_port_early_$rehung]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $grandparent
+        [$buffer findITerm Y] connect $net
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        incr rehung
+        puts [format "port register %s at %.1f ps, %.1f ps after the mean: clocked from %s" \
+            $name $arrival [expr {$arrival - $port_mean}] [$grandparent getName]]
+    }
+    puts [format "port registers: %d, mean arrival %.1f ps, %d clocked two levels up" \
+        [llength $arrivals] $port_mean $rehung]
+    estimate_parasitics -placement
+}
+
 # Balance the tree and the blocks' branches to the blocks' own insertion
 # delay. The root delay moves every register alike, so the reference pin
 # that the constraints chose stays at the mean.
@@ -446,6 +623,12 @@ foreach bin [lsort -integer [dict keys $bins]] {
     puts $file [format "  %4d ps %6d" $bin [dict get $bins $bin]]
 }
 close $file
+
+# Insertion delay and skew by group: the partitions' clock pins, the clock
+# gates, and the registers of each band and column of the floorplan
+if {[info exists cell_bands]} {
+    source flow/report_clock_groups.tcl
+}
 foreach scene {slow fast} {
     report_clock_latency -scenes $scene -digits 1 >> $report_path
     report_clock_skew -setup -scenes $scene -digits 1 >> $report_path

@@ -55,6 +55,33 @@ if {$matched != $found} {
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
+
+# The distance to move a macro east so that its pin edge stands clear of the
+# vertical supply straps of macro_edge_strap_layer. A strap over the pin edge
+# takes that layer's access to the pins, and the router then reached them
+# with M4 shapes 38 nm from the ends of the macro's M4 supply pins, against
+# the deck's 40 nm (M4.S.2 at u_sample_buffer.u_collar2 in runs S5 and M3, and
+# in the full M4 check of this outline's first routed partition).
+proc edge_shift {edge} {
+    global pdn_straps macro_edge_strap_layer macro_edge_strap_clearance macro_grid
+    set core_x [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+    foreach {layer width spacing pitch offset} $pdn_straps {
+        if {$layer ne $macro_edge_strap_layer} {
+            continue
+        }
+        set low [expr {$offset - $macro_edge_strap_clearance}]
+        set high [expr {$offset + 2 * $width + $spacing + $macro_edge_strap_clearance}]
+        set grid_x [lindex $macro_grid 0]
+        for {set shift 0.0} {$shift < $pitch + $grid_x} {set shift [expr {$shift + $grid_x}]} {
+            set position [expr {fmod($edge + $shift - $core_x, $pitch)}]
+            if {($position < $low || $position > $high) && ($position - $pitch < $low || $position - $pitch > $high)} {
+                return $shift
+            }
+        }
+        error "no place clear of the $layer straps for a macro edge at $edge"
+    }
+    error "no $macro_edge_strap_layer straps in pdn_straps"
+}
 proc place_band {band y} {
     global macros macro_grid macro_channel channels
     lassign $macro_grid grid_x grid_y
@@ -71,6 +98,7 @@ proc place_band {band y} {
                 lassign [lrange $items 1 2] role index
                 set inst [dict get $macros $role $index]
                 set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+                set x [expr {$x + [edge_shift [snap [expr {$x + $width}] $grid_x]]}]
                 place_macro -macro_name [$inst getName] -orientation MY \
                     -location [list [snap $x $grid_x] [snap $y $grid_y]]
                 set box [$inst getBBox]
@@ -83,6 +111,22 @@ proc place_band {band y} {
                 lassign [lrange $items 1 3] role west east
                 set west_inst [dict get $macros $role $west]
                 set width [ord::dbu_to_microns [[$west_inst getMaster] getWidth]]
+                # Both pin edges of the pair clear of the straps
+                set shift 0.0
+                while 1 {
+                    set west_edge [snap [expr {$x + $shift + $width}] $grid_x]
+                    set east_edge [snap [expr {$west_edge + $macro_channel}] $grid_x]
+                    set west_shift [edge_shift $west_edge]
+                    set east_shift [edge_shift $east_edge]
+                    if {$west_shift == 0.0 && $east_shift == 0.0} {
+                        break
+                    }
+                    set shift [expr {$shift + max($west_shift, $east_shift)}]
+                    if {$shift > 10.0} {
+                        error "no place for the pair $role $west $east clear of the straps"
+                    }
+                }
+                set x [expr {$x + $shift}]
                 place_macro -macro_name [$west_inst getName] -orientation MY \
                     -location [list [snap $x $grid_x] [snap $y $grid_y]]
                 set x [expr {$x + $width + $macro_channel}]

@@ -13,8 +13,8 @@ set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
-set die_width 136.08
-set die_height 155.52
+set die_width 128.304
+set die_height 146.88
 set core_margin {0.864 1.08}
 set site asap7sc7p5t
 set macro_libs $synth_macro_libs
@@ -24,6 +24,9 @@ set macro_lefs [list \
 set macro_grid {0.054 0.048}
 set macro_halo {1.08 1.08}
 set macro_channel 10.0
+# Macro pin edges stand this far clear of the vertical supply straps
+set macro_edge_strap_layer M5
+set macro_edge_strap_clearance 0.3
 set collar_pattern {^(.*\.u_collar\d*)\.}
 set collar_reach 10.0
 
@@ -69,7 +72,7 @@ set tap_distance 25
 set rail_width 0.018
 set rail_pitch 0.54
 set pdn_straps {
-    M5 0.12 0.072 5.4 0.3
+    M5 0.12 0.072 2.7 0.3
     M6 0.288 0.096 5.4 0.513
 }
 set pdn_pin_layer M6
@@ -82,6 +85,10 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_port_edge east
+
+# Clock tree: port registers clocked later than this after the port
+# registers' mean, in ps, are clocked from two levels above their leaf
+set port_register_late 20.0
 
 # Placement
 set signal_layers M2-M6
