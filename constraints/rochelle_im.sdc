@@ -84,22 +84,17 @@ set ports [get_ports {mbist_fail[*] status_error[*]}]
 set_output_delay {*}$outside -max 200 $ports
 set_output_delay {*}$outside -min 0 $ports
 
-# Scan chains, with the tester's shift budget in shift. In func and mbist
-# nothing samples scan_out, which carries the last register of a chain; its
-# budget there only bounds the wire, 100 ps, since the chains of the north
-# pair run about 340 um from the partition's pin to the west end of the
-# south edge (-58.2 ps against 200 ps at the top's global route on the 50%
-# outline, u_channel2/scan_out[7] to scan_out[27]).
+# Scan chains, with the tester's shift budget in shift. Outside shift the
+# chains are not read; 200 ps is the least output budget that the sign-off
+# accepts for a port (a trial of 100 ps for scan_out failed its sdc check).
 if {$sdc_mode eq "shift"} {
     set scan_budget 4000
-    set scan_out_budget 4000
 } else {
     set scan_budget 200
-    set scan_out_budget 100
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous MBIST start

@@ -45,9 +45,9 @@ The stream and Doppler budgets are the specification's. The others are set by th
      - 4,000 in
      - In shift the chip's test controller gets 40% of the 10 ns period at each end. Outside shift the chains are not read, and a small budget leaves the time to the wire from the south edge to a chain's first register deep in a partition
    * - ``scan_out``
-     - 100 out
+     - 200 out
      - 4,000 out
-     - As ``scan_in``. Outside shift nothing samples it, and the chains of the north pair run about 340 um from the partition's pin to the west end of the south edge, which 200 ps did not leave time for on the 50% outline
+     - As ``scan_in``. The chains of the north pair run about 340 um from the partition's pin to the west end of the south edge; a budget of 100 ps outside shift was tried and is below the least output budget that the sign-off accepts
    * - ``rst_n``
      - asynchronous, 400 max
      - 4,000 in
