@@ -307,3 +307,73 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 top
      - 0 judged partition
      - 21,163 and 101,419 die
+   * - B2
+     - ``rochelle_channel``
+     - b8b3740 + outline and M5 straps
+     - detailed routing, views (``runs/n1-fifty-percent-outline.rst``)
+     - +10.7
+     - 0
+     - +6.0 FF
+     - 0
+     - 12 M4.S.2 (M4 rules on the whole GDS)
+     - 18,845 die, 50.0%
+   * - S7
+     - ``rochelle_channel``
+     - as B2
+     - full sign-off of B2: 26 passed, clocks failed (port skew 47.6 ps, one clock pin at 82.9 ps of slew)
+     - +10.7
+     - 0
+     - +6.0 FF
+     - 0
+     - 0 judged
+     - 18,845 die
+   * - B3
+     - ``rochelle_channel``
+     - 8d3a97f
+     - detailed routing, route repair, views
+     - +27.8
+     - 0
+     - +6.4 FF
+     - 0
+     - 0 (M4 rules on the whole GDS)
+     - 18,845 die, 50.3%
+   * - S8
+     - ``rochelle_channel``
+     - 8d3a97f
+     - full sign-off of B3 with ``--record``: 27 passed, clocks open (port skew 57.1 ps)
+     - +28.6
+     - 0
+     - +6.4 FF
+     - 0
+     - 0 judged
+     - 18,845 die
+   * - T19
+     - ``rochelle_im``
+     - 8d3a97f
+     - GDS on B3's views; global route -1.6 ps, detailed route -68.9 ps (55 min), route repair round 1
+     - -47.7
+     - -334.0
+     - +6.1 FF
+     - 0
+     - 0 router violations
+     - 91,245 die
+   * - S9
+     - ``rochelle_im``
+     - 8d3a97f
+     - full sign-off of T19 with ``--record`` (``runs/n1-fifty-percent-outline.rst``)
+     - -47.7
+     - -257.5
+     - passes
+     - 0
+     - see record
+     - 91,245 die
+   * - F3
+     - both
+     - 8d3a97f
+     - flat timing of B3 and T19
+     - -113.4
+     - -5,898.8
+     - -33.0 FF
+     - -
+     - -
+     - -

@@ -1,0 +1,117 @@
+Status history
+==============
+
+The README's status and targets as they stood at commit 92fd5ab, before the 50% outline (run N1, ``runs/n1-fifty-percent-outline.rst``). The figures are those of the runs they name, on the first outline (partition 136.08 x 155.52 um, die 294.192 x 344.736 um).
+
+Status at 92fd5ab
+-----------------
+
+The RTL of both levels, the testbench and the reference model are complete at full size (W = 16, 13 macros in each partition, 52 in all). ``make signoff`` rebuilt the partition from a clean checkout on a new machine (run M3 at 92310cd, ``runs/m3-make-signoff.rst``) with the figures of run R1, and its sign-off passed 27 checks, gatesim 24 of 24 among them, with setup +22.2 ps and hold +5.8 ps over all modes and corners; IR drop stays open in ``signoff/pending``, so the partition is not signed off. The top has been routed with no router violation and its GDS written in runs T11, T14 and T15. Its sign-off S5 (run T11) failed, and on run T14, with the top's M6 straps kept off the partitions and the scan enable tree's nets named apart, sign-off S6 passed structure, equiv, rtl, gatesim, crossings, power, parasitics and lvs as well, and failed slack, electrical, clocks and ir (``runs/t14-top-rebuild.rst``). M3 then routed the top (no router violation, GDS, ``runs/pictures/rochelle_im_m3_routed.png``) and ran its full sign-off: SIGNOFF FAIL, with slack (-59.4 ps at SS on 4 endpoints, hold passes), electrical (6 partition input pins over the 80 ps budget), ir, drc (8 M4.S.2 markers inside the partition's layout) and levels open, and clocks, lvs, gatesim and the other netlist checks passing every item of their own. Nothing is signed off.
+
+RTL freeze: the RTL under ``rtl/`` is frozen as of commit 32d32ba, and the testbench as of commit 7e946ee. Neither has changed since. A later change to either needs a reason from a report, a review or a failing test, and names it in its commit.
+
+Closed, with the run that shows it:
+
+* The specification, the reference model and its 29 unit tests.
+* The testbench: 12 runs on all four channels pass on the RTL (``signoff run --only bench`` at both levels, 4.4 s of simulation). The mutant check passes at both levels (27 of 30 and 16 of 20 at the partition, 29 of 30 and 20 of 20 at the top), and coverage passes at both levels (100% of the partition's lines and branches). Continuous integration runs all three.
+* The four-state check of finding R5 (``tests/four_state.sh``) and the scan shift simulation (``flow/scan_shift.sh``): the partition's 8 chains of 590 or 591 flip-flops, and all 36 chains of the placed top with the partition's netlist linked four times.
+* Gate-level simulation of the partition: all 24 items of gatesim (12 runs on the synthesized and on the routed netlist, from three random starts and from all ones, the MBIST run among them with every fail bit clear) pass in S3. The macro models' collision check arms after five idle cycles, and ``tests/macro_collision.sh`` in ``make check`` shows it flags a collision after that and stays silent before.
+* Synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement of the partition (P2) and the top (T4), with the placed-design and floorplan checks.
+* The partition's clock tree, routing with no router violation, filler and GDS (B1), the scripted hold repair on the routed database (R1: -12.8 ps to +5.8 ps at FF with 8 hold buffers, ``runs/r1-partition-hold-repair.rst``), and in its sign-off (S3) equiv, rtl, gatesim, routing, drc, lvs, clocks, electrical, sdc, constrained, exceptions, crossings, placement, grid, macros, power and slack. The partition is not signed off while ir stays open.
+* ``make signoff``, which rebuilds the partition to its final views and signs it off, then builds and signs off the top, and runs the project's own checks. Run M1 from a clean checkout of c6e3631 rebuilt the partition in 2 h 18 min; its top build was stopped (``runs/m1-make-signoff.rst``). Run M2 at 2c62938, on M1's build folder, rebuilt the changed partition stages with the same results, signed the partition off (27 passed, ir open) and built the top through global routing; its detailed routing was stopped in favour of run T11 (``runs/m2-make-signoff.rst``). Run M3 at 92310cd rebuilt the partition on a new machine in 1 h 43 min with the same figures and signed it off (27 passed, ir open), then built the top through global routing with the figures of T15 (``runs/m3-make-signoff.rst``). It then routed the top and signed it off (SIGNOFF FAIL, open items in ``signoff/pending``); flat timing and IR drop from M3 did not finish.
+
+Open:
+
+* The top's sign-off. The top reads the partition's abstract without its M6 obstructions and puts the partition's own M6 wiring back as obstructions of its own, so that M7 keeps its tracks over the partitions (finding R19) and M6 its free tracks (run T10); its core M6 straps stand off the partitions (run T14), which cleared S5's LVS short and its M6 markers. Sign-off S6 on T14 after route repair's first round: setup -36.1 ps at SS on 20 endpoints, worst ``cube1_tready`` into the enable of ``u_stream_egress1``'s skid clock gate, which is clocked about 190 ps ahead of the mean; hold -2.9 ps at FF on two scan paths; 39 partition input pins over the 80 ps slew budget of the partition's view (worst 181 ps); port skew 122.6 ps on 72 port registers on T14's clock tree, which the current clock tree replaces; IR drop 5.35% against 2%. S6's drc result was not read before the machine that ran it was replaced. Run T15 (the current flow) ended route repair's first round at -49.5 ps, worst from the MBIST controller's minimum-size phase register. Route repair's second round was stopped for time in each run. These stand in ``signoff/pending``.
+* The partition's M4.S.2 spacing at a M4-M5 supply via beside ``u_sample_buffer.u_collar2``, 38 nm from a router wire in 12 places a copy: the top's drc found 8 of them (S5); the partition's drc judges 45 of its 224 windows and has not drawn them.
+* Top timing: after the tree, -131.9 ps at SS in T5, +5.1 ps in T7 with the feedthrough on M7 and cells in the spine, +8.2 ps in T11. After repair on global-route parasitics, T10 met setup (+2.3 ps) and hold at FF (+4.2 ps); T11 left one path at -23.1 ps and -12.4 ps of hold at FF on 9 endpoints for the repair after routing, which now repairs setup too. T14 met no overflow at global route with -0.6 ps, and T15, with the current clock tree, -10.3 ps (hold -8.3 ps at FF); after detailed routing and one round of route repair they stood at -20.3 ps and -49.5 ps. The top's tree spreads its registers from about 460 to 630 ps at SS; the clock gates are clocked ahead of the mean.
+* Flat timing across both levels on the routed netlists and their extracted parasitics (run F2, ``runs/s5-top-signoff.rst``): ``func`` and ``mbist`` -110.3 ps setup at SS on 74 endpoints, all into the partitions, where long top wires reach the partitions' pins with up to 320 ps of slew, and -4.4 ps hold at FF on 118 endpoints out of them; ``shift`` passes at both corners (+231.5 ps setup at SS, +6.4 ps hold at FF). Run F1 had read -251.1 ps on the top's clock-tree database.
+* Static IR drop. The sign-off reads 1.36% against 1% on the partition (M1, S4), with the locked macro power added to the fakeregfile Liberty's own 6.18 mW per macro. The project's own script (``flow/ir_drop.tcl``), with the requirements' macro power, reads 1.68% on the partition and 2.22% on the top in ``func`` on the routed top of T11 (1.78% in ``mbist``), 2.35% on the global-route database of T14, whose grid keeps M6 off the partitions; both levels 4.03% in ``func`` (T14), against 1%, 2% and 3%. The sign-off reads 5.35% on the top (S6), with each partition copy counted at the partition's own 114.3 mW.
+* The outline is not in the limits yet. Routed, it is 136.08 x 155.52 um for the partition (utilization 44.5%) and 294.192 x 344.736 um for the die (T11).
+* Mutant survivors that are judged unobservable at the ports are listed in ``doc/design_review.rst`` under known weaknesses.
+
+Targets at 92fd5ab
+------------------
+
+Figures are from the runs in ``runs/runs.rst``. Slack before the clock tree assumes an ideal clock, and every figure that rests on the macros' typical-only timing view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 15 15
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+     - Commit
+   * - Core clock at SS, ``func``
+     - 889 ps, slack >= 0
+     - partition +22.2 ps routed and extracted; top -36.1 ps routed and extracted (20 endpoints); flat across both levels -110.3 ps in ``func`` and ``mbist`` on T11, ``shift`` passes
+     - M3, S6, F2
+     - 92310cd, ab47378
+   * - Slack on functional macro paths
+     - 45 ps
+     - +220.1 ps, worst of 2,702 macro pins, routed and extracted (``flow/report_macro_paths.tcl``)
+     - B1
+     - 7b2ad02
+   * - Throughput
+     - 2 bins a cycle
+     - 2.000
+     - bench workload
+     - 23e568d
+   * - Latency
+     - 10 cycles
+     - 9
+     - bench
+     - 23e568d
+   * - MBIST cycles
+     - 10,000
+     - 6,775 from mid-traffic, 8,204 with the cube held off
+     - bench mbist, mbist_stall
+     - 23e568d
+   * - Partition utilization
+     - 50%
+     - 44.5% routed
+     - S1
+     - 7b2ad02
+   * - Gaps between partitions
+     - 12 um
+     - 11.664 um spine, 6.912 um between stacked copies (6.048 um until run T9)
+     - T4
+     - cb3e9cb
+   * - Die aspect ratio
+     - about 1.2
+     - 1.17 (294.192 x 344.736 um)
+     - T4
+     - cb3e9cb
+   * - SLVT share
+     - 35% of cells
+     - partition 22.2%, top 1.6%
+     - P2, T2
+     - 23e568d
+   * - Scan chains
+     - 8 and 4, lengths within 10%
+     - 8 of 590 or 591, 4 of 412 or 413
+     - P2, T2
+     - 23e568d
+   * - Static IR drop, ``func`` and ``mbist``
+     - 1% partition, 2% top, 3% both
+     - own script with the requirements' macro power: partition 1.68% (VDD) and 1.71% (VSS); top 2.22% and 2.10% in ``func``, 1.78% and 1.62% in ``mbist``, routed; both levels 3.90% and 3.81% in ``func``, 3.46% and 3.33% in ``mbist``. The sign-off's own figure for the partition is 1.36% (VDD), with the macros' Liberty power counted as well
+     - S4, T11
+     - ab47378
+   * - Hold at FF
+     - >= 0
+     - partition +5.8 ps routed and extracted; top -2.9 ps on 2 scan paths; flat -4.4 ps out of the partitions (T11)
+     - M3, S6, F2
+     - 92310cd, ab47378
+   * - Clock at the partition
+     - slew 60 ps, port skew 44.45 ps
+     - slew 42.6 ps at TT, port skew 37.5 ps, mean arrival 262 ps
+     - S1
+     - 7b2ad02
+   * - DRC and LVS
+     - no judged marker, no open or short
+     - partition clean (45 of 224 windows judged); top: routing and LVS clean (S6), 69 judged DRC markers in S5 (61 on M6, cleared by the grid of T14; 8 M4.S.2 inside the partition's layout), S6's drc not read
+     - M3, S5, S6
+     - 92310cd, ab47378
+
