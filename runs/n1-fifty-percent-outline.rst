@@ -82,7 +82,7 @@ The worst paths after detailed routing are the legs of the north pair: u_channel
 S9: sign-off of T19
 -------------------
 
-``signoff run signoff/rochelle_im.toml --record -j 8`` on T19's database, GDS and netlist, with the pending rows of M3 in place. Passed: lock, size, structure, design, equiv, parasitics, corners, placement, crossings, grid, exceptions, constrained, sdc, routing, bench, macros, rtl, gatesim (24 of 24), power, coverage, lvs and goals (die 91,245 um2). Open or failed:
+``signoff run signoff/rochelle_im.toml --record -j 8`` on T19's database, GDS and netlist, with the pending rows of M3 in place (2,000 s). SIGNOFF FAIL: 23 passed, among them lock, size, structure, design, equiv, parasitics, corners, placement, crossings, grid, exceptions, constrained, sdc, routing, bench, macros, rtl, gatesim (24 of 24), power, coverage, lvs, mutants and goals (die 91,242 um2). drc judged 185 of the die's 924 windows and found no marker in a judged rule: the M4.S.2 markers of S5 and M3 inside the partition's layout are gone, and drc failed only on M3's pending row, now removed. levels is open on the partition's clocks. The top's figures went to ``runs/signoff.csv``. Open or failed:
 
 .. code-block:: text
 
