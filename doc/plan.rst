@@ -250,7 +250,7 @@ Each macro stands upright with its pin edge toward its partner, so a pair shares
 Floorplan of the top
 --------------------
 
-The die follows from the partition: 2 x 128.304 + 11.664 (spine) + 2 x 5.184 (east and west margins) = 278.64 um wide, and 13.824 (south margin) + 2 x 146.88 + 6.912 (stack gap) + 12.96 (north margin) = 327.456 um tall, 91,245 um² against the specification's goal of 92,000 um² and 1.18 times taller than wide. The first outline's die was 294.192 x 344.736 um. The four copies stand as mirrored pairs: ``u_channel0`` south-west (R0), ``u_channel1`` south-east (MY), ``u_channel2`` north-west (R0) and ``u_channel3`` north-east (MY). The spine between the pairs is 11.664 um wide, the stacked copies are 6.912 um apart, the east and west margins are 5.184 um, the south margin 13.824 um and the north margin 12.96 um. Every origin is on the 0.432 um grid, and in y also on the 0.064 um M6 grid (a multiple of 1.728 um), so that the partitions' M6 pins lie on the top's M6 tracks (finding R20).
+The die follows from the partition: 2 x 128.304 + 11.664 (spine) + 2 x 5.184 (east and west margins) = 278.64 um wide, and 13.824 (south margin) + 2 x 146.88 + 6.912 (stack gap) + 12.96 (north margin) = 327.456 um tall, 91,242 um² against the specification's goal of 92,000 um² and 1.18 times taller than wide. The first outline's die was 294.192 x 344.736 um. The four copies stand as mirrored pairs: ``u_channel0`` south-west (R0), ``u_channel1`` south-east (MY), ``u_channel2`` north-west (R0) and ``u_channel3`` north-east (MY). The spine between the pairs is 11.664 um wide, the stacked copies are 6.912 um apart, the east and west margins are 5.184 um, the south margin 13.824 um and the north margin 12.96 um. Every origin is on the 0.432 um grid, and in y also on the 0.064 um M6 grid (a multiple of 1.728 um), so that the partitions' M6 pins lie on the top's M6 tracks (finding R20).
 
 The top's global router closes the layer just above a block's highest obstruction over the whole block (finding R19). The top therefore reads the partition's abstract without its M6 obstructions, and its own block gets the partition's M6 wires and via landings as obstructions over each copy, from an abstract of the partition written without bloat and stopped 0.256 um short of the pins. M7 keeps its tracks over the partitions, and the top routes across them on the M6 tracks that the partition leaves free, most of them, since its own signal wires fill about 4% of them and its supply straps about a tenth. At the middle of the die the spine carries the input streams of the north pair and the output streams of the south pair (4 x 68 wires) and the MBIST command bus, ready, fail and status wires, resets and scan of the north pair (about 66), about 340 wires; near the south partitions' pins it carries about 480. An 11.664 um spine has 324 tracks on M3, 243 on M5 and 182 on M7, 749 in all before the supply straps. The 257 wires of the Doppler feedthrough run on M7 over the partitions instead: each stage 2 register's input gets a repeater in the rows of the stack gap beside the spine, in the order of its register's x, and the inverter and buffers before the repeater are moved to the stage 1 register, so that the wire from stage 1 at the north end runs straight down over the partitions.
 

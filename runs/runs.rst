@@ -356,7 +356,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - +6.1 FF
      - 0
      - 0 router violations
-     - 91,245 die
+     - 91,242 die
    * - S9
      - ``rochelle_im``
      - 8d3a97f
@@ -366,7 +366,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - passes
      - 0
      - see record
-     - 91,245 die
+     - 91,242 die
    * - F3
      - both
      - 8d3a97f
