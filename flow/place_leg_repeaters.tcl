@@ -82,30 +82,8 @@ foreach partition_inst [$db_block getInsts] {
             }
         }
         set net [$iterm getNet]
-        if {!$matched || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {!$matched || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] != 0} {
             continue
-        }
-
-        # A net between the pin and a port of the top alone, such as a scan
-        # chain's, runs from the pin to the port's place on the die's edge
-        set port_x ""
-        if {[$net getBTermCount] != 0} {
-            if {[$net getBTermCount] != 1 || [$net getITermCount] != 1} {
-                lappend leg_skipped "[$partition_inst getName]/$pin_name"
-                continue
-            }
-            set bterm [lindex [$net getBTerms] 0]
-            set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-            set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-            set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-            set port_name [$bterm getName]
-        }
-
-        if {$port_x ne ""} {
-            set others {}
-            set far_x $port_x
-            set far_y $port_y
-            set spread 0
         }
 
         # Ahead of an input pin, move the buffers and inverters between the
@@ -113,7 +91,7 @@ foreach partition_inst [$db_block getInsts] {
         # the leg starts. Left where global placement put them, beside the
         # pin, they hid the leg from this script and a synthesis inverter
         # drove the last 100 um into the pin.
-        if {$port_x eq "" && [$iterm isInputSignal]} {
+        if {[$iterm isInputSignal]} {
             set chain {}
             set source ""
             set leg_net $net
@@ -150,61 +128,8 @@ foreach partition_inst [$db_block getInsts] {
             }
         }
 
-        # Behind an output pin, likewise move the buffers that global
-        # placement's timing repair put on the way to the top's loads to
-        # those loads, where the leg ends: left on the way, such a buffer
-        # stood in for the loads, so that the chain stopped after two
-        # repeaters and a BUFx3 drove the rest of the leg (run T19).
-        if {$port_x eq "" && [$iterm isOutputSignal]} {
-            set chain {}
-            set leg_net $net
-            while {[$leg_net getITermCount] == 2 && [$leg_net getBTermCount] == 0} {
-                set load ""
-                foreach other [$leg_net getITerms] {
-                    if {[$other isInputSignal]} {
-                        set load [$other getInst]
-                    }
-                }
-                if {$load eq "" || [[$load getMaster] isBlock] || [[$load getMaster] findMTerm CLK] ne "NULL"
-                    || ![regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-                    break
-                }
-                set outputs {}
-                foreach other [$load getITerms] {
-                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                        lappend outputs [$other getNet]
-                    }
-                }
-                if {[llength $outputs] != 1} {
-                    break
-                }
-                lappend chain $load
-                set leg_net [lindex $outputs 0]
-            }
-            if {[llength $chain]} {
-                set sum_x 0
-                set sum_y 0
-                set count 0
-                foreach other [$leg_net getITerms] {
-                    if {[$other isInputSignal]} {
-                        lassign [[$other getInst] getLocation] x y
-                        incr sum_x $x
-                        incr sum_y $y
-                        incr count
-                    }
-                }
-                if {$count} {
-                    foreach inst $chain {
-                        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-                        $inst setPlacementStatus PLACED
-                    }
-                }
-            }
-        }
-
         # The top's end of the net: its driver for an input pin, or the
         # centre of its loads for an output pin
-        if {$port_x eq ""} {
         set others {}
         set blocks 0
         foreach other [$net getITerms] {
@@ -232,7 +157,6 @@ foreach partition_inst [$db_block getInsts] {
             lassign [[$other getInst] getLocation] x y
             set spread [expr {max($spread, abs($x - $far_x) + abs($y - $far_y))}]
         }
-        }
         lassign [$iterm getAvgXY] found pin_x pin_y
         if {!$found} {
             error "leg repeaters: no shape for [$partition_inst getName]/$pin_name"
@@ -256,9 +180,6 @@ foreach partition_inst [$db_block getInsts] {
         set load_pins {}
         if {[$iterm isInputSignal]} {
             set load_pins [list "[$partition_inst getName]/$pin_name"]
-        } elseif {$port_x ne ""} {
-            set load_pins [list $port_name]
-            set points [lreverse $points]
         } else {
             foreach other $others {
                 lappend load_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"
@@ -281,4 +202,4 @@ foreach partition_inst [$db_block getInsts] {
         incr leg_nets
     }
 }
-puts "leg repeaters: $leg_count on $leg_nets nets, [llength $leg_skipped] pins on nets with other partitions or several ports left out"
+puts "leg repeaters: $leg_count on $leg_nets nets, [llength $leg_skipped] pins on nets with other partitions or ports left out"

@@ -108,11 +108,10 @@ set feedthrough_repeaters {u_doppler_stage2.data* D}
 set feedthrough_repeater_cell BUFx4f_ASAP7_75t_R
 set feedthrough_repeater_region gap
 
-# Long legs between the partitions' stream and scan pins and the top's
-# registers or ports: a
+# Long legs between the partitions' stream pins and the top's registers: a
 # repeater beside the pin in the spine and one every step along the wire
 # (flow/place_leg_repeaters.tcl)
-set leg_repeater_pins {in_* out_* scan_in* scan_out*}
+set leg_repeater_pins {in_* out_*}
 set leg_repeater_cell BUFx4f_ASAP7_75t_R
 set leg_repeater_step 70.0
 
