@@ -77,7 +77,7 @@ The registers of each band stand within 28 to 37 ps, the partitions' pins at 217
 
 Global route: -1.6 ps at SS (one endpoint, u_stream_ingress3.output_beat[64] into u_channel3), hold +7.7 ps at FF, no overflow; usage M2 23.4%, M3 25.1%, M4 20.5%, M5 18.7%, M6 7.2%, M7 6.9%. Detailed route: 3,311 s, no router violation, -68.9 ps at SS on 40 endpoints, hold +1.8 ps at FF. Route repair, round 1: 22 design cells, 7 hold buffers, 167 nets routed again, -47.7 ps at SS on 24 endpoints, hold +6.1 ps at FF. Finish wrote the GDS with the partition's layout merged (``runs/pictures/rochelle_im_t19_routed.png``).
 
-The worst paths after detailed routing are the legs of the north pair: u_channel2/in_tready through two leg repeaters and a BUFx3 that global placement's repair had put on the leg, then 72 ps of wire into the enable of u_stream_ingress2's output clock gates (-68.9 ps), and u_channel1/out_tdata[49] to u_stream_egress1 (-56.0 ps), where a placement BUFx3 likewise took the chain's place after two repeaters. Commit 7738370 moves such buffers to the leg's ends before the chain is planned; it has not been routed yet.
+The worst paths after detailed routing are the legs of the north pair: u_channel2/in_tready through two leg repeaters and a BUFx3 that global placement's repair had put on the leg, then 72 ps of wire into the enable of u_stream_ingress2's output clock gates (-68.9 ps), and u_channel1/out_tdata[49] to u_stream_egress1 (-56.0 ps), where a placement BUFx3 likewise took the chain's place after two repeaters. Commit 7738370 moved such buffers to the leg's ends before the chain was planned and gave the scan pins' port nets repeaters too. Run T20 (7738370 on B3's views, through global route): 1,549 leg repeaters on 569 nets, clock tree -346.0 ps (scan_in[22] to u_channel2, with no repeater left on that port leg), global route -290.9 ps on 78 endpoints (u_channel3's inputs, fail_register[34], the range_tready ports). The change is reverted, so the flow is that of T19 again; why it hurt the other paths has not been read.
 
 S9: sign-off of T19
 -------------------

@@ -377,3 +377,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - T20
+     - ``rochelle_im``
+     - 7738370 (reverted)
+     - global route on B3's views, leg repeaters at the legs' ends and on the scan ports' nets
+     - -290.9
+     - -3,614.9
+     - +9.3 FF
+     - 0
+     - -
+     - 91,242 die
