@@ -173,6 +173,14 @@ channel-targets:
 top-targets:
 	LEVEL=top DATABASE=$(TOP_DB) $(OPENROAD) -no_init -exit flow/report_targets.tcl
 
+# Pin order of the top's neighbors, written from the routed top. Name the
+# run that made the database, for example make pin_order PIN_ORDER_RUN=T19.
+PIN_ORDER_RUN ?=
+.PHONY: pin_order
+pin_order:
+	DATABASE=$(TOP_DB) OUTPUT=doc/pin_order.rst RUN=$(PIN_ORDER_RUN) \
+		$(OPENROAD) -no_init -exit flow/pin_order.tcl
+
 # Static IR drop of both levels in func and mbist, on the databases above.
 # The top's run adds the partition's figures of the same mode, so ir_drop
 # runs the partition first and the top even when the partition misses.
