@@ -1,7 +1,7 @@
 Rochelle-IM interface
 =====================
 
-Rochelle-IM sits between the four range FFT output streams of the radar and the radar cube memory. Each receive channel has one copy of the partition ``rochelle_channel``. The top level ``rochelle_im`` adds the port registers, one configuration packet decoder for each channel, the MBIST controller, the reset synchronizer and two pipeline stages of the Doppler engine's cube read bus. This document gives what you can see at the ports of both levels and the settings that the configuration packets hold. Everything here is at the rising edge of ``clk``.
+Rochelle-IM sits between the four range FFT output streams of the radar and the radar cube memory. Each receive channel has one copy of the partition ``rochelle_channel``. The top level ``rochelle_im`` adds the port registers, one configuration packet decoder for each channel, the MBIST controller, the reset synchronizer and two pipeline stages of the Doppler engine's cube read bus. You can see the design only at the ports of these two levels and through the settings that the configuration packets hold. There is one clock, and every port is sampled or changes at the rising edge of ``clk``.
 
 Top level ports
 ---------------
@@ -59,7 +59,7 @@ Channel ``C`` runs from 0 to 3. All stream ports follow AXI4-Stream: a beat is t
      - Cube read bus valid
    * - ``doppler_out_data[255:0]``
      - out
-     - ``doppler_in_data`` two cycles later. Holds its last value while not valid
+     - ``doppler_in_data`` two cycles later. Outside reset it holds its last value while not valid
    * - ``doppler_out_valid``
      - out
      - ``doppler_in_valid`` two cycles later. Low during reset
@@ -74,7 +74,7 @@ Channel ``C`` runs from 0 to 3. All stream ports follow AXI4-Stream: a beat is t
      - Scan chain inputs: bits 0 to 3 for the top's chains, bits 4+8C to 11+8C for channel C
    * - ``scan_out[35:0]``
      - out
-     - Scan chain outputs, numbered as ``scan_in``
+     - Scan chain outputs, numbered as ``scan_in``. The RTL ties them low, and the flow connects them when it stitches the chains
    * - ``mbist_en``
      - in
      - Quasi-static, asynchronous. A rising edge starts MBIST, a falling edge returns to function
@@ -83,12 +83,12 @@ Channel ``C`` runs from 0 to 3. All stream ports follow AXI4-Stream: a beat is t
      - MBIST has finished. Stays high until ``mbist_en`` falls
    * - ``mbist_fail[51:0]``
      - out
-     - Registered. One sticky fail bit for each macro: bits 13C to 13C+12 for channel C, ordered as in the partition
+     - One sticky fail bit for each macro: bits 13C to 13C+12 for channel C, ordered as in the partition. Registered twice, so a bit reaches its pin two cycles after the partition's
    * - ``status_error[3:0]``
      - out
-     - Registered. Sticky framing and packet error flag of each channel, one cycle after the partition's
+     - Sticky framing and packet error flag of each channel. Registered twice, two cycles after the partition's
 
-Port budgets at the top are in the plan. The Doppler bus has no back-pressure and no reset of its data.
+The port budgets of both levels are in the port budgets document. The Doppler bus has no back-pressure and no reset of its data.
 
 Configuration packet
 --------------------
@@ -241,9 +241,11 @@ Each partition buffers its output in a FIFO and asserts ``in_tready`` only while
 Reset
 -----
 
-``rst_n`` passes the ``reset_synchronizer``, which synchronizes both its assertion and its release with two flip-flops, so no output changes except on a clock edge. One register stage then drives the synchronous reset of each partition. Reset clears every valid bit, state machine, counter, setting, error flag, MBIST fail bit and the magnitude history, and leaves every channel discarding. ``cubeC_tlast`` and ``cubeC_tuser`` read zero until the first output beat. Reset does not clear the macros or other datapath registers, so ``cubeC_tdata`` and ``doppler_out_data`` are unknown until their first beat.
+``rst_n`` passes the ``reset_synchronizer``, which synchronizes both its assertion and its release with two flip-flops, so no output changes except on a clock edge. The top's own registers take the synchronized reset. One register stage then drives the synchronous reset of each partition, so a partition enters and leaves reset one cycle after the top. Reset clears every valid bit, state machine, counter, setting, error flag, MBIST fail bit and the magnitude history, and leaves every channel discarding. ``cubeC_tlast`` and ``cubeC_tuser`` read zero until the first output beat. Reset does not clear the macros or other datapath registers, so ``cubeC_tdata`` and ``doppler_out_data`` are unknown until their first beat. The clock gates are open during reset, so the registers behind them see the reset.
 
 ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are low from the clock edge at which the synchronized reset falls until the first edge after it rises. No handshake completes in that time. A beat transferred in the cycle before the synchronized reset falls is lost, and so is every output beat not yet transferred at ``cubeC_``. A beat presented in the first cycle after the reset ends is accepted and discarded, since the channel waits for a valid packet. There is only one clock domain, so a reset of the whole block is the only reset.
+
+Reset stops a running MBIST and clears the fail bits and ``mbist_done``. If ``mbist_en`` is still high when the reset ends, MBIST starts again as on a rising edge.
 
 MBIST
 -----
@@ -286,7 +288,7 @@ A rising edge of ``mbist_en``, after its synchronizer, ends each channel's frame
 
 If a channel has not finished its flush 2,048 cycles after MBIST starts, because ``cubeC_tready`` is held low, it hands over its macros anyway. Every output beat still owed then leaves as zero samples with both marks set and its normal ``tlast``, which needs no macro. The output framing is kept, and MBIST then ends within 8,300 cycles. MBIST leaves ``status_error`` unchanged.
 
-When ``mbist_en`` falls, ``mbist_done`` falls and the channels return to function, discarding beats until a valid packet. A fall of ``mbist_en`` before ``mbist_done`` stops the test.
+Every fail bit is final at its pin when ``mbist_done`` rises, because the controller waits eight cycles after its last command and a fail bit reaches the top's pin seven cycles after its command leaves the controller. When ``mbist_en`` falls, ``mbist_done`` falls one cycle after the synchronizer's output and the channels return to function, discarding beats until a valid packet. A fall of ``mbist_en`` before ``mbist_done`` stops the test. A channel that is still ending its frame then finishes the flush and goes to discarding as after a complete test. A new rising edge of ``mbist_en`` starts a test only once every partition has released its macros.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +302,24 @@ When ``mbist_en`` falls, ``mbist_done`` falls and the channels return to functio
      - History macros 0 to 3
    * - 12
      - Marks macro
+
+Scan test
+---------
+
+``test_mode`` and ``scan_en`` come from the chip's test controller. They are quasi-static and must be stable before a test starts and for its whole length. Both are low in function and MBIST, and both are high while the chains shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Control
+     - Effect when high
+   * - ``test_mode``
+     - Bypasses the reset synchronizer, so ``rst_n`` drives the top's reset directly and each partition's through its one register stage
+   * - ``scan_en``
+     - Every scan flip-flop takes its scan input, and every clock gate is open
+
+The top has 36 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own four chains, and bits 4+8C to 11+8C are chains 0 to 7 of channel C, which pass through the partition's ``scan_in`` and ``scan_out`` pins. The two flip-flops of the reset synchronizer are on no chain. The chain lengths and their order are set by the flow and given in the integration notes.
 
 Partition ports
 ---------------
@@ -322,10 +342,13 @@ Partition ports
      - Input stream from the top's decoder. On a packet, bit 63 marks it invalid
    * - ``in_tready``
      - out
-     - Registered
-   * - ``out_tdata[63:0]``, ``out_tuser[1:0]``, ``out_tlast``, ``out_tvalid``
+     - Registered. Low during reset and while no FIFO entry can be reserved
+   * - ``out_tdata[63:0]``, ``out_tuser[1:0]``, ``out_tlast``
      - out
-     - Output stream, registered
+     - Output stream, registered. Not reset, so unknown until the first output beat
+   * - ``out_tvalid``
+     - out
+     - Registered. Low during reset
    * - ``out_tready``
      - in
      - From the top's egress register
@@ -352,24 +375,30 @@ Partition ports
      - Write data: background xor 0, the even bits, the odd bits or all ones (codes 0 to 3)
    * - ``mbist_mask[1:0]``
      - in
-     - Write mask: 0 all bits, 1 even bits, 2 odd bits
+     - Write mask: 0 all bits, 1 even bits, 2 odd bits, 3 no bit
    * - ``mbist_ecode[1:0]``
      - in
      - Expected read data, coded as ``mbist_wcode``
    * - ``mbist_fail[12:0]``
      - out
      - Sticky fail bits, registered
-   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+   * - ``test_mode``
      - in
-     - Scan test
+     - Quasi-static. Connected to nothing inside the partition
+   * - ``scan_en``
+     - in
+     - Quasi-static. Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[7:0]``
+     - in
+     - Scan chain inputs, one for each of the partition's eight chains
    * - ``scan_out[7:0]``
      - out
-     - Scan chain outputs
+     - Scan chain outputs. Tied low in the RTL and connected by the flow's chain stitching
    * - ``status_error``
      - out
      - Sticky error flag, registered
 
-The even bits are ``5555_5555_5555_5555`` and the odd bits ``AAAA_AAAA_AAAA_AAAA``. The command inputs are registered in the partition before they reach the collars, and the read word is compared in the third cycle after its command enters the partition, and a mismatch sets the fail bit one cycle later.
+The even bits are ``5555_5555_5555_5555`` and the odd bits ``AAAA_AAAA_AAAA_AAAA``. The command inputs are registered in the partition before they reach the collars. For a read command present at the ports in cycle c, the macro is read at the second edge, the read word is registered at the third and compared in cycle c + 3, and a mismatch sets the fail bit at the fifth edge. The fail bits clear at the second edge after ``mbist_req`` rises.
 
 Where requests meet
 -------------------
@@ -394,3 +423,11 @@ Where requests meet
      - The second ends an empty frame: nothing is emitted, and its settings replace the first's
    * - ``mbist_en`` against a packet
      - The packet is processed first if it was accepted before ``in_tready`` fell
+   * - Function against the collars on one macro
+     - While ``mbist_ready`` is high the collars give the macro to the test alone. The channel issues no access then, except the flush beats that leave after the 2,048-cycle time-out, whose reads never reach the macro and whose samples leave as marked zeros
+   * - ``mbist_en`` falls during a test
+     - The controller stops issuing commands, the partitions take their macros back and the fail bits keep their value. A channel still ending its frame finishes the flush first, and every channel then discards beats until a valid packet
+   * - Reset during MBIST
+     - The test stops, the fail bits and ``mbist_done`` clear, and MBIST starts again after reset if ``mbist_en`` is still high
+   * - Reset against the Doppler bus
+     - Both stages' valid bits clear, so the beats in the two stages are lost, and ``doppler_out_valid`` is low from the edge at which the synchronized reset falls
