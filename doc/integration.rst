@@ -1,0 +1,469 @@
+Rochelle-IM integration notes
+=============================
+
+Rochelle-IM enters the chip as one hard block, ``rochelle_im``, which holds four copies of the hardened partition ``rochelle_channel`` around a north-south spine. It takes the four range FFT streams and the chip's test controls on its south edge and gives the corrected streams to the radar cube memory on its north edge, and the Doppler engine's cube read bus passes through it from north to south. It needs one clock, one reset and one supply pair. What you see at the ports is specified in the interface document, and the port budgets are derived in the port budgets document.
+
+The figures below come from run N1 at commit 8d3a97f: the partition of run B3, the top of run T19, their sign-offs S8 and S9 and the flat timing F3. Each table names the run of its figures. Run N1 is not signed off, and the misses that concern you are listed at the end.
+
+Die and layers
+--------------
+
+The die is a rectangle with its origin at the south-west corner. The four partitions stand as mirrored pairs east and west of the spine.
+
+.. list-table:: Die of run T19
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Die
+     - 278.64 x 327.456 um (91,242 um²), 1.18 times taller than wide, from (0, 0) to (278.64, 327.456)
+   * - Core
+     - 276.912 x 325.080 um, inside margins of 0.864 um (east and west) and 1.08 um (north and south)
+   * - ``u_channel0``, ``u_channel1``
+     - South-west at (5.184, 13.824) R0, south-east at (145.152, 13.824) MY
+   * - ``u_channel2``, ``u_channel3``
+     - North-west at (5.184, 167.616) R0, north-east at (145.152, 167.616) MY
+   * - Partition
+     - 128.304 x 146.88 um, routed at 50.3% utilization (B3)
+   * - Standard cells of the top
+     - 12,295 instances, fillers and taps excluded
+   * - Signal routing
+     - M2 to M7 at the top, M2 to M6 inside the partitions
+   * - Power grid
+     - M1 and M2 rails, M5 and M6 straps beside the partitions, M7 straps over the whole core, M8 and M9 mesh
+   * - Supply pins
+     - VDD and VSS on M9
+   * - Signal pins
+     - M5 and M7, on the south and north edges only
+
+The block's wiring and grid fill M1 to M9 over the whole die, so leave that area to it. Its signal pins are centred on the top's own tracks, which start from the die origin as the kit sets them (M5 every 0.048 um from 0.012 um, M7 every 0.064 um from 0.016 um). If the chip uses the same track offsets, an origin on a multiple of 0.192 um in x keeps every pin on a chip track. The pin positions are given for the block placed R0.
+
+Pins
+----
+
+Every signal pin stands on the south or the north edge, in groups of one interface each. Each group stands on one layer, M5 at a 0.144 um pitch or M7 at a 0.128 um pitch. The pin order document lists the layer and position of every pin and bus, written from the routed top of run T19.
+
+.. list-table:: Pin groups of run T19, from west to east
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Group
+     - Layer
+   * - South
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M5
+   * - South
+     - ``range2_``
+     - M7
+   * - South
+     - ``range0_``
+     - M7
+   * - South
+     - ``doppler_out_data[127:0]``
+     - M5
+   * - South
+     - ``clk``, ``rst_n``, ``doppler_out_valid``
+     - M5
+   * - South
+     - ``doppler_out_data[255:128]``
+     - M7
+   * - South
+     - ``range1_``
+     - M5
+   * - South
+     - ``range3_``
+     - M7
+   * - South
+     - ``mbist_done``, ``mbist_en``, ``mbist_fail``, ``status_error``
+     - M7
+   * - North
+     - ``cube2_``
+     - M7
+   * - North
+     - ``cube0_``
+     - M7
+   * - North
+     - ``doppler_in_data[127:0]``
+     - M7
+   * - North
+     - ``doppler_in_valid``
+     - M7
+   * - North
+     - ``doppler_in_data[255:128]``
+     - M5
+   * - North
+     - ``cube1_``
+     - M5
+   * - North
+     - ``cube3_``
+     - M5
+
+Each stream group holds ``tdata`` from bit 0 upward, then ``tlast``, ``tready``, ``tuser`` and ``tvalid``. The range streams sit on the side of the partitions that they feed, so ``range2_`` and ``range0_`` are west of the middle and ``range1_`` and ``range3_`` east of it, and the cube streams likewise. The Doppler bus is split around the spine. Its two register stages stand at the north and south ends, joined by M7 wires over the partitions.
+
+Supply and static IR drop
+-------------------------
+
+The supply pins are the M9 straps of the mesh: 51 VDD and 51 VSS straps, 1.6 um wide, each net at a 5.4 um pitch, running from y = 1.071 to 326.169 um (T19, pin order document). Connect the chip's grid to all of them.
+
+The static drop was measured on the final databases with the project's own script (``make ir_drop``), which takes 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro as the specification gives, toggles every signal in one cycle of five and feeds each rail at its M9 pins alone, held at 0.63 V. Your grid's drop to the pins comes on top of these figures.
+
+.. list-table:: Static IR drop, worst point of each rail
+   :header-rows: 1
+   :widths: 26 12 14 14 14 20
+
+   * - Level
+     - Mode
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Partition
+     - ``func``
+     - 0.78%
+     - 0.71%
+     - 1%
+     - B3
+   * - Partition
+     - ``mbist``
+     - 0.78%
+     - 0.71%
+     - 1%
+     - B3
+   * - Top
+     - ``func``
+     - 0.80%
+     - 1.06%
+     - 2%
+     - T19
+   * - Top
+     - ``mbist``
+     - 0.80%
+     - 0.82%
+     - 2%
+     - T19
+   * - Both levels
+     - ``func``
+     - 1.59%
+     - 1.78%
+     - 3%
+     - B3 and T19
+   * - Both levels
+     - ``mbist``
+     - 1.59%
+     - 1.53%
+     - 3%
+     - B3 and T19
+
+The sign-off's own check reads 2.37% on the top's VSS (S9), because it counts each partition at 114.6 mW, the power of the partition's own sign-off (S8), in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures. The same sign-off estimates the whole block at 470.4 mW at TT with the workload's activity (S9), 458.4 mW of it in the four partitions. Both rest on the fake macros' typical-only view and are estimates.
+
+Clock
+-----
+
+``clk`` enters in the middle of the south edge, beside ``rst_n``. The period is 889 ps in ``func`` and ``mbist`` and 10 ns in ``shift``, with 27 ps of setup and 8 ps of hold uncertainty. The top's tree feeds its own registers and, through one branch each up the spine, the four partition clock pins. The branches are balanced so that each partition pin plus the partition's own insertion delay meets the mean arrival at the top's registers.
+
+.. list-table:: Clock arrival after the ``clk`` pin, in ps
+   :header-rows: 1
+   :widths: 40 16 16 16 12
+
+   * - Point
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Partition clock pins, four branches
+     - 213.9 to 220.6
+     -
+     - 113.1 to 113.5
+     - T19 clock tree
+   * - Inside a partition, from its clock pin (min to max)
+     - 201.0 to 342.8
+     - 148.7 to 266.2
+     - 118.6 to 224.4
+     - B3 views
+   * - Top's registers, mean
+     - 487.3
+     - 378.8
+     - 317.7
+     - S9
+
+The clock-tree figures of T19 are taken before routing, on estimated wires. Every port budget below counts from the mean arrival at the top's registers, so balance the neighbors' registers to that point of your tree.
+
+Reset and test controls
+-----------------------
+
+The reset and the test controls arrive from the chip without a clock relation. ``rst_n`` is synchronized inside the block on both edges and must stay low for at least three cycles. ``mbist_en`` also passes a synchronizer. ``test_mode`` and ``scan_en`` are quasi-static: set them before a test and hold them for its whole length, since the constraints hold them by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 14 14 28
+
+   * - Pin
+     - Kind
+     - ``func``, ``mbist``
+     - ``shift``
+     - Budget
+   * - ``rst_n``
+     - Asynchronous, active low
+     - synchronized
+     - bypassed by ``test_mode``
+     - 400 ps of wire, 4,000 ps in ``shift``
+   * - ``test_mode``
+     - Quasi-static
+     - 0
+     - 1
+     - case analysis
+   * - ``scan_en``
+     - Quasi-static
+     - 0
+     - 1
+     - case analysis
+   * - ``mbist_en``
+     - Asynchronous
+     - 0 in function, 1 for MBIST
+     -
+     - 400 ps of wire
+
+In ``shift`` the tester drives ``rst_n`` like a scan input, because ``test_mode`` takes the synchronizer out of its path.
+
+Scan chains
+-----------
+
+The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. Chains 0 to 3 are the top's own, and chains 4+8C to 11+8C are chains 0 to 7 of channel C, whose flip-flops lie under ``u_channelC``. Every scan flip-flop drives the next one from its inverting output, so a chain with an odd number of flip-flops inverts the shifted data. The full order of every chain is written by ``make top-scan_shift`` beside its simulation.
+
+.. list-table:: Scan chains of T19 with B3 linked, first flip-flop next to ``scan_in``
+   :header-rows: 1
+   :widths: 12 10 8 10 30 30
+
+   * - Pins
+     - Chain
+     - Flops
+     - Output
+     - First flip-flop
+     - Last flip-flop
+   * - 0
+     - top 0
+     - 441
+     - inverted
+     - ``u_stream_ingress2.skid_beat[0]``
+     - ``u_stream_ingress0.skid_beat[30]``
+   * - 1
+     - top 1
+     - 440
+     - true
+     - ``u_stream_ingress0.skid_beat[36]``
+     - ``u_doppler_stage2.valid``
+   * - 2
+     - top 2
+     - 440
+     - true
+     - ``u_doppler_stage2.data[128]``
+     - ``u_stream_ingress1.skid_beat[42]``
+   * - 3
+     - top 3
+     - 440
+     - true
+     - ``u_stream_ingress1.skid_beat[48]``
+     - ``error_register[1]``
+   * - 4+8C
+     - channel C, 0
+     - 591
+     - inverted
+     - ``u_history.u_collar3.read_word[0]``
+     - ``u_magnitude.reduced_low[49]``
+   * - 5+8C
+     - channel C, 1
+     - 590
+     - true
+     - ``u_magnitude.reduced_low[82]``
+     - ``u_magnitude.reduced_low[16]``
+   * - 6+8C
+     - channel C, 2
+     - 590
+     - true
+     - ``u_ingest.data_register[24]``
+     - ``u_mbist_port.addr[1]``
+   * - 7+8C
+     - channel C, 3
+     - 590
+     - true
+     - ``u_ingest.data_register[50]``
+     - ``u_mbist_port.expected_issue[0]``
+   * - 8+8C
+     - channel C, 4
+     - 590
+     - true
+     - ``u_magnitude.reduced_high[52]``
+     - ``u_output_fifo.out_entry[23]``
+   * - 9+8C
+     - channel C, 5
+     - 590
+     - true
+     - ``u_output_fifo.out_entry[47]``
+     - ``u_output_fifo.out_entry[66]``
+   * - 10+8C
+     - channel C, 6
+     - 590
+     - true
+     - ``u_output_fifo.out_entry[36]``
+     - ``u_output_fifo.g_entry[12].value[44]``
+   * - 11+8C
+     - channel C, 7
+     - 590
+     - true
+     - ``u_output_fifo.g_entry[13].value[49]``
+     - ``u_sample_buffer.u_collar5.read_word[63]``
+
+The top's chains hold 1,761 flip-flops and each partition's 4,721, with lengths within 0.2% at each level against the 10% allowed. A load or unload takes 591 shift cycles. The two flip-flops of the reset synchronizer are on no chain. The shift simulation passes on all 36 chains of T19's routed netlist with B3's netlist linked four times.
+
+MBIST
+-----
+
+``mbist_en`` rising starts MBIST, also in the middle of traffic. Each channel first ends its frame: it stops taking input, pads the chirp in progress and emits the chirps it still holds, so every chirp already accepted reaches the cube memory complete. The controller then runs two sessions of March C- at speed, with a masked-write element on top, and raises ``mbist_done``. The fail bits in ``mbist_fail`` are final when ``mbist_done`` rises and stay until the next start or reset. Lower ``mbist_en`` to return to function, and start every channel again with a configuration packet.
+
+.. list-table:: MBIST schedule
+   :header-rows: 1
+   :widths: 12 38 10 10 30
+
+   * - Session
+     - Macros
+     - Macros in all
+     - Cycles
+     - Macro power
+   * - A
+     - Sample buffer 0 to 3 and history 0 and 1 of every channel, marks of channels 0 and 1
+     - 26
+     - 3,072
+     - 10.4 mW in channels 0 and 1, 9.6 mW in channels 2 and 3, 40 mW in all
+   * - B
+     - Sample buffer 4 to 7 and history 2 and 3 of every channel, marks of channels 2 and 3
+     - 26
+     - 3,072
+     - 9.6 mW in channels 0 and 1, 10.4 mW in channels 2 and 3, 40 mW in all
+
+Each session takes 2,560 cycles of March C- on solid and checkerboard data and 512 cycles of masked writes. The macro power is the specification's 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro. In ``func`` all 52 macros are active, 20 mW in each partition.
+
+.. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Case
+     - Cycles
+     - Limit
+     - Run
+   * - Started in mid-traffic at 256 bins a chirp
+     - 6,775
+     - 10,000
+     - bench run ``mbist``, commit 26303ec
+   * - Started with the cube memory holding ``cubeC_tready`` low
+     - 8,204
+     - 10,000
+     - bench run ``mbist_stall``, commit 23e568d
+
+When a channel's flush has not ended 2,048 cycles after the start, because the cube memory holds it off, the channel hands its macros to the test anyway and sends the rest of the held chirps as marked zero samples, so the framing at ``cubeC_`` is kept.
+
+Port budgets
+------------
+
+Every stream and Doppler budget is the specification's, and the others are the project's. A budget counts from the mean clock arrival at the top's registers, in ps at SS, 0.63 V, 100 C. An input budget is the time the neighbor may take to bring data to the pin, and an output budget is the time the neighbor may take from the pin to its own register. Every minimum delay is 0. Every port is taken as driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+.. list-table:: Port budgets of the top level
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - ``func``, ``mbist``
+     - ``shift``
+     - Other end
+   * - ``rangeC_tdata``, ``tuser``, ``tlast``, ``tvalid``
+     - 400 in
+     - 400 in
+     - Range FFT buffer
+   * - ``rangeC_tready``
+     - 445 out
+     - 445 out
+     - Range FFT buffer
+   * - ``cubeC_tdata``, ``tuser``, ``tlast``, ``tvalid``
+     - 445 out
+     - 445 out
+     - Radar cube memory
+   * - ``cubeC_tready``
+     - 400 in
+     - 400 in
+     - Radar cube memory
+   * - ``doppler_in_data``, ``doppler_in_valid``
+     - 490 in
+     - 490 in
+     - Doppler engine, north
+   * - ``doppler_out_data``, ``doppler_out_valid``
+     - 445 out
+     - 445 out
+     - Doppler engine, south
+   * - ``scan_in``
+     - 200 in
+     - 4,000 in
+     - Test controller
+   * - ``scan_out``
+     - 200 out
+     - 4,000 out
+     - Test controller
+   * - ``mbist_done``
+     - 445 out
+     - 445 out
+     - Test controller
+   * - ``mbist_fail``, ``status_error``
+     - 200 out
+     - 200 out
+     - Test controller or software
+
+``rst_n``, ``mbist_en``, ``test_mode`` and ``scan_en`` are in the previous section. The port budgets document gives the reason for each budget.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/rochelle_channel/`` and ``build/handoff/rochelle_im/`` from the final databases in ``build/``. Run on the databases of run N1, it gives the views of B3 and T19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - The routed layout. The top's GDS has the partition's layout merged in. The kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64`` have no layout, so their cells are empty
+   * - Abstract LEF
+     - Outline, pins and obstructions of the routed design
+   * - Liberty
+     - Slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) timing views, each written in a session with that one corner loaded and with no driving cell on any port. The partition's views also limit the slew at every data input to 80 ps
+   * - Netlist
+     - The routed Verilog netlist, without fillers and taps
+   * - SPEF
+     - The extracted parasitics. The kit has one OpenRCX rule set, so every corner uses the same extraction, as the sign-off does
+   * - SDC
+     - One file for each mode: ``func``, ``mbist`` and ``shift``
+
+Open items of run N1
+--------------------
+
+These misses stand open in run N1 and affect how the block behaves in the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Setup at SS, top
+     - -47.7 ps on 20 endpoints, the stream legs into the north pair. Output setup -31.0 ps at ``scan_out[27]`` against its 200 ps budget outside ``shift``
+     - S9
+   * - Flat timing across both levels
+     - ``func`` and ``mbist``: -113.4 ps setup at SS, -33.0 ps hold at FF on 421 endpoints, among them the Doppler input ports. ``shift``: hold -4.8 ps at FF on 2 endpoints
+     - F3
+   * - Port skew at SS
+     - Partition 57.1 ps, top 69.6 ps, against 44.45 ps
+     - S8, S9
+   * - Static IR drop in the sign-off
+     - 2.37% on the top's VSS against 2%, with the fake macros' own power added (see above)
+     - S9
