@@ -228,7 +228,7 @@ Floorplan of the partition
 
 The first outline, 136.08 x 155.52 um, was set from the first synthesis (an estimated 6,713 um² of routed cells) and routed at 44.5%, with empty rows on the west side of the middle band. The outline is now derived from the measured routed area: run B1 routed 9,170 um² of cells, taps and macros (3,605 um² of them macros), so 50% utilization needs a core of 18,340 um². The partition is 128.304 x 146.88 um (297 and 340 times 0.432 um; the height is also a multiple of 1.728 um, so that the stacked copies' M6 pins stay on the top's M6 tracks), with a core of 126.576 x 144.72 um = 18,318 um² inside margins of 0.864 and 1.08 um. Its area of 18,845 um² is below the specification's goal of 19,000 um². The routed utilization of the current build is in the runs table.
 
-Both macro bands start at the core's west edge and keep their order and gaps. Each macro's pin edge stands at least 0.3 um clear of the M5 supply straps (offset 0.3 um, pitch 2.7 um): the floorplan moves a macro, or both macros of a pair, east by the least amount that clears both pin edges. A strap over a pin edge takes the M5 access to the macro's pins, and the router then reached them with M4 shapes 38 nm from the ends of the macro's M4 supply pins, against the deck's 40 nm (M4.S.2). The north band ends 110.582 um and the south band 112.796 um from the west die edge, which leaves 16.9 um and 14.6 um of rows beside the pin edge. The middle band is 77.5 um tall. The pin bands stay at the same fractions of the height: ``in_`` from 36.7 to 66.1 um, ``clk``, ``rst_n``, MBIST, scan and status from 66.1 to 80.8 um, and ``out_`` from 80.8 to 110.2 um, all within the middle band, where the ingest and output logic stand.
+Both macro bands start at the core's west edge and keep their order and gaps. Each macro's pin edge stands at least 0.3 um clear of the M5 supply straps (offset 0.3 um, pitch 2.7 um): the floorplan moves a macro, or both macros of a pair, east by the least amount that clears both pin edges. A strap over a pin edge takes the M5 access to the macro's pins, and the router then reached them with M4 shapes 38 nm from the ends of the macro's M4 supply pins, against the deck's 40 nm (M4.S.2). In run B3 the north band ends 110.582 um and the south band 112.796 um from the west die edge, which leaves 16.9 um and 14.6 um of rows beside the pin edge. The middle band is 77.5 um tall. The pin bands stay at the same fractions of the height: ``in_`` from 36.7 to 66.1 um, ``clk``, ``rst_n``, MBIST, scan and status from 66.1 to 80.8 um, and ``out_`` from 80.8 to 110.2 um, all within the middle band, where the ingest and output logic stand.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ The die follows from the partition: 2 x 128.304 + 11.664 (spine) + 2 x 5.184 (ea
 
 The top's global router closes the layer just above a block's highest obstruction over the whole block (finding R19). The top therefore reads the partition's abstract without its M6 obstructions, and its own block gets the partition's M6 wires and via landings as obstructions over each copy, from an abstract of the partition written without bloat and stopped 0.256 um short of the pins. M7 keeps its tracks over the partitions, and the top routes across them on the M6 tracks that the partition leaves free, most of them, since its own signal wires fill about 4% of them and its supply straps about a tenth. At the middle of the die the spine carries the input streams of the north pair and the output streams of the south pair (4 x 68 wires) and the MBIST command bus, ready, fail and status wires, resets and scan of the north pair (about 66), about 340 wires; near the south partitions' pins it carries about 480. An 11.664 um spine has 324 tracks on M3, 243 on M5 and 182 on M7, 749 in all before the supply straps. The 257 wires of the Doppler feedthrough run on M7 over the partitions instead: each stage 2 register's input gets a repeater in the rows of the stack gap beside the spine, in the order of its register's x, and the inverter and buffers before the repeater are moved to the stage 1 register, so that the wire from stage 1 at the north end runs straight down over the partitions.
 
-On the south edge the four ``range`` streams sit by channel across the middle 150 um with ``doppler_out_`` centered and split around the spine, ``clk``, ``rst_n`` and ``doppler_out_valid`` in the middle, scan and test pins toward the west end and MBIST and status pins toward the east end. On the north edge the ``cube`` streams and ``doppler_in_`` sit likewise, with ``doppler_in_valid`` in the middle. Each group of pins stands on one layer, M5 at a 0.144 um pitch or M7 at 0.128 um. The pin order document lists every pin's layer and position. The register behind each port is placed in the margin rows beside its pin before global placement, which covers the ingress and egress registers and both feedthrough stages, so stage 1 stands at the north end of the spine and stage 2 at its south end. The reset synchronizer is placed in the middle of the die, which its output must reach at both edges within a cycle. Each stream's ingress and egress module is held in its margin at the middle of its pins, and the MBIST controller in the south margin at the foot of the spine, so that a module's cells stay together: held at the middle of the spine, where the stack gap's rows cannot hold it, the controller spread along the gap and its own counters missed setup by 95 ps after the clock tree. The fail bits and error flags are registered twice, beside each partition's status pins in the spine and beside the top's pins at the east end of the south edge; in one stage the wire from the north-west partition, about 340 um, missed setup by 147 ps. Each long leg between a partition's stream pins and its module gets repeaters by script before legalization (``flow/place_leg_repeaters.tcl``): a BUFx4f beside the partition pin in the spine and one every 70 um along the wire's way up the spine and along the margin, with the buffers and inverters that synthesis put between the module's register and the pin moved to that register. Cells that global placement leaves in the spine stay there, and those that it leaves over a partition or beside the partitions are moved straight into the nearest of the south margin, the stack gap and the north margin before legalization. ``scan_en`` gets a buffer tree of at most 24 loads a buffer. The top routes signals on M2 to M7. Its grid has M7 straps (0.544 um at a 10.8 um pitch) joining the partitions' M6 supply pins, an M8 and M9 mesh of 1.6 um straps at a 5.4 um pitch, and supply pins on M9. Beside the partitions it also has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, which stay off the partitions. With the mesh at 21.6 um the top's own drop read 1.84% (VDD) and 2.02% (VSS) against 2% on the placed top of this outline (``flow/ir_drop.tcl``, the requirements' macro power); halving the M7 pitch instead read 1.46% and 1.73%, the mesh at 10.8 um 1.09% and 1.27%, and the mesh at 5.4 um 0.81% and 1.03%. M8 and M9 carry no signals, so the mesh takes the density and M7 keeps its tracks for the feedthrough and the spine.
+On the south edge the four ``range`` streams sit by channel across the middle 150 um with ``doppler_out_`` centered and split around the spine, ``clk``, ``rst_n`` and ``doppler_out_valid`` in the middle, scan and test pins toward the west end and MBIST and status pins toward the east end. On the north edge the ``cube`` streams and ``doppler_in_`` sit likewise, with ``doppler_in_valid`` in the middle. In run T19 each group of pins stands on one layer, M5 at a 0.144 um pitch or M7 at 0.128 um. The pin order document lists every pin's layer and position. The register behind each port is placed in the margin rows beside its pin before global placement, which covers the ingress and egress registers and both feedthrough stages, so stage 1 stands at the north end of the spine and stage 2 at its south end. The reset synchronizer is placed in the middle of the die, which its output must reach at both edges within a cycle. Each stream's ingress and egress module is held in its margin at the middle of its pins, and the MBIST controller in the south margin at the foot of the spine, so that a module's cells stay together: held at the middle of the spine, where the stack gap's rows cannot hold it, the controller spread along the gap and its own counters missed setup by 95 ps after the clock tree. The fail bits and error flags are registered twice, beside each partition's status pins in the spine and beside the top's pins at the east end of the south edge; in one stage the wire from the north-west partition, about 340 um, missed setup by 147 ps. Each long leg between a partition's stream pins and its module gets repeaters by script before legalization (``flow/place_leg_repeaters.tcl``): a BUFx4f beside the partition pin in the spine and one every 70 um along the wire's way up the spine and along the margin, with the buffers and inverters that synthesis put between the module's register and the pin moved to that register. Cells that global placement leaves in the spine stay there, and those that it leaves over a partition or beside the partitions are moved straight into the nearest of the south margin, the stack gap and the north margin before legalization. ``scan_en`` gets a buffer tree of at most 24 loads a buffer. The top routes signals on M2 to M7. Its grid has M7 straps (0.544 um at a 10.8 um pitch) joining the partitions' M6 supply pins, an M8 and M9 mesh of 1.6 um straps at a 5.4 um pitch, and supply pins on M9. Beside the partitions it also has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, which stay off the partitions. With the mesh at 21.6 um the top's own drop read 1.84% (VDD) and 2.02% (VSS) against 2% on the placed top of this outline (``flow/ir_drop.tcl``, the requirements' macro power); halving the M7 pitch instead read 1.46% and 1.73%, the mesh at 10.8 um 1.09% and 1.27%, and the mesh at 5.4 um 0.81% and 1.03%. M8 and M9 carry no signals, so the mesh takes the density and M7 keeps its tracks for the feedthrough and the spine.
 
 Port budgets and static IR drop
 -------------------------------
