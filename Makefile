@@ -100,7 +100,7 @@ $(eval $(call level_rules,channel,$(channel),))
 $(eval $(call level_rules,top,$(top),$(channel_views)))
 build/$(top)/floorplan.stamp: flow/pins.tcl
 build/$(top)/global_place.stamp: flow/place_port_registers.tcl flow/place_feedthrough_repeaters.tcl flow/cell_bands.tcl flow/place_leg_repeaters.tcl
-build/$(top)/detail_place.stamp: flow/fanout_tree.tcl
+build/$(top)/detail_place.stamp: flow/fanout_tree.tcl flow/place_leg_repeaters.tcl
 $(eval $(call stage_rule,channel,$(channel),abstract,$(channel).lib,$(openroad_common) flow/settings_channel.tcl flow/abstract.tcl build/$(channel)/detail_place.odb constraints/$(channel).sdc,$(call openroad_run,channel,$(channel),abstract)))
 build/$(channel)/$(channel).lef: build/$(channel)/$(channel).lib
 

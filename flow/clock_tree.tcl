@@ -438,14 +438,10 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts "registers on trunk nets: $trunk_buffers given a leaf buffer"
 
-# Registers at the ports whose clock arrives more than port_register_late ps
-# after the mean of the port registers are clocked from the net two levels
-# above their leaf, through a buffer of their own beside them, which takes
-# one buffer stage and the leaf's wire off their insertion delay. The
-# partition's port skew limit counts each port register's distance from
-# that mean, and the collars' mismatch registers in the north-west channel
-# stood 47.6 ps late at SS (first partition on this outline).
-if {[info exists port_register_late]} {
+
+# Port registers, balanced against their mean, which the partition's port
+# skew limit counts each port register's distance from
+if {[info exists port_leaf_limit]} {
     estimate_parasitics -placement
     # Registers whose data or scan input an input port reaches through
     # logic, and registers that reach an output port through logic, as the
@@ -529,56 +525,226 @@ if {[info exists port_register_late]} {
         }
         set frontier $next
     }
-    set arrivals {}
-    set sum 0.0
-    foreach pin [sta::all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set name [[$iterm getInst] getName]
-        if {![dict exists $port_registers $name] || [$iterm getNet] eq "NULL"} {
-            continue
+    # Balance them. On the routed partition of run B3 the gated leaves of
+    # the ingest and magnitude data registers stood 40 ps early and the free
+    # tree's leaves up to 40 ps late. Re-hanging late registers on the free
+    # tree's root instead loaded that net with 30 buffers, which slowed
+    # every register below it, and moves judged by a predicted shift missed
+    # that the gated leaves hang below the free tree too. So each move below
+    # is measured, and undone unless it brings the port register farthest
+    # from the mean closer: take out a delay buffer that the tree builder
+    # put above a late register, drive a late register's leaf from the net
+    # above its parent, hang a late register on its leaf's parent net, give
+    # an early register a buffer of its own, or delay its leaf by a buffer.
+    proc port_arrivals {} {
+        global port_registers
+        estimate_parasitics -placement
+        set arrivals [dict create]
+        foreach pin [sta::all_registers -clock_pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set name [[$iterm getInst] getName]
+            if {[dict exists $port_registers $name] && [$iterm getNet] ne "NULL"} {
+                dict set arrivals $name [list [get_property $pin arrival_max_rise] $iterm]
+            }
         }
-        set arrival [get_property $pin arrival_max_rise]
-        lappend arrivals [list $name $arrival]
-        set sum [expr {$sum + $arrival}]
+        return $arrivals
     }
-    set port_mean [expr {$sum / max(1, [llength $arrivals])}]
-    set rehung 0
-    foreach entry $arrivals {
-        lassign $entry name arrival
-        if {$arrival <= $port_mean + $port_register_late} {
-            continue
+    proc port_spread {arrivals} {
+        set sum 0.0
+        dict for {name entry} $arrivals {
+            set sum [expr {$sum + [lindex $entry 0]}]
         }
-        set inst [$block findInst $name]
-        set clock_iterm [$inst findITerm CLK]
-        set leaf_driver [net_driver [$clock_iterm getNet]]
-        if {$leaf_driver eq "" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
-            continue
+        set mean [expr {$sum / max(1, [dict size $arrivals])}]
+        set worst 0.0
+        set worst_name ""
+        set excess 0.0
+        dict for {name entry} $arrivals {
+            set offset [expr {[lindex $entry 0] - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set worst_name $name
+            }
+            set excess [expr {$excess + max(0.0, abs($offset) - $::port_leaf_limit)}]
         }
+        return [list $mean $worst $worst_name $excess]
+    }
+
+    proc clock_path {net} {
+        set path {}
+        while {$net ne "" && [set driver [net_driver $net]] ne ""} {
+            lappend path $driver
+            set net [input_net $driver]
+        }
+        return $path
+    }
+
+    # Moves, each returning the connections that undo it
+    proc move_connect {iterm net} {
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        return [list $iterm $old]
+    }
+    proc bypass_buffer {buffer} {
+        set output [[$buffer findITerm Y] getNet]
+        set input [input_net $buffer]
+        set undo {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                lappend undo {*}[move_connect $iterm $input]
+            }
+        }
+        return $undo
+    }
+    proc delay_leaf {leaf_driver} {
+        global block buffer_master port_delay_count
         set parent [input_net $leaf_driver]
-        if {$parent eq "" || [set parent_driver [net_driver $parent]] eq ""
-            || ![regexp {^BUF} [[$parent_driver getMaster] getName]]} {
-            continue
-        }
-        set grandparent [input_net $parent_driver]
-        if {$grandparent eq ""} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_early_$rehung]
+        lassign [$leaf_driver getLocation] x y
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_delay_$port_delay_count]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clknet_port_early_$rehung]
+        set net [odb::dbNet_create $block clknet_port_delay_$port_delay_count]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $grandparent
+        incr port_delay_count
+        [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $net
-        $clock_iterm disconnect
-        $clock_iterm connect $net
-        incr rehung
-        puts [format "port register %s at %.1f ps, %.1f ps after the mean: clocked from %s" \
-            $name $arrival [expr {$arrival - $port_mean}] [$grandparent getName]]
+        return [move_connect [$leaf_driver findITerm A] $net]
     }
-    puts [format "port registers: %d, mean arrival %.1f ps, %d clocked two levels up" \
-        [llength $arrivals] $port_mean $rehung]
+    proc pad_register {register} {
+        global block buffer_master port_delay_count
+        set clock_iterm [$register findITerm CLK]
+        lassign [$register getLocation] x y
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_delay_$port_delay_count]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_port_delay_$port_delay_count]
+        $net setSigType CLOCK
+        incr port_delay_count
+        [$buffer findITerm A] connect [$clock_iterm getNet]
+        [$buffer findITerm Y] connect $net
+        return [move_connect $clock_iterm $net]
+    }
+    proc undo_moves {undo} {
+        foreach {iterm net} $undo {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    proc remove_unloaded {inst} {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+
+    if {[info exists port_leaf_limit]} {
+        set port_delay_count 0
+        set arrivals [port_arrivals]
+        lassign [port_spread $arrivals] port_mean worst worst_name excess
+        puts [format "port registers: %d, mean %.1f ps, worst %s %.1f ps from it, %.0f ps beyond the limit in all" \
+            [dict size $arrivals] $port_mean $worst_name $worst $excess]
+        set tried [dict create]
+        set bypassed {}
+        set delays_kept 0
+        set raises_kept 0
+        set lifts_kept 0
+        for {set step 0} {$step < 100 && abs($worst) > $port_leaf_limit} {incr step} {
+            set leaf_net [[lindex [dict get $arrivals $worst_name] 1] getNet]
+            set leaf_driver [net_driver $leaf_net]
+            set candidates {}
+            if {$worst > 0} {
+                foreach inst [lrange [clock_path $leaf_net] 1 end] {
+                    if {[string match delaybuf_* [$inst getName]]
+                        && [[[$inst findITerm Y] getNet] getITermCount] == 2} {
+                        lappend candidates [list bypass $inst]
+                    }
+                }
+                if {$leaf_driver ne "" && [regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+                    set parent [input_net $leaf_driver]
+                    set parent_driver [expr {$parent eq "" ? "" : [net_driver $parent]}]
+                    if {$parent_driver ne "" && [regexp {^BUF} [[$parent_driver getMaster] getName]]
+                        && [$parent getITermCount] > 2} {
+                        set grandparent [input_net $parent_driver]
+                        if {$grandparent ne "" && [$grandparent getITermCount] <= 16} {
+                            lappend candidates [list raise $leaf_driver $grandparent]
+                        }
+                    }
+                    if {$parent ne "" && [$parent getITermCount] <= 16} {
+                        lappend candidates [list lift [$block findInst $worst_name] $parent]
+                    }
+                }
+            } else {
+                lappend candidates [list pad [$block findInst $worst_name]]
+                if {$leaf_driver ne "" && [regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+                    lappend candidates [list delay $leaf_driver]
+                }
+            }
+            set improved 0
+            foreach candidate $candidates {
+                set inst [lindex $candidate 1]
+                set key "[lindex $candidate 0] [$inst getName]"
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        append key " [[$iterm getNet] getName]"
+                    }
+                }
+                if {[dict exists $tried $key]} {
+                    continue
+                }
+                dict set tried $key 1
+                switch [lindex $candidate 0] {
+                    bypass {set undo [bypass_buffer [lindex $candidate 1]]}
+                    raise {set undo [move_connect [[lindex $candidate 1] findITerm A] [lindex $candidate 2]]}
+                    lift {set undo [move_connect [[lindex $candidate 1] findITerm CLK] [lindex $candidate 2]]}
+                    delay {
+                        set undo [delay_leaf [lindex $candidate 1]]
+                        set added [net_driver [[[lindex $candidate 1] findITerm A] getNet]]
+                    }
+                    pad {
+                        set undo [pad_register [lindex $candidate 1]]
+                        set added [net_driver [[[lindex $candidate 1] findITerm CLK] getNet]]
+                    }
+                }
+                set trial [port_arrivals]
+                lassign [port_spread $trial] trial_mean trial_worst trial_name trial_excess
+                if {abs($trial_worst) < abs($worst) - 0.5
+                    || (abs($trial_worst) <= abs($worst) + 1.0 && $trial_excess < $excess - 0.5)} {
+                    puts [format "port balance: %s %s for %s, worst %s %.1f ps, %.0f ps beyond the limit" \
+                        [lindex $candidate 0] [[lindex $candidate 1] getName] $worst_name $trial_name \
+                        $trial_worst $trial_excess]
+                    if {[lindex $candidate 0] eq "bypass"} {
+                        lappend bypassed [lindex $candidate 1]
+                    } elseif {[lindex $candidate 0] in {delay pad}} {
+                        incr delays_kept
+                    } elseif {[lindex $candidate 0] eq "raise"} {
+                        incr raises_kept
+                    } else {
+                        incr lifts_kept
+                    }
+                    set arrivals $trial
+                    lassign [list $trial_mean $trial_worst $trial_name $trial_excess] port_mean worst worst_name excess
+                    set improved 1
+                    break
+                }
+                puts [format "port balance: %s %s for %s undone, worst %s %.1f ps, %.0f ps beyond the limit" \
+                    [lindex $candidate 0] [[lindex $candidate 1] getName] $worst_name $trial_name \
+                    $trial_worst $trial_excess]
+                undo_moves $undo
+                if {[lindex $candidate 0] in {delay pad}} {
+                    remove_unloaded $added
+                }
+            }
+            if {!$improved} {
+                break
+            }
+        }
+        foreach inst $bypassed {
+            remove_unloaded $inst
+        }
+        set arrivals [port_arrivals]
+        lassign [port_spread $arrivals] port_mean worst worst_name excess
+        puts [format "port registers balanced: mean %.1f ps, worst %s %.1f ps from it, %d delay buffers taken out, %d added, %d leaves and %d registers raised" \
+            $port_mean $worst_name $worst [llength $bypassed] $delays_kept $raises_kept $lifts_kept]
+    }
     estimate_parasitics -placement
 }
 

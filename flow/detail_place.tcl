@@ -13,6 +13,14 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Give the legs between the port buffers and the partitions' scan pins
+# their repeaters, now that the port buffers stand at the pins
+if {[info exists leg_repeater_port_pins]} {
+    set leg_pins $leg_repeater_port_pins
+    set leg_status PLACED
+    source flow/place_leg_repeaters.tcl
+}
+
 # Build trees on the quasi-static test nets that reach every register
 if {[info exists fanout_tree_ports]} {
     source flow/fanout_tree.tcl

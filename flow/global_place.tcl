@@ -46,6 +46,48 @@ if {[info exists placed_cells]} {
     }
 }
 
+# Hold the gates right behind a held register beside it, up to the given
+# depth. The reset synchronizer's bypass gate, pulled toward test_mode at
+# the west end of the south edge, stood 100 um west of it, and the reset's
+# paths to the ready and valid ports failed by 183 ps after the clock tree
+# (run T21).
+if {[info exists placed_cones]} {
+    foreach {register depth} $placed_cones {
+        set source [$block findInst $register]
+        if {$source eq "NULL"} {
+            error "placed cones: no register $register"
+        }
+        lassign [$source getLocation] x y
+        set frontier {}
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend frontier [$iterm getNet]
+            }
+        }
+        for {set level 0} {$level < $depth} {incr level} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+                        || [[$inst getMaster] findMTerm CLK] ne "NULL" || [$inst getPlacementStatus] eq "FIRM"} {
+                        continue
+                    }
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus FIRM
+                    lappend held_cells $inst
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+}
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
 if {[info exists held_cells]} {
@@ -68,6 +110,8 @@ if {[info exists feedthrough_repeaters]} {
 # Give each long leg between a partition pin and the top's registers its
 # repeaters along the spine and the margins
 if {[info exists leg_repeater_pins]} {
+    set leg_pins $leg_repeater_pins
+    set leg_status FIRM
     source flow/place_leg_repeaters.tcl
 }
 

@@ -5,7 +5,7 @@
 # in the far margin. Left to repair, such a wire reached a partition pin
 # with up to 320 ps of slew (flat timing F2) and six pins stayed over the
 # partition's 80 ps input budget after route repair (run M3). Each net that
-# joins one partition pin of leg_repeater_pins to top cells farther away than
+# joins one partition pin of leg_pins to top cells farther away than
 # leg_repeater_step gets a chain of repeaters: the first in the spine beside
 # the pin, the next every leg_repeater_step along the wire's way, up or down
 # the spine and then along the margin to the top's end of the net. They are
@@ -64,7 +64,22 @@ proc leg_points {path step} {
     return $points
 }
 
+# Take a buffer out of its net: its loads move to its input net
+proc leg_remove_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach other [$output getITerms] {
+        if {[$other getInst] ne $buffer} {
+            $other disconnect
+            $other connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 set leg_nets 0
+set leg_removed 0
 set leg_count 0
 set leg_skipped {}
 set leg_held {}
@@ -76,7 +91,7 @@ foreach partition_inst [$db_block getInsts] {
     foreach iterm [$partition_inst getITerms] {
         set pin_name [[$iterm getMTerm] getName]
         set matched 0
-        foreach pattern $leg_repeater_pins {
+        foreach pattern $leg_pins {
             if {[string match $pattern $pin_name]} {
                 set matched 1
             }
@@ -86,18 +101,18 @@ foreach partition_inst [$db_block getInsts] {
             continue
         }
 
-        # Ahead of an input pin, move the buffers and inverters between the
-        # pin and the register or gate that drives it to that cell, where
-        # the leg starts. Left where global placement put them, beside the
-        # pin, they hid the leg from this script and a synthesis inverter
-        # drove the last 100 um into the pin.
+        # Take out the buffers that synthesis and global placement put on
+        # the leg, and move its inverters to the register or gate that
+        # drives it, where the leg starts. Left in place, they hid the leg
+        # from this script, and the bands moved placement buffers that had
+        # landed over a partition to the nearest band, so that one leg of
+        # the south pair ran 660 um for a 260 um distance (run T19).
         if {[$iterm isInputSignal]} {
             set chain {}
             set source ""
-            set leg_net $net
             while 1 {
                 set driver ""
-                foreach other [$leg_net getITerms] {
+                foreach other [$net getITerms] {
                     if {[$other isOutputSignal]} {
                         set driver [$other getInst]
                     }
@@ -113,18 +128,48 @@ foreach partition_inst [$db_block getInsts] {
                     }
                 }
                 if {[llength $inputs] != 1 || [[$driver getMaster] findMTerm CLK] ne "NULL"
-                    || [$leg_net getITermCount] != 2 || [$leg_net getBTermCount] != 0} {
+                    || [$net getITermCount] != 2 || [$net getBTermCount] != 0} {
                     break
                 }
+                set upstream [[lindex $inputs 0] getNet]
+                if {[regexp {^BUF} [[$driver getMaster] getName]] && [$upstream getBTermCount] == 0} {
+                    leg_remove_buffer $driver
+                    set net $upstream
+                    incr leg_removed
+                    continue
+                }
                 lappend chain $driver
-                set leg_net [[lindex $inputs 0] getNet]
+                set net $upstream
             }
+            set net [$iterm getNet]
             if {$source ne "" && [llength $chain] && [lindex $chain end] ne $source} {
                 lassign [$source getLocation] source_x source_y
                 foreach inst $chain {
                     $inst setLocation $source_x $source_y
                     $inst setPlacementStatus PLACED
                 }
+            }
+        } else {
+            while 1 {
+                set loads {}
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} {
+                        lappend loads [$other getInst]
+                    }
+                }
+                if {[llength $loads] != 1 || [$net getBTermCount] != 0} {
+                    break
+                }
+                set load [lindex $loads 0]
+                if {![regexp {^BUF} [[$load getMaster] getName]]} {
+                    break
+                }
+                set downstream [[$load findITerm Y] getNet]
+                if {$downstream eq "NULL" || [$downstream getBTermCount] != 0} {
+                    break
+                }
+                leg_remove_buffer $load
+                incr leg_removed
             }
         }
 
@@ -186,6 +231,7 @@ foreach partition_inst [$db_block getInsts] {
             }
             set points [lreverse $points]
         }
+        set leg_chain {}
         foreach point $points {
             lassign [leg_snap {*}$point] x y
             set buffer [get_full_name [insert_buffer -buffer_cell $leg_repeater_cell -load_pins $load_pins \
@@ -194,12 +240,26 @@ foreach partition_inst [$db_block getInsts] {
             set repeater [$db_block findInst $buffer]
             $repeater setOrient [dict get $row_orients $y]
             $repeater setLocation $x $y
-            $repeater setPlacementStatus FIRM
+            $repeater setPlacementStatus $leg_status
             lappend leg_held $repeater
             set load_pins [list "$buffer/A"]
+            lappend leg_chain $repeater
             incr leg_count
         }
         incr leg_nets
+
+        # Keep repair off the chain's wires, which the repeaters are spaced
+        # for: repair had put placement buffers back and ended a leg of the
+        # north pair in a BUFx2 with 99 ps of slew at the pin (run T19). The
+        # wire from the leg's source register to the farthest repeater of an
+        # input leg stays free, so that repair can size its driver, and the
+        # repeaters stay free to be sized.
+        foreach repeater $leg_chain {
+            [[$repeater findITerm Y] getNet] setDoNotTouch 1
+            if {![$iterm isInputSignal] || $repeater ne [lindex $leg_chain end]} {
+                [[$repeater findITerm A] getNet] setDoNotTouch 1
+            }
+        }
     }
 }
-puts "leg repeaters: $leg_count on $leg_nets nets, [llength $leg_skipped] pins on nets with other partitions or ports left out"
+puts "leg repeaters: $leg_count on $leg_nets nets, $leg_removed buffers taken out, [llength $leg_skipped] pins on nets with other partitions or ports left out"

@@ -69,8 +69,10 @@ puts "design repair cells inserted: $design_cells"
 
 # Repair setup misses first, with no margin, which leaves a level that meets
 # setup untouched. At the top, one register path still missed by 23 ps
-# after global routing (run T11).
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# after global routing (run T11). Buffer removal is left out: it crashed
+# the top's second round of repair (segmentation fault in the resizer's
+# unbuffer move on a stream leg, run R1).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
 set setup_cells [expr {-$design_cells}]
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {

@@ -86,9 +86,9 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_port_edge east
 
-# Clock tree: port registers clocked later than this after the port
-# registers' mean, in ps, are clocked from two levels above their leaf
-set port_register_late 20.0
+# Clock tree: gated leaves whose port registers come more than this before
+# the port registers' mean get a delay buffer, in ps
+set port_leaf_limit 15.0
 
 # Placement
 set signal_layers M2-M6

@@ -112,7 +112,10 @@ set feedthrough_repeater_region gap
 # repeater beside the pin in the spine and one every step along the wire
 # (flow/place_leg_repeaters.tcl)
 set leg_repeater_pins {in_* out_*}
-set leg_repeater_cell BUFx4f_ASAP7_75t_R
+# Scan legs run about 340 um from the north pair to the south edge's west
+# end, and get their repeaters once the ports are buffered
+set leg_repeater_port_pins {scan_in* scan_out*}
+set leg_repeater_cell BUFx12f_ASAP7_75t_L
 set leg_repeater_step 70.0
 
 # Cells placed by hand before global placement. The reset synchronizer in
@@ -144,6 +147,10 @@ set placed_cells {
     u_stream_egress1.* {184.88 320.976}
     u_stream_egress3.* {204.8 320.976}
 }
+
+# Registers whose gates behind them, to the given depth, are held with them.
+# Past the first gate lie the clock gates' enables all over the die.
+set placed_cones {u_reset_synchronizer.stage2 1}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -202,6 +209,10 @@ set clock_tree_blocks [list $partition]
 # Registers farther than this from their leaf clock buffer get one of their
 # own beside them, in um
 set clock_stranded_distance 30.0
+# Port registers farther than this from the port registers' mean are moved
+# in the tree, in ps: the Doppler stage's valid register and the fail
+# stages of u_channel2 stood 62 ps early on upper nets of the tree (run T24)
+set port_leaf_limit 20.0
 
 # Clock branches of the partitions: the longest wire between two of their
 # buffers, and the most buffers that may delay the registers' tree
