@@ -195,6 +195,12 @@ $(top_ir_runs): top-ir_drop-%:
 	LEVEL=top DATABASE=$(TOP_DB) OUT_DIR=$(IR_DROP_DIR) SDC=constraints/$(top).sdc SIGNOFF_MODE=$* \
 		$(OPENROAD) -no_init -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DROP_DIR)/$(top)_$*.log
 
+# Hand-off views of both levels in build/handoff, from their final databases
+# and the partition's views. It never starts a flow stage.
+.PHONY: handoff
+handoff:
+	flow/handoff.sh
+
 # Full rebuild from a clean checkout and sign-off of both levels. It takes
 # hours, so continuous integration never runs it.
 .PHONY: signoff
