@@ -43,4 +43,7 @@ step targets_channel make channel-targets
 step targets_top make top-targets
 step ir_drop make ir_drop
 
+# Hand-off views from the final databases
+step handoff make handoff
+
 finish_steps
