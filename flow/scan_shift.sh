@@ -7,7 +7,6 @@ level=${1:?usage: flow/scan_shift.sh channel|top DATABASE [PARTITION_DATABASE]}
 database=${2:?database}
 partition_database=${3:-}
 out=${OUT_DIR:-build/dft/scan_shift_$level}
-platform_dir=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 start=$SECONDS
 
 for file in "$database" $partition_database; do
@@ -43,17 +42,8 @@ env LEVEL="$level" DATABASE="$database" OUT_DIR="$out" "${partition_chains[@]}" 
 grep '^scan_shift: chain' "$out/trace.log"
 chains=$(wc -l < "$out/chains.txt")
 
-# Make cell models of each threshold flavour from the kit's RVT models.
-# Flop and latch outputs get 100 ps of delay, because with zero-delay cells
-# a flop behind a deeper clock branch would take its neighbour's new value.
-mkdir -p "$out/models"
-for tag in R L SL; do
-    for model in "$platform_dir"/verilog/stdcell/asap7sc7p5t_*.v; do
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$tag/g" \
-            -e 's/^\(\s*\)buf (\(QN\?\), int_fwire_\(IQN\?\));/\1buf #0.1 (\2, int_fwire_\3);/' \
-            "$model" > "$out/models/$(basename "$model" .v)_$tag.v"
-    done
-done
+# Cell models of each threshold flavour
+flow/cell_models.sh "$out/models"
 
 # Compile
 echo "scan_shift: compiling $chains chains ($((SECONDS - start)) s)"
