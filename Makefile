@@ -147,6 +147,17 @@ channel-scan_shift:
 top-scan_shift:
 	flow/scan_shift.sh top $(TOP_DB) $(CHANNEL_DB)
 
+# Four-state check on the routed netlists, the top with the partition's
+# netlist in its four instances
+TOP_NETLIST ?= build/$(top)/final.v
+PARTITION_NETLIST ?= build/$(channel)/final.v
+
+.PHONY: channel-four_state top-four_state
+channel-four_state:
+	tests/four_state.sh build/dft/four_state_channel channel $(PARTITION_NETLIST)
+top-four_state:
+	tests/four_state.sh build/dft/four_state_top top $(TOP_NETLIST) $(PARTITION_NETLIST)
+
 # Flat timing, one session for each mode and corner (make -j3 flat_timing)
 flat_runs := $(foreach mode,func mbist shift,$(foreach corner,slow fast,flat_timing-$(mode)-$(corner)))
 .PHONY: flat_timing $(flat_runs)

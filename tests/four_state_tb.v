@@ -3,6 +3,8 @@
 
 module four_state_tb;
 
+    parameter integer JUDGE_SCAN_OUT = 1;
+
     localparam integer RESET_CYCLES = 8;
     localparam integer CHIRP_BEATS = 32;
     localparam integer CHIRPS = 2;
@@ -100,37 +102,39 @@ module four_state_tb;
     );
 
     wire [CONTROL_BITS-1:0] control;
+    wire [CONTROL_BITS-1:0] judged;
     assign control = {range_tready, cube_tvalid, cube_tlast, cube_tuser, doppler_out_valid, mbist_done, mbist_fail,
                       status_error, scan_out};
+    assign judged = JUDGE_SCAN_OUT ? control : {control[CONTROL_BITS-1:36], 36'd0};
 
-    // Name the first unknown bit of the control outputs
+    // Name the first unknown bit of the judged outputs
     task name_unknown;
         integer position;
         integer found;
         begin
             found = 0;
             for (position = 0; position < CONTROL_BITS; position = position + 1) begin
-                if (found == 0 && control[position] !== 1'b0 && control[position] !== 1'b1) begin
+                if (found == 0 && judged[position] !== 1'b0 && judged[position] !== 1'b1) begin
                     found = 1;
                     if (position < 36)
-                        $display("  scan_out[%0d] is %b", position, control[position]);
+                        $display("  scan_out[%0d] is %b", position, judged[position]);
                     else if (position < 40)
-                        $display("  status_error[%0d] is %b", position - 36, control[position]);
+                        $display("  status_error[%0d] is %b", position - 36, judged[position]);
                     else if (position < 92)
-                        $display("  mbist_fail[%0d] is %b", position - 40, control[position]);
+                        $display("  mbist_fail[%0d] is %b", position - 40, judged[position]);
                     else if (position == 92)
-                        $display("  mbist_done is %b", control[position]);
+                        $display("  mbist_done is %b", judged[position]);
                     else if (position == 93)
-                        $display("  doppler_out_valid is %b", control[position]);
+                        $display("  doppler_out_valid is %b", judged[position]);
                     else if (position < 102)
                         $display("  cube%0d_tuser[%0d] is %b", (position - 94) / 2, (position - 94) % 2,
-                                 control[position]);
+                                 judged[position]);
                     else if (position < 106)
-                        $display("  cube%0d_tlast is %b", position - 102, control[position]);
+                        $display("  cube%0d_tlast is %b", position - 102, judged[position]);
                     else if (position < 110)
-                        $display("  cube%0d_tvalid is %b", position - 106, control[position]);
+                        $display("  cube%0d_tvalid is %b", position - 106, judged[position]);
                     else
-                        $display("  range%0d_tready is %b", position - 110, control[position]);
+                        $display("  range%0d_tready is %b", position - 110, judged[position]);
                 end
             end
         end
@@ -142,6 +146,7 @@ module four_state_tb;
     integer checked;
     integer failures;
     integer output_beats;
+    integer scan_out_unknown;
 
     always @(negedge clk) begin
         cycle = cycle + 1;
@@ -149,7 +154,9 @@ module four_state_tb;
             output_beats = output_beats + 1;
         if (checking) begin
             checked = checked + 1;
-            if ((^control) !== 1'b0 && (^control) !== 1'b1) begin
+            if ((^scan_out) !== 1'b0 && (^scan_out) !== 1'b1)
+                scan_out_unknown = scan_out_unknown + 1;
+            if ((^judged) !== 1'b0 && (^judged) !== 1'b1) begin
                 failures = failures + 1;
                 if (failures <= 5) begin
                     $display("cycle %0d: control output unknown", cycle);
@@ -222,6 +229,7 @@ module four_state_tb;
         output_beats = 0;
         checked = 0;
         failures = 0;
+        scan_out_unknown = 0;
         checking = 1'b0;
         doppler_run = 1'b0;
         doppler_step = 0;
@@ -241,6 +249,8 @@ module four_state_tb;
         doppler_in_data = {256{1'bx}};
 
         $display("four_state: reset for %0d cycles with the Doppler bus idle and mbist_en low", RESET_CYCLES);
+        if (!JUDGE_SCAN_OUT)
+            $display("four_state: scan_out is counted but not judged");
         repeat (RESET_CYCLES) @(posedge clk);
         #0.2;
         rst_n = 1'b1;
@@ -264,6 +274,7 @@ module four_state_tb;
 
         $display("four_state: %0d output beats on channel 0, %0d expected", output_beats, CHIRPS * CHIRP_BEATS);
         $display("four_state: %0d cycles checked, %0d with an unknown control output", checked, failures);
+        $display("four_state: %0d cycles with an unknown scan_out bit", scan_out_unknown);
         if (failures == 0 && checked > 0 && output_beats == CHIRPS * CHIRP_BEATS)
             $display("FOUR-STATE PASS");
         else
