@@ -147,12 +147,14 @@ channel-scan_shift:
 top-scan_shift:
 	flow/scan_shift.sh top $(TOP_DB) $(CHANNEL_DB)
 
-# Four-state check on the routed netlists, the top with the partition's
-# netlist in its four instances
+# MBIST runs of the bench and the four-state check on the routed netlists,
+# the top with the partition's netlist in its four instances
 TOP_NETLIST ?= build/$(top)/final.v
 PARTITION_NETLIST ?= build/$(channel)/final.v
 
-.PHONY: channel-four_state top-four_state
+.PHONY: mbist_gatesim channel-four_state top-four_state
+mbist_gatesim:
+	tests/mbist_gatesim.sh $(TOP_NETLIST) $(PARTITION_NETLIST)
 channel-four_state:
 	tests/four_state.sh build/dft/four_state_channel channel $(PARTITION_NETLIST)
 top-four_state:

@@ -40,6 +40,7 @@ step scan_shift_top make top-scan_shift
 step four_state tests/four_state.sh build/dft/four_state
 step four_state_channel make channel-four_state
 step four_state_top make top-four_state
+step mbist_gatesim env MBIST_GATESIM_JOBS=3 make mbist_gatesim
 step flat_timing make -k -j 3 flat_timing
 step targets_channel make channel-targets
 step targets_top make top-targets
