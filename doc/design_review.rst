@@ -42,13 +42,13 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Clock gates closed during reset left synchronously reset registers unknown
      - The gate's enable is ORed with the reset. Valid bits, state machines and fail bits on ungated clocks
      - Four-state Icarus simulation: no control output unknown after reset
-     - passes: four-state check
+     - passes: four-state check on the RTL and on the routed netlists of both levels (B3, T19)
    * - R6
      - serious
      - A 128-address sweep aliases on the 64-word macro, and the kit's macro models have other ports and write by OR
      - Collar suppresses addresses 64 and above. Own two-port models with the LEF's pins, the mask and plain overwrite
      - MBIST on RTL and netlists with every fail bit clear. Planted fault sets exactly its bit
-     - passes on RTL and on the synthesized and routed partition netlists
+     - passes on RTL, on the synthesized and routed partition netlists, and on the routed top with the routed partition in all four instances (B3, T19)
    * - R7
      - serious
      - Division by 3, 5 or 6 with rounding in one stage needs about 1.0 to 1.1 ns at SS

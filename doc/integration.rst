@@ -361,6 +361,8 @@ Each session takes 2,560 cycles of March C- on solid and checkerboard data and 5
      - 10,000
      - bench run ``mbist_stall``, commit 23e568d
 
+Both runs give the same counts, with every fail bit clear, on the routed netlists of run N1 (T19 with B3's netlist in all four partitions).
+
 When a channel's flush has not ended 2,048 cycles after the start, because the cube memory holds it off, the channel hands its macros to the test anyway and sends the rest of the held chirps as marked zero samples, so the framing at ``cubeC_`` is kept.
 
 Port budgets

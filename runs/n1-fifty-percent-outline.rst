@@ -113,3 +113,43 @@ Own checks on the final databases
 ---------------------------------
 
 ``make channel-ir_drop top-ir_drop`` (the requirements' macro power): partition 0.78% VDD and 0.71% VSS in func and mbist; top 0.80% and 1.06% in func, 0.80% and 0.82% in mbist (session B the worse); both levels 1.59% and 1.78% in func, 1.59% and 1.53% in mbist: PASS. ``make channel-scan_shift``: 8 of 8 chains; ``make top-scan_shift``: 36 of 36 chains, with B3's routed netlist linked four times: PASS.
+
+``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs in Icarus on T19's netlist with B3's netlist in all four partition instances, from an unknown start, and a third run with a stuck-at-1 fault planted in bit 17 of word 21 of sample buffer macro 5 in ``u_channel2``. The testbench compiles in 16 to 25 s. The run times below are of two runs at a time on two cores of a shared machine, and an earlier run of the same script under heavier load took 597, 511 and 163 s.
+
+.. code-block:: text
+
+   mbist_gatesim: mbist, +test=mbist, 273 s
+   mbist_gatesim:   mbist_done after 6775 cycles (limit 10000), mbist_fail 0000000000000
+   mbist_gatesim: planted, +test=mbist_fault +expect_fail=31 +fault_macro=u_channel2.,u_sample_buffer.u_collar5. ...
+   mbist_gatesim:   mbist_done after 6174 cycles (limit 10000), mbist_fail 0000080000000
+   mbist_gatesim:   channel 2  sample buffer 00000100  history 0000  marks 0
+   mbist_gatesim: planted FAIL as expected, exactly fail bit 31 (channel 2, sample buffer macro 5)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 30 20 14
+
+   * - Run
+     - ``mbist_done`` after
+     - ``mbist_fail``
+     - Bench
+     - Time
+   * - ``mbist``
+     - 6,775 cycles
+     - all clear
+     - pass
+     - 273 s
+   * - ``mbist_stall``
+     - 8,204 cycles
+     - all clear
+     - pass
+     - 138 s
+   * - planted fault
+     - 6,174 cycles
+     - bit 31 alone
+     - pass, expecting bit 31
+     - 82 s
+
+The cycle counts equal those of the RTL under the same bench in Icarus. The script was also run on a copy of B3's netlist with read bits 0 and 1 of sample buffer macro 3 swapped: fail bits 3, 16, 29 and 42 rose in every run, output beats differed from the model, and the script failed.
+
+``make channel-four_state`` (B3's netlist alone, 8 s) and ``make top-four_state`` (T19's with B3's in all four instances, 40 s): no control output unknown in the 152 cycles after reset: PASS. ``scan_out`` is unknown in every one of those cycles at both levels, because the last flip-flop of each chain is a datapath register that reset does not clear, so the netlist runs count it and do not judge it. A copy of B3's netlist without the reset term in the error flag's next state failed on ``status_error``, alone and inside the top, and a copy of T19's netlist whose ``mbist_done`` register holds its own value failed on ``mbist_done``.
