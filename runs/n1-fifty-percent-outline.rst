@@ -114,7 +114,7 @@ Own checks on the final databases
 
 ``make channel-ir_drop top-ir_drop`` (the requirements' macro power): partition 0.78% VDD and 0.71% VSS in func and mbist; top 0.80% and 1.06% in func, 0.80% and 0.82% in mbist (session B the worse); both levels 1.59% and 1.78% in func, 1.59% and 1.53% in mbist: PASS. ``make channel-scan_shift``: 8 of 8 chains; ``make top-scan_shift``: 36 of 36 chains, with B3's routed netlist linked four times: PASS.
 
-``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs in Icarus on T19's netlist with B3's netlist in all four partition instances, from an unknown start, and a third run with a stuck-at-1 fault planted in bit 17 of word 21 of sample buffer macro 5 in ``u_channel2``. The testbench compiles in 16 to 25 s. The run times below are of two runs at a time on two cores of a shared machine, and an earlier run of the same script under heavier load took 597, 511 and 163 s.
+``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs in Icarus on T19's netlist with B3's netlist in all four partition instances, from an unknown start, and a third run with a stuck-at-1 fault planted in bit 17 of word 21 of sample buffer macro 5 in ``u_channel2``. The testbench compiles in 16 to 25 s. The run times below are of two runs at a time on two cores of a machine busy with other jobs, and an earlier run of the same script under heavier load took 597, 511 and 163 s.
 
 .. code-block:: text
 

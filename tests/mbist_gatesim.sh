@@ -90,8 +90,9 @@ report_fail_bits() {
     done
 }
 
-# Judge one run: mbist_done within the limit, every fail bit clear and the
-# bench's own checks passed. Return 2 when only the fail bits are wrong.
+# Judge one run: mbist_done within the specification's 10,000 cycles, every
+# fail bit clear and the bench's own checks passed. Return 2 when only the
+# fail bits are wrong.
 limit=10000
 judge() {
     local name=$1 log=$out/$1.log status=none seconds=0 done_lines cycles mask verdict=0
