@@ -75,9 +75,52 @@ puts "flat_timing: parasitics read ([expr {[clock seconds] - $start}] s)"
 # inputs come from before the clock tree
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS))}]
+
+# Leave the clock gates' test pins free in shift. Held at 1 through scan_en,
+# they make sta take each gated clock for a constant, which left 19,448 of
+# the 20,699 registers without a clock in shift (run F4).
+if {$mode eq "shift"} {
+    set test_pins [lmap gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        get_pins [get_full_name $gate]/SE
+    }]
+    set_logic_dc $test_pins
+    puts "flat_timing: test pins of [llength $test_pins] clock gates left free"
+}
+
+# Stop the clock at each copy's clock pin while the constraints are read, so
+# that the top's port delays count from the mean of the top's own registers,
+# as in the top's sign-off, where each partition is one block. Counted over
+# both levels' registers, the mean was 37 ps earlier at SS and 44 ps at FF,
+# and every port delay of the top moved with it (run F4).
+set partition_clock_pins [get_pins -of_objects [lmap copy $copies {get_nets $copy/clk}]]
+if {[llength $partition_clock_pins] < [llength $copies]} {
+    error "no clock pins inside the partition copies"
+}
+set_disable_timing $partition_clock_pins
 read_sdc $sdc
-if {!$::clock_tree_built} {
+if {$::clock_tree_built} {
+    puts [format "flat_timing: top port delays count from the top registers' mean clock arrival, %.1f ps" \
+        [mean_clock_arrival clk]]
+} else {
     puts "flat_timing: ideal clocks, since the inputs have no clock tree"
+}
+unset_disable_timing $partition_clock_pins
+
+# Return a pin's timing figure in ps, or nothing where it has none
+proc figure {pin property} {
+    set value [get_property $pin $property]
+    return [expr {[string is double -strict $value] && abs($value) < 1e20 ? $value : ""}]
+}
+
+# Fail on registers that no clock reaches
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {[figure $pin arrival_max_rise] eq ""} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $unclocked]} {
+    error "[llength $unclocked] registers without a clock in $mode, such as [lrange $unclocked 0 2]"
 }
 
 # Summarize setup and hold, overall and across the partition boundary
@@ -117,6 +160,7 @@ close $summary
 
 # Report the worst paths, those across the boundary first
 set report $out/paths.rpt
+file delete $report
 foreach delay {max min} {
     report_checks -path_delay $delay -through $inputs -group_path_count 5 -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 1 >> $report
