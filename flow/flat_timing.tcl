@@ -63,6 +63,11 @@ if {[llength $unlinked]} {
 puts "flat_timing: linked $design with [llength $copies] copies of $partition, [llength $leaves] cells\
     ([expr {[clock seconds] - $start}] s)"
 
+# Read the partition's port budgets for this mode
+set partition_sdc [input PARTITION_SDC constraints/$partition.sdc]
+source flow/partition_budgets.tcl
+puts "flat_timing: [dict size $partition_groups] port groups with budgets in $partition_sdc"
+
 # Annotate the top's nets and each copy's nets
 read_spef $top_spef
 foreach copy $copies {
@@ -170,6 +175,9 @@ foreach delay {max min} {
         -fields {slew cap fanout} -digits 1 >> $report
 }
 puts "flat_timing: reports in $out ([expr {[clock seconds] - $start}] s)"
+
+# Hold each copy's ports to the partition's budgets
+source flow/flat_budgets.tcl
 
 if {[llength $failures]} {
     error "flat timing of $mode at $corner fails: [join $failures {, }]"
