@@ -163,3 +163,114 @@ A minimum delay of 0 is safe at every partition input. At FF the fastest top reg
 The inside of the partition keeps enough time against these budgets. On the synthesized partition at SS, before placement, the worst port paths have 189 ps of slack from ``in_tvalid``, 199 ps from ``out_tready`` and 261 ps to ``status_error``. A fail bit in a collar is at most about 160 um from the east edge, and t(160) is about 190 ps against the 372 ps that the 490 ps budget leaves.
 
 If you move the partition's pins, the top's port registers or the pins of the top, derive these budgets again.
+
+Budgets in flat timing
+----------------------
+
+``make flat_timing`` holds every copy of the partition to the budgets above. It reads the budget of each port group from the partition's constraints for the mode, so the figures stand in one place, and it stops when a port of the partition has no budget and is neither ``clk`` nor held by case analysis. For each copy and group it writes the budget slack and the flat slack to ``budgets.rpt`` beside the other reports of the mode and corner, and it fails on a negative budget slack.
+
+The budget slack is the part of a budget that the top leaves unused, measured in the flat run on the partition's side of each pin. Each copy counts from its own clock, the mean arrival at its registers with the macros left out, taken late (M late) for setup and early (M early) for hold. That is the point that the partition's constraints count its budgets from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Pin
+     - Setup budget slack
+     - Hold budget slack
+   * - Input
+     - M late + maximum budget - latest arrival at the first cells inside
+     - earliest arrival at the first cells inside - M early - minimum budget
+   * - Output
+     - latest arrival that the top allows at the partition's port buffer - (M early + period - setup uncertainty - maximum budget)
+     - M late + hold uncertainty - minimum budget - earliest arrival that the top allows there
+
+A negative budget slack means that the top needs more time than its budget gives. The flat path still passes as long as the partition's own path is at least that much shorter than its side of the budget, but a partition that used its whole side would fail. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
+
+The table gives the budget slack of run F4, the flat timing of build N1 (the routed partition of run B3 and the top of run T19, commit 8d3a97f). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 12 15 15 15 15
+
+   * - Port group
+     - Dir
+     - Budget
+     - ``u_channel0``
+     - ``u_channel1``
+     - ``u_channel2``
+     - ``u_channel3``
+   * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
+     - in
+     - 320
+     - -69.9 / +140.5
+     - -68.5 / +131.2
+     - -317.1 / +224.4
+     - -298.1 / +232.1
+   * - ``in_tready``
+     - out
+     - 340
+     - -55.4 / +39.7
+     - -2.6 / +18.7
+     - -238.7 / +187.4
+     - -230.0 / +178.1
+   * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
+     - out
+     - 330
+     - -347.6 / +40.3
+     - -380.3 / +32.7
+     - -207.9 / -2.6
+     - -209.7 / +0.9
+   * - ``out_tready``
+     - in
+     - 310
+     - -96.4 / +252.3
+     - -84.9 / +243.3
+     - -48.3 / +191.3
+     - -9.7 / +171.8
+   * - ``rst_n``
+     - in
+     - 300
+     - +85.8 / +119.2
+     - -21.8 / +174.7
+     - +192.5 / +47.9
+     - +110.2 / +76.7
+   * - ``mbist_`` command bus
+     - in
+     - 300
+     - -48.0 / +142.1
+     - -49.4 / +142.6
+     - -270.0 / +213.5
+     - -263.6 / +208.0
+   * - ``mbist_ready``
+     - out
+     - 300
+     - -48.9 / +26.0
+     - -79.2 / +42.5
+     - -170.7 / +111.8
+     - -147.5 / +98.0
+   * - ``mbist_fail``, ``status_error``
+     - out
+     - 490
+     - +396.1 / -27.9
+     - +388.6 / -34.6
+     - +358.6 / +35.0
+     - +381.6 / +12.3
+   * - ``scan_in``
+     - in
+     - 490 (4,290 in ``shift``)
+     - -20.5 / +116.9
+     - -1.6 / +123.6
+     - -87.7 / +183.8
+     - -121.5 / +193.4
+   * - ``scan_out``
+     - out
+     - 490 (4,290 in ``shift``)
+     - +156.4 / +58.4
+     - +170.6 / +61.7
+     - -200.0 / +187.8
+     - -179.4 / +150.2
+
+The top breaks the setup budget of most groups at every copy. The derivation above adds up, but the top's layout does not meet two of its assumptions. The top's legs are driven by ``BUFx4f_ASAP7_75t_R`` repeaters every 70 um, behind up to seven placement buffers and inverters that stand beside the launching register, so the stream leg into ``u_channel2`` takes up to 580 ps from the top's register to the pin (``in_tdata[42]``), against 287 ps for an optimally buffered wire of 325 um. The output legs of the south pair take up to 736 ps from the pin to the egress register (``u_channel1/out_tdata[49]``), since placement buffers and the repair's wire buffers carry them after two repeaters. And the partitions' registers are clocked 29 to 49 ps before the top's own at SS (mean arrivals of 438 to 458 ps against 487 ps), where 30 ps was allowed for.
+
+Hold is broken only at FF, on the status outputs of the south pair and the output stream of ``u_channel2``. The fail and error registers beside the status pins are clocked up to 67 ps after the partition's mean at FF (``error_near[1]`` at 344.3 ps against 277.4 ps), which a minimum delay of 0 does not cover. The partition's own clock-to-output covers the difference, so flat hold passes there (+7.2 ps at ``u_channel1/status_error``).
