@@ -387,3 +387,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - -
      - 91,242 die
+   * - F4
+     - both
+     - 8d3a97f, script c033e59
+     - flat timing of B3 and T19 with the top's own port reference, every register clocked in ``shift``, and each copy's budget slack (record F4)
+     - -113.4
+     - -5,391.7
+     - +6.4 FF
+     - -
+     - -
+     - -
