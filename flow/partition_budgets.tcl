@@ -12,7 +12,11 @@ $reader eval {
     set held {}
     set groups {}
     rename source source_file
+
+    # Leave out the sign-off's helper, which needs the timer. The
+    # at_mean_arrival below stands in for it.
     proc source {file} {}
+
     foreach command {get_clocks get_lib_cells all_inputs all_outputs set_propagated_clock
         set_timing_derate set_driving_cell set_load set_max_delay set_false_path} {
         proc $command {args} {}

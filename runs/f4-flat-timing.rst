@@ -56,32 +56,32 @@ The 205 setup misses in ``func`` and ``mbist`` are real. The worst path of each 
      - -113.4
      - ``u_channel2/in_tdata[18]``
      - 402 ps
-     - six placement cells at the register (117 ps), two leg repeaters, a BUFx2 wire buffer driving 19.9 fF into the pin at 106.7 ps of slew
+     - Six placement cells at the register (117 ps), two leg repeaters, a BUFx2 wire buffer driving 19.9 fF into the pin at 106.7 ps of slew
    * - ``mbist_`` command bus, 8
      - -44.8
      - ``u_channel2/mbist_ecode[1]``
      - 514 ps
-     - no leg repeaters; ``command_code[1]`` (SDFHx1) drives 15.1 fF at 197.9 ps, a BUFx3 27.6 fF at 140.4 ps
+     - No leg repeaters. ``command_code[1]`` (SDFHx1) drives 15.1 fF at 197.9 ps, and a BUFx3 drives 27.6 fF at 140.4 ps
    * - ``scan_out``, 3
      - -38.6
      - ``scan_out[27]``
      - 528 ps
-     - the partition's BUFx2 port buffer drives 34.9 fF (222.9 ps at the next pin), then five BUFx16f wire buffers with 29 to 59 ps of wire each, against 200 ps at the top's pin
+     - The partition's BUFx2 port buffer drives 34.9 fF (222.9 ps at the next pin), then five BUFx16f wire buffers with 29 to 59 ps of wire each, against 200 ps at the top's pin
    * - ``out_`` stream, south pair, 4
      - -51.3
      - ``u_channel1/out_tdata[49]``
      - 736 ps
-     - two leg repeaters, then a BUFx3 driving 29.4 fF (159.6 ps at the next pin) and four BUFx16f wire buffers
+     - Two leg repeaters, then a BUFx3 driving 29.4 fF (159.6 ps at the next pin) and four BUFx16f wire buffers
    * - ``out_tready``, south pair, 16
      - -33.0
      - ``u_channel0/out_tready``
      - 348 ps
-     - two BUFx3 at 119.0 ps of slew, three leg repeaters; inside, 13 cells to ``u_output_fifo.stored[3]``
+     - Two BUFx3 at 119.0 ps of slew, then three leg repeaters. Inside, 13 cells to ``u_output_fifo.stored[3]``
    * - ``in_`` stream, south pair, 19
      - -9.3
      - ``u_channel0/in_tvalid``
      - 348 ps
-     - a synthesis INVx2 drives the leg at 195.2 ps of slew into one repeater; inside, the valid fans out to 66 loads through two placement buffers
+     - A synthesis INVx2 drives the leg at 195.2 ps of slew into one repeater. Inside, the valid fans out to 66 loads through two placement buffers
    * - ``rst_n``, 3
      - -9.4
      - ``u_channel1/rst_n``
