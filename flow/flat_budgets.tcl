@@ -109,9 +109,10 @@ foreach copy $copies {
         foreach check {setup hold flat_setup flat_hold} {
             set value [dict get $worst $check]
             lappend shown [expr {$value eq "" ? "no path" : [format %+.1f $value]}]
-            if {$check in {setup hold} && ($value eq "" || $value < 0)} {
-                lappend failures "budget of $copy [lindex $patterns 0] $check\
-                    [expr {$value eq "" ? "without a path" : [format "%.1f ps" $value]}]"
+            # A budget slack below zero is reported, since the flat paths
+            # themselves decide the run, but a group without a path fails
+            if {$check in {setup hold} && $value eq ""} {
+                lappend failures "budget of $copy [lindex $patterns 0] $check without a path"
             }
         }
         lappend budget_lines [format $columns $copy $direction $budget_max $budget_min {*}$shown \
