@@ -214,7 +214,7 @@ There is one clock, ``clk``. Valid bits, state machines, counters and fail bits 
 
 Every flip-flop is scanned except the two of ``reset_synchronizer``. No ASAP7 scan flip-flop has an asynchronous reset, so every register resets synchronously, and only control state is reset. The reset synchronizer samples ``rst_n`` on both edges and is bypassed by ``test_mode``. One register stage after it drives the four partitions' ``rst_n``. The top's ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are gated by the synchronizer's output.
 
-The partition's clock tree is built on its registers with the clock wires estimated on M5. The macros' clock pins are taken off the clock before the tree is built, and each macro then gets its own clock buffer on the register tree, so the macros' clock arrives close to their registers'. The top's tree is built for its own registers alone, with the four partition clock pins taken off the clock first. Each partition pin then gets a branch of its own from the clock port, a tree buffer at most every 60 um up the middle of the spine and the last one beside the pin. A delay at the root of the registers' tree, in the south margin, and trim buffers ahead of the partition pins bring every partition pin plus the midpoint of the minimum and maximum insertion delay that the partition's Liberty view gives (271.9 ps at SS and 171.5 ps at FF in the views of run B3) to the mean latency of the top's registers at both corners. Balanced to the latest insertion instead, the tree builder would delay the top's registers through a chain of about 50 buffers in the spine. After each tree the constraints are read again with the clock propagated, and setup and hold are repaired at SS and FF together.
+The partition's clock tree is built on its registers with the clock wires estimated on M5. The macros' clock pins are taken off the clock before the tree is built, and each macro then gets its own clock buffer on the register tree, so the macros' clock arrives close to their registers'. The top's tree is built for its own registers alone, with the four partition clock pins taken off the clock first. Each partition pin then gets a branch of its own from the clock port, a tree buffer at most every 60 um up the middle of the spine and the last one beside the pin. A delay at the root of the registers' tree, in the south margin, and trim buffers ahead of the partition pins bring every partition pin plus the midpoint of the minimum and maximum insertion delay that the partition's Liberty view gives (271.9 ps at SS and 171.5 ps at FF in the views of run B3) to the mean latency of the top's registers at both corners. Balanced to the latest insertion instead, the tree builder would delay the top's registers through a chain of about 50 buffers in the spine. Before that, the registers on port paths, which the specification holds within 5% of the period of their mean at each level, are balanced against their mean (``flow/clock_tree.tcl``). Each move is timed and undone unless it brings the register farthest from the mean closer or lowers the sum of the distances beyond a limit (15 ps in the partition, 20 ps at the top): a delay buffer that the tree builder put above a late register is taken out, a late leaf is driven from the net above its parent, a late register is hung on its leaf's parent net, and an early register gets a buffer of its own or its leaf a delay buffer. In the partition the gated leaves of the ingest and magnitude data registers stood 40 ps early and the free leaves up to 40 ps late at SS (run B3). At the top the Doppler stage's valid register and the fail stages of ``u_channel2`` stood 62 ps early on upper nets of the tree (run T24), and each now has a buffer of its own. After each tree the constraints are read again with the clock propagated, and setup and hold are repaired at SS and FF together.
 
 Size and the window W
 ---------------------
@@ -254,7 +254,7 @@ The die follows from the partition: 2 x 128.304 + 11.664 (spine) + 2 x 5.184 (ea
 
 The top's global router closes the layer just above a block's highest obstruction over the whole block (finding R19). The top therefore reads the partition's abstract without its M6 obstructions, and its own block gets the partition's M6 wires and via landings as obstructions over each copy, from an abstract of the partition written without bloat and stopped 0.256 um short of the pins. M7 keeps its tracks over the partitions, and the top routes across them on the M6 tracks that the partition leaves free, most of them, since its own signal wires fill about 4% of them and its supply straps about a tenth. At the middle of the die the spine carries the input streams of the north pair and the output streams of the south pair (4 x 68 wires) and the MBIST command bus, ready, fail and status wires, resets and scan of the north pair (about 66), about 340 wires; near the south partitions' pins it carries about 480. An 11.664 um spine has 324 tracks on M3, 243 on M5 and 182 on M7, 749 in all before the supply straps. The 257 wires of the Doppler feedthrough run on M7 over the partitions instead: each stage 2 register's input gets a repeater in the rows of the stack gap beside the spine, in the order of its register's x, and the inverter and buffers before the repeater are moved to the stage 1 register, so that the wire from stage 1 at the north end runs straight down over the partitions.
 
-On the south edge the four ``range`` streams sit by channel across the middle 150 um with ``doppler_out_`` centered and split around the spine, ``clk``, ``rst_n`` and ``doppler_out_valid`` in the middle, scan and test pins toward the west end and MBIST and status pins toward the east end. On the north edge the ``cube`` streams and ``doppler_in_`` sit likewise, with ``doppler_in_valid`` in the middle. In run T19 each group of pins stands on one layer, M5 at a 0.144 um pitch or M7 at 0.128 um. The pin order document lists every pin's layer and position. The register behind each port is placed in the margin rows beside its pin before global placement, which covers the ingress and egress registers and both feedthrough stages, so stage 1 stands at the north end of the spine and stage 2 at its south end. The reset synchronizer is placed in the middle of the die, which its output must reach at both edges within a cycle. Each stream's ingress and egress module is held in its margin at the middle of its pins, and the MBIST controller in the south margin at the foot of the spine, so that a module's cells stay together: held at the middle of the spine, where the stack gap's rows cannot hold it, the controller spread along the gap and its own counters missed setup by 95 ps after the clock tree. The fail bits and error flags are registered twice, beside each partition's status pins in the spine and beside the top's pins at the east end of the south edge; in one stage the wire from the north-west partition, about 340 um, missed setup by 147 ps. Each long leg between a partition's stream pins and its module gets repeaters by script before legalization (``flow/place_leg_repeaters.tcl``): a BUFx4f beside the partition pin in the spine and one every 70 um along the wire's way up the spine and along the margin, with the buffers and inverters that synthesis put between the module's register and the pin moved to that register. Cells that global placement leaves in the spine stay there, and those that it leaves over a partition or beside the partitions are moved straight into the nearest of the south margin, the stack gap and the north margin before legalization. ``scan_en`` gets a buffer tree of at most 24 loads a buffer. The top routes signals on M2 to M7. Its grid has M7 straps (0.544 um at a 10.8 um pitch) joining the partitions' M6 supply pins, an M8 and M9 mesh of 1.6 um straps at a 5.4 um pitch, and supply pins on M9. Beside the partitions it also has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, which stay off the partitions. With the mesh at 21.6 um the top's own drop read 1.84% (VDD) and 2.02% (VSS) against 2% on the placed top of this outline (``flow/ir_drop.tcl``, the requirements' macro power); halving the M7 pitch instead read 1.46% and 1.73%, the mesh at 10.8 um 1.09% and 1.27%, and the mesh at 5.4 um 0.81% and 1.03%. M8 and M9 carry no signals, so the mesh takes the density and M7 keeps its tracks for the feedthrough and the spine.
+On the south edge the four ``range`` streams sit by channel across the middle 150 um with ``doppler_out_`` centered and split around the spine, ``clk``, ``rst_n`` and ``doppler_out_valid`` in the middle, scan and test pins toward the west end and MBIST and status pins toward the east end. On the north edge the ``cube`` streams and ``doppler_in_`` sit likewise, with ``doppler_in_valid`` in the middle. In run T19 each group of pins stands on one layer, M5 at a 0.144 um pitch or M7 at 0.128 um. The pin order document lists every pin's layer and position. The register behind each port is placed in the margin rows beside its pin before global placement, which covers the ingress and egress registers and both feedthrough stages, so stage 1 stands at the north end of the spine and stage 2 at its south end. The reset synchronizer is placed in the middle of the die, which its output must reach at both edges within a cycle, and the first gate of its ``test_mode`` bypass is held beside it: left to the placer, that gate followed ``test_mode`` toward the west end of the south edge, and the reset's paths to the ready and valid ports missed setup by 183 ps after the clock tree (run T21). The gates past it form the clock gates' enables all over the die and are placed with their gates. Each stream's ingress and egress module is held in its margin at the middle of its pins, and the MBIST controller in the south margin at the foot of the spine, so that a module's cells stay together: held at the middle of the spine, where the stack gap's rows cannot hold it, the controller spread along the gap and its own counters missed setup by 95 ps after the clock tree. The fail bits and error flags are registered twice, beside each partition's status pins in the spine and beside the top's pins at the east end of the south edge; in one stage the wire from the north-west partition, about 340 um, missed setup by 147 ps. Each long leg between a partition's stream pins and its module gets repeaters by script before legalization (``flow/place_leg_repeaters.tcl``): a BUFx12f beside the partition pin in the spine and one every 70 um along the wire's way up the spine and along the margin. The buffers that synthesis and global placement put on the leg are taken out first and its inverters are moved to the module's register. The wires between the repeaters are then kept from repair, which had put placement buffers back onto the legs. In run T19 the bands had moved such buffers from over a partition to the nearest band, so that one leg of the south pair ran 660 um for a distance of 260 um, and one of the north pair ended in a BUFx2 with 99 ps of slew at the pin. The scan legs between the south edge's west end and the partitions get their repeaters the same way once the ports are buffered. Cells that global placement leaves in the spine stay there, and those that it leaves over a partition or beside the partitions are moved straight into the nearest of the south margin, the stack gap and the north margin before legalization. ``scan_en`` gets a buffer tree of at most 24 loads a buffer. The top routes signals on M2 to M7. Its grid has M7 straps (0.544 um at a 10.8 um pitch) joining the partitions' M6 supply pins, an M8 and M9 mesh of 1.6 um straps at a 5.4 um pitch, and supply pins on M9. Beside the partitions it also has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, which stay off the partitions. With the mesh at 21.6 um the top's own drop read 1.84% (VDD) and 2.02% (VSS) against 2% on the placed top of this outline (``flow/ir_drop.tcl``, the requirements' macro power); halving the M7 pitch instead read 1.46% and 1.73%, the mesh at 10.8 um 1.09% and 1.27%, and the mesh at 5.4 um 0.81% and 1.03%. M8 and M9 carry no signals, so the mesh takes the density and M7 keeps its tracks for the feedthrough and the spine.
 
 Port budgets and static IR drop
 -------------------------------
