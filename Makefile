@@ -147,6 +147,19 @@ channel-scan_shift:
 top-scan_shift:
 	flow/scan_shift.sh top $(TOP_DB) $(CHANNEL_DB)
 
+# MBIST runs of the bench and the four-state check on the routed netlists,
+# the top with the partition's netlist in its four instances
+TOP_NETLIST ?= build/$(top)/final.v
+PARTITION_NETLIST ?= build/$(channel)/final.v
+
+.PHONY: mbist_gatesim channel-four_state top-four_state
+mbist_gatesim:
+	tests/mbist_gatesim.sh $(TOP_NETLIST) $(PARTITION_NETLIST)
+channel-four_state:
+	tests/four_state.sh build/dft/four_state_channel channel $(PARTITION_NETLIST)
+top-four_state:
+	tests/four_state.sh build/dft/four_state_top top $(TOP_NETLIST) $(PARTITION_NETLIST)
+
 # Flat timing, one session for each mode and corner (make -j3 flat_timing)
 flat_runs := $(foreach mode,func mbist shift,$(foreach corner,slow fast,flat_timing-$(mode)-$(corner)))
 .PHONY: flat_timing $(flat_runs)
@@ -202,6 +215,12 @@ $(top_ir_runs): top-ir_drop-%:
 	@mkdir -p $(IR_DROP_DIR)
 	LEVEL=top DATABASE=$(TOP_DB) OUT_DIR=$(IR_DROP_DIR) SDC=constraints/$(top).sdc SIGNOFF_MODE=$* \
 		$(OPENROAD) -no_init -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DROP_DIR)/$(top)_$*.log
+
+# Hand-off views of both levels in build/handoff, from their final databases
+# and the partition's views. It never starts a flow stage.
+.PHONY: handoff
+handoff:
+	flow/handoff.sh
 
 # Full rebuild from a clean checkout and sign-off of both levels. It takes
 # hours, so continuous integration never runs it.
