@@ -397,3 +397,83 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - R1
+     - both
+     - 5f5db88
+     - ``make signoff`` from an empty build folder: the partition (B3 again) and its sign-off, then the top up to route repair, whose second round crashed in the resizer
+     - -31.5 top DR
+     - -317.7
+     - +4.5 FF
+     - 0
+     - -
+     - -
+   * - T21
+     - ``rochelle_im``
+     - working tree of bb49142
+     - global route on B3's views, legs with their buffers taken out and their wires kept from repair, scan legs after port buffering
+     - -282.5
+     - -10,216.5
+     - +4.9 FF
+     - 0
+     - -
+     - 91,242 die
+   * - T22
+     - ``rochelle_im``
+     - working tree
+     - clock tree, T21 with the gates two deep behind the reset synchronizer held beside it
+     - -100.8
+     - -1,740.9
+     - +8.8 FF
+     - -
+     - -
+     - 91,242 die
+   * - T23
+     - ``rochelle_im``
+     - working tree
+     - global route, T22 without port balancing at the top
+     - -115.8
+     - -1,745.0
+     - +2.9 FF
+     - 0
+     - -
+     - 91,242 die
+   * - T24
+     - ``rochelle_im``
+     - working tree
+     - global route, T23 with only the first bypass gate held
+     - +3.6
+     - 0
+     - +2.6 FF
+     - 0
+     - -
+     - 91,242 die
+   * - T25
+     - ``rochelle_im``
+     - bb49142
+     - global route, T24 with the port registers balanced (41 buffers)
+     - +2.4
+     - 0
+     - -0.5 FF
+     - 0
+     - -
+     - 91,242 die
+   * - B4
+     - ``rochelle_channel``
+     - bb49142
+     - finish and views, port registers balanced at the clock tree (worst 34.8 ps from their mean on estimated wires, 42.9 before); global route +8.2 ps, detailed route +31.3 ps
+     - +31.3
+     - 0
+     - +4.7 FF
+     - 0
+     - -
+     - 18,845 die
+   * - S10
+     - ``rochelle_channel``
+     - bb49142
+     - ``signoff run --record`` of B4 routed, with its views
+     - +33.7
+     - 0
+     - +7.3 FF
+     - 0
+     - 0
+     - 18,845 die, 50.1%
