@@ -477,3 +477,43 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - 18,845 die, 50.1%
+   * - T25 final
+     - ``rochelle_im``
+     - bb49142
+     - finish on B3's views: detailed route -60.7 ps in 4,532 s on shared cores, route repair in two rounds
+     - +0.1
+     - 0
+     - +6.1 FF
+     - 0
+     - -
+     - 91,242 die
+   * - S11
+     - ``rochelle_im``
+     - bb49142
+     - ``signoff run`` of T25: 24 passed; slack, electrical and clocks pass under their old pending rows; ir (tool) and levels open; record figures moved
+     - +0.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 91,242 die, port skew 35.6 ps
+   * - F5
+     - both
+     - bb49142
+     - flat timing of B3 and T25
+     - -27.4
+     - -
+     - +2.0 FF
+     - -
+     - -
+     - -
+   * - T26
+     - ``rochelle_im``
+     - bb49142
+     - top on B4's views, in another build folder: global route, then detailed routing
+     - +3.8 GR
+     - 0
+     - +4.6 FF
+     - 0
+     - -
+     - 91,242 die
