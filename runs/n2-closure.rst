@@ -113,7 +113,11 @@ Those three pending rows are removed. Flat timing of B3 and T25 (run F5): ``func
 Top on B4's views
 -----------------
 
-Run T26 is the top of commit bb49142 on B4's views, in another build folder: clock tree -78.9 ps before repair, global route +3.8 ps with hold +4.6 ps at FF and no overflow, port registers 21.3 ps from their mean at worst on estimated wires. It was still routing when the session's records were written, so the top is not built on the signed-off partition yet.
+Run T26 is the top of commit bb49142 on B4's views, in another build folder: clock tree -78.9 ps before repair, global route +3.8 ps with hold +4.6 ps at FF and no overflow, port registers 21.3 ps from their mean at worst on estimated wires. Detailed routing took 2,405 s at 8 threads (T19: 3,311 s) and ended at -32.1 ps on 18 endpoints, 36 ps below global route. Route repair needed two rounds and ended at 0.0 ps and +6.1 ps of hold at FF. A ``make channel-views top-finish`` in a checkout of commit de3891c on that build folder found every stage up to date, so the build is that commit's flow. Its sign-off S12 (``--record``) ends in SIGNOFF FAIL with 26 checks passed, among them electrical, clocks, drc, lvs and gatesim, and ``levels`` passing on B4's own SIGNOFF PASS (it failed only on its old pending row, now removed). It misses setup by 7.0 ps at SS on 13 endpoints, all input paths from ``range0_tdata`` to ``u_stream_ingress0.output_beat`` under the 400 ps budget, which route repair's own timing had at 0.0 ps. Its ``ir`` row stays open as a 'tool:' row at 2.36% on VSS::
+
+   fail setup/func/SS: -0.007 ns (at most 0), range0_tdata[35] to u_stream_ingress0.output_beat[35]/D; 13 of 3986 endpoints miss, by 0.04545 ns in all
+
+On B4 and T26 the top's scan shift passes on all 36 chains and the four-state check passes on the netlists; flat timing (run F6) reads -25.2 ps setup at SS in ``func`` and ``mbist`` and passes at FF and in ``shift`` at SS.
 
 Own checks
 ----------
@@ -124,5 +128,6 @@ Not done
 --------
 
 * No ``make signoff`` of the final commit has run to its end: R1 stopped at the top's route repair, and B4, T25 and T26 were built stage by stage.
-* The top is not built on B4's views to its end (T26), so its sign-off, the ``levels`` check and flat timing with B4 are still to run.
+* The top on B4's views (T26) misses setup by 7.0 ps on 13 input paths; no ECO was run on it.
+* MBIST on the routed netlists and the hand-off views were not run on B4 and T26.
 * The cause of the 60 ps lost between global and detailed routing at the top is not read further than the paths above.

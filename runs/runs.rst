@@ -510,10 +510,30 @@ Each row is one run of the flow or of the sign-off command that decided somethin
    * - T26
      - ``rochelle_im``
      - bb49142
-     - top on B4's views, in another build folder: global route, then detailed routing
-     - +3.8 GR
+     - top on B4's views, in another build folder: finish; global route +3.8 ps, detailed route -32.1 ps in 2,405 s, route repair in two rounds
+     - 0.0
      - 0
      - +4.6 FF
      - 0
      - -
      - 91,242 die
+   * - S12
+     - ``rochelle_im``
+     - de3891c
+     - ``signoff run --record`` of T26 on B4's views: slack misses, ir open (tool), the rest as in the record
+     - -7.0
+     - -45.5
+     - passes
+     - 0
+     - 0
+     - 91,242 die
+   * - F6
+     - both
+     - de3891c
+     - flat timing of B4 and T26
+     - -25.2
+     - -
+     - passes
+     - -
+     - -
+     - -
