@@ -1,7 +1,7 @@
-N2: partition signed off, top fixes on the old partition views
-=============================================================
+N2: partition signed off, top 7 ps short on its views
+=====================================================
 
-Runs R1, T21 to T25, B4 and sign-offs S10 and S11 of one session, on one machine with 15 cores, each flow run at 8 threads. The flow of commit bb49142 built B4, T25 and their sign-offs. T21 to T24 ran on that commit's working tree as it grew, on the views of the partition of run B3 (N1).
+Runs R1, T21 to T26, B4, flat timing F5 and F6 and sign-offs S10 to S12 of one session, on one machine with 15 cores, each flow run at 8 threads. The flow of commit bb49142 built B4, T25 and T26. T21 to T24 ran on that commit's working tree as it grew, on the views of the partition of run B3 (N1).
 
 R1: make signoff from an empty build folder
 -------------------------------------------
