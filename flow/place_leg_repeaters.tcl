@@ -80,6 +80,7 @@ proc leg_remove_buffer {buffer} {
 
 set leg_nets 0
 set leg_removed 0
+set leg_sized 0
 set leg_count 0
 set leg_skipped {}
 set leg_held {}
@@ -147,6 +148,26 @@ foreach partition_inst [$db_block getInsts] {
                 foreach inst $chain {
                     $inst setLocation $source_x $source_y
                     $inst setPlacementStatus PLACED
+                }
+            }
+
+            # The inverter nearest the pin drives the leg's first stretch,
+            # up to a step of wire. Left at the size that synthesis gave it
+            # for a short net, an INVx1 drove 9 to 14 fF at 140 to 159 ps of
+            # slew and 86 to 110 ps of delay, and flat timing missed setup
+            # into the partitions by 25.2 ps (run F6). The top's own timing,
+            # on the partitions' views, met there, so its repair left the
+            # inverter alone.
+            if {[info exists leg_driver_cell] && [llength $chain]} {
+                set driver [lindex $chain 0]
+                set name [[$driver getMaster] getName]
+                if {[regsub {^INVx(p33|p67|1|2|3)_} $name "${leg_driver_cell}_" sized]} {
+                    set sized_master [[ord::get_db] findMaster $sized]
+                    if {$sized_master eq "NULL"} {
+                        error "leg repeaters: no cell $sized"
+                    }
+                    $driver swapMaster $sized_master
+                    incr leg_sized
                 }
             }
         } else {
@@ -262,4 +283,4 @@ foreach partition_inst [$db_block getInsts] {
         }
     }
 }
-puts "leg repeaters: $leg_count on $leg_nets nets, $leg_removed buffers taken out, [llength $leg_skipped] pins on nets with other partitions or ports left out"
+puts "leg repeaters: $leg_count on $leg_nets nets, $leg_removed buffers taken out, $leg_sized inverters sized, [llength $leg_skipped] pins on nets with other partitions or ports left out"

@@ -67,12 +67,17 @@ foreach inst [$block getInsts] {
 }
 puts "design repair cells inserted: $design_cells"
 
-# Repair setup misses first, with no margin, which leaves a level that meets
-# setup untouched. At the top, one register path still missed by 23 ps
-# after global routing (run T11). Buffer removal is left out: it crashed
-# the top's second round of repair (segmentation fault in the resizer's
-# unbuffer move on a stream leg, run R1).
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+# Repair setup misses first, at the level's route_repair_setup_margin (no
+# margin unless the level sets one), which leaves a level that meets setup
+# untouched. At the top, one register path still missed by 23 ps after
+# global routing (run T11). Buffer removal is left out: it crashed the
+# top's second round of repair (segmentation fault in the resizer's unbuffer
+# move on a stream leg, run R1).
+set route_setup_margin 0
+if {[info exists route_repair_setup_margin]} {
+    set route_setup_margin $route_repair_setup_margin
+}
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 set setup_cells [expr {-$design_cells}]
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
@@ -242,7 +247,7 @@ puts $file [format "round %d: %d hold buffers, %d cells moved, %d nets routed ag
 close $file
 set file [open $report_path a]
 puts $file "setup WNS FF      [format %.1f [sta::worst_slack -max -scene fast]] ps"
-puts $file "\nhold margin       $hold_margin ps, setup margin $setup_margin ps"
+puts $file "\nhold margin       $hold_margin ps, setup margin $setup_margin ps, setup repair margin $route_setup_margin ps"
 puts $file [exec cat $rounds_path]
 puts $file "router violations $violations"
 puts $file "runtime_s         [expr {[clock seconds] - $start}]"

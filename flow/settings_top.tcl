@@ -117,6 +117,13 @@ set leg_repeater_pins {in_* out_*}
 set leg_repeater_port_pins {scan_in* scan_out*}
 set leg_repeater_cell BUFx12f_ASAP7_75t_L
 set leg_repeater_step 70.0
+# The inverter that drives an input leg from its source register
+set leg_driver_cell INVx4
+
+# Setup margin of the repair on the routed database. Sign-off S12 read the
+# worst input path 7.0 ps worse than this repair's own timing had left it
+# (0.0 ps, run T26), with the same parasitic rules on the finished layout.
+set route_repair_setup_margin 15
 
 # Cells placed by hand before global placement. The reset synchronizer in
 # the middle of the spine, whose output must reach both edges within a cycle.
