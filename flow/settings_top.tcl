@@ -115,7 +115,9 @@ set leg_repeater_pins {in_* out_*}
 # Scan legs run about 340 um from the north pair to the south edge's west
 # end, and get their repeaters once the ports are buffered
 set leg_repeater_port_pins {scan_in* scan_out*}
-set leg_repeater_cell BUFx12f_ASAP7_75t_L
+# SLVT, since the legs into the north pair still took 356 ps from the top's
+# register to the partition pin and flat timing missed by 9.1 ps (run T27)
+set leg_repeater_cell BUFx12f_ASAP7_75t_SL
 set leg_repeater_step 70.0
 # The inverter that drives an input leg from its source register
 set leg_driver_cell INVx4
