@@ -91,11 +91,13 @@ report_fail_bits() {
 }
 
 # Judge one run: mbist_done within the specification's 10,000 cycles, every
-# fail bit clear and the bench's own checks passed. Return 2 when only the
-# fail bits are wrong.
+# fail bit clear and the bench's own checks passed. A run can hold several
+# tests, and the longest and the fail bits of all count. Return 2 when only
+# the fail bits are wrong.
 limit=10000
 judge() {
-    local name=$1 log=$out/$1.log status=none seconds=0 done_lines cycles mask verdict=0
+    local name=$1 log=$out/$1.log status=none seconds=0 done_lines cycles=0 mask=0 verdict=0
+    local test_cycles test_mask
     if [ -f "$out/$name.status" ]; then
         read -r status seconds < "$out/$name.status"
     fi
@@ -105,13 +107,18 @@ judge() {
         echo "mbist_gatesim:   simulation ended with status $status (124 is the time-out)"
         verdict=1
     fi
-    if [ "${done_lines:-0}" != 1 ]; then
-        echo "mbist_gatesim:   ${done_lines:-no} MBIST results in the log, one expected"
+    if [ "${done_lines:-0}" -lt 1 ]; then
+        echo "mbist_gatesim:   no MBIST result in the log"
         return 1
     fi
-    read -r cycles mask < <(sed -n 's/.*mbist_done after \([0-9]*\) cycles, mbist_fail \([0-9a-f]*\)$/\1 \2/p' "$log")
-    echo "mbist_gatesim:   mbist_done after $cycles cycles (limit $limit), mbist_fail $mask"
-    report_fail_bits $((16#$mask))
+    while read -r test_cycles test_mask; do
+        echo "mbist_gatesim:   mbist_done after $test_cycles cycles (limit $limit), mbist_fail $test_mask"
+        if [ "$test_cycles" -gt "$cycles" ]; then
+            cycles=$test_cycles
+        fi
+        mask=$((mask | 16#$test_mask))
+    done < <(sed -n 's/.*mbist_done after \([0-9]*\) cycles, mbist_fail \([0-9a-f]*\)$/\1 \2/p' "$log")
+    report_fail_bits "$mask"
     if [ "$cycles" -gt "$limit" ]; then
         echo "mbist_gatesim:   mbist_done not within $limit cycles"
         verdict=1
@@ -122,7 +129,7 @@ judge() {
         echo "mbist_gatesim:   the bench's own checks failed"
         verdict=1
     fi
-    if [ "$verdict" -eq 0 ] && [ $((16#$mask)) -ne 0 ]; then
+    if [ "$verdict" -eq 0 ] && [ "$mask" -ne 0 ]; then
         echo "mbist_gatesim:   fail bits set"
         verdict=2
     fi
