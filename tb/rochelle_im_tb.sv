@@ -28,6 +28,7 @@ module rochelle_im_tb;
   localparam integer ACTION_RESET = 2;
   localparam integer ACTION_MBIST = 3;
   localparam integer ACTION_MBIST_STALL = 4;
+  localparam integer ACTION_MBIST_AGAIN = 5;
 
   // output checking modes
   localparam integer MONITOR_IDLE = 0;
@@ -149,6 +150,10 @@ module rochelle_im_tb;
   integer fail_rise [0:51];
   reg fail_check;
   integer mbist_idle;
+  integer mbist_rise;
+  integer mbist_discarding_cycles;
+  integer done_segment [0:CHANNELS-1];
+  integer done_index [0:CHANNELS-1];
   reg started;
   event tick;
 
@@ -160,6 +165,7 @@ module rochelle_im_tb;
   integer segment_trigger_beat [0:SEGMENTS-1];
   integer segment_delay [0:SEGMENTS-1];
   integer segment_param [0:SEGMENTS-1];
+  reg segment_reference [0:SEGMENTS-1];
   integer in_start [0:SEGMENTS*CHANNELS-1];
   integer in_count [0:SEGMENTS*CHANNELS-1];
   integer out_start [0:SEGMENTS*CHANNELS-1];
@@ -280,6 +286,7 @@ module rochelle_im_tb;
             segment_trigger_beat[segment] = word[63:32];
             segment_delay[segment] = {16'd0, word[31:16]};
             segment_param[segment] = {16'd0, word[15:0]};
+            segment_reference[segment] = word[67];
             if (segment + 1 > segment_count)
               segment_count = segment + 1;
           end
@@ -727,10 +734,12 @@ module rochelle_im_tb;
         candidate_alive[index] = 0;
         candidate_alive[index] = ~candidate_alive[index] >> (CUTS - cut_count[slot]);
         candidate_zero[index] = 0;
+        if (segment_action[segment] == ACTION_MBIST_STALL)
+          ready_mode = READY_LOW;
         case (segment_action[segment])
           ACTION_PLAIN: monitor_mode[index] = MONITOR_EXACT;
           ACTION_RESET: monitor_mode[index] = MONITOR_PREFIX;
-          ACTION_MBIST, ACTION_MBIST_STALL: monitor_mode[index] = MONITOR_CUTS;
+          ACTION_MBIST, ACTION_MBIST_STALL, ACTION_MBIST_AGAIN: monitor_mode[index] = MONITOR_CUTS;
           default: monitor_mode[index] = MONITOR_IDLE;
         endcase
         $display("segment %0d channel %0d: %0d input beats, %0d output beats checked %0s", segment, index,
@@ -844,20 +853,66 @@ module rochelle_im_tb;
     end
   endtask
 
+  // Start MBIST
+  task raise_mbist;
+    integer index;
+    begin
+      $display("cycle %0d: mbist_en rises", cycle);
+      for (index = 0; index < 52; index = index + 1)
+        fail_rise[index] = -1;
+      mbist_en = 1'b1;
+      fail_check = 1'b0;
+      mbist_rise = cycle;
+    end
+  endtask
+
+  // Stop MBIST a given number of cycles after mbist_en rose, before mbist_done.
+  task stop_mbist;
+    input integer after;
+    begin
+      while (cycle < mbist_rise + after) begin
+        @(tick);
+        if (mbist_done !== 1'b0) begin
+          $display("BENCH FAIL cycle %0d: mbist_done rose before the test was to be stopped", cycle);
+          note_failure;
+        end
+      end
+      mbist_en = 1'b0;
+      $display("cycle %0d: mbist_en falls %0d cycles after it rose, which stops the test", cycle, cycle - mbist_rise);
+      wait_cycles(6);
+      if (mbist_done !== 1'b0) begin
+        $display("BENCH FAIL mbist_done high 6 cycles after a stopped test");
+        note_failure;
+      end
+      fail_check = 1'b1;
+    end
+  endtask
+
   // Run MBIST and return its cycle count.
   task run_mbist;
     output integer cycles;
-    integer rise;
     begin
-      $display("cycle %0d: mbist_en rises", cycle);
-      for (rise = 0; rise < 52; rise = rise + 1)
-        fail_rise[rise] = -1;
-      mbist_en = 1'b1;
-      fail_check = 1'b0;
-      rise = cycle;
+      raise_mbist;
+      finish_mbist(cycles);
+    end
+  endtask
+
+  // Wait for mbist_done and return the cycles from the synchronized rise of mbist_en.
+  task finish_mbist;
+    output integer cycles;
+    integer rise;
+    integer index;
+    begin
+      rise = mbist_rise;
       while (mbist_done !== 1'b1 && cycle < rise + 2 + MBIST_LIMIT + 2000)
         @(tick);
       cycles = cycle - (rise + 2);
+
+      // input beats taken by then, which stay until mbist_en falls
+      for (index = 0; index < CHANNELS; index = index + 1) begin
+        done_segment[index] = drive_segment[index];
+        done_index[index] = drive_index[index];
+      end
       $display("cycle %0d: mbist_done after %0d cycles, mbist_fail %013h", cycle, cycles, mbist_fail);
       if (mbist_done !== 1'b1 || cycles > MBIST_LIMIT) begin
         $display("BENCH FAIL MBIST took %0d cycles, limit %0d", cycles, MBIST_LIMIT);
@@ -885,6 +940,56 @@ module rochelle_im_tb;
         note_failure;
       end
       fail_check = 1'b1;
+    end
+  endtask
+
+  // Raise mbist_en again once the trigger channel has sent the given number of output beats, near the
+  // end of its flush after a stopped test.
+  task raise_after_flush;
+    input integer segment;
+    integer channel;
+    integer start;
+    begin
+      channel = segment_trigger_channel[segment];
+      start = cycle;
+      while (monitor_count[channel] < segment_trigger_beat[segment] && cycle < start + 20000)
+        @(tick);
+      if (monitor_count[channel] < segment_trigger_beat[segment]) begin
+        $display("BENCH FAIL channel %0d: only %0d of %0d flush beats left after the stopped test", channel,
+                 monitor_count[channel], segment_trigger_beat[segment]);
+        note_failure;
+      end
+      $display("cycle %0d: channel %0d has sent %0d flush beats", cycle, channel, monitor_count[channel]);
+      wait_cycles(segment_delay[segment]);
+      raise_mbist;
+    end
+  endtask
+
+  // A channel that discards when MBIST starts hands its macros over only after its drain, so such a
+  // start never ends sooner than the reference start with every channel discarding. The beats that the
+  // trigger channel took show that the request met it in its first cycle of discarding.
+  task check_again;
+    input integer segment;
+    input integer cycles;
+    integer channel;
+    begin
+      channel = segment_trigger_channel[segment];
+      $display("check: channel %0d took %0d beats of segment %0d by mbist_done, expected %0d of segment %0d", channel,
+               done_index[channel], done_segment[channel], segment_param[segment], segment - 1);
+      if (done_segment[channel] != segment - 1 || done_index[channel] != segment_param[segment]) begin
+        $display("BENCH FAIL channel %0d: MBIST again did not meet the first cycle in which it discards", channel);
+        note_failure;
+      end
+      $display("check: MBIST again took %0d cycles, with every channel discarding %0d", cycles,
+               mbist_discarding_cycles);
+      if (mbist_discarding_cycles < 0) begin
+        $display("BENCH FAIL no reference MBIST with every channel discarding ran before MBIST again");
+        note_failure;
+      end else if (cycles < mbist_discarding_cycles) begin
+        $display("BENCH FAIL channel %0d: MBIST again ended %0d cycles sooner than with every channel discarding, so the channel gave its macros to the test before its drain",
+                 channel, mbist_discarding_cycles - cycles);
+        note_failure;
+      end
     end
   endtask
 
@@ -982,24 +1087,42 @@ module rochelle_im_tb;
           check_errors(segment);
           if (segment + 1 < segment_count)
             start_segment(segment + 1, 1'b0);
-        end else begin
+        end else if (action == ACTION_RESET) begin
           while (!trigger_hit)
             @(tick);
           wait_cycles(segment_delay[segment]);
-          if (action == ACTION_RESET) begin
-            reset_pulse(segment_param[segment]);
-            if (segment + 1 < segment_count)
-              start_segment(segment + 1, 1'b0);
-            else
-              wait_cycles(QUIET_CYCLES);
-          end else begin
-            zero_fill_allowed = action == ACTION_MBIST_STALL;
-            run_mbist(cycles);
-            ready_mode = READY_HIGH;
-            resolve_cuts(segment);
-            if (segment + 1 < segment_count)
-              start_segment(segment + 1, 1'b1);
+          reset_pulse(segment_param[segment]);
+          if (segment + 1 < segment_count)
+            start_segment(segment + 1, 1'b0);
+          else
+            wait_cycles(QUIET_CYCLES);
+        end else begin
+
+          // MBIST again was raised during the flush of the segment before
+          if (action != ACTION_MBIST_AGAIN) begin
+            while (!trigger_hit)
+              @(tick);
+            wait_cycles(segment_delay[segment]);
+            raise_mbist;
           end
+          zero_fill_allowed = action == ACTION_MBIST_STALL;
+          if (segment_param[segment] > 0 && action != ACTION_MBIST_AGAIN)
+            stop_mbist(segment_param[segment]);
+          else begin
+            finish_mbist(cycles);
+            if (segment_reference[segment]) begin
+              mbist_discarding_cycles = cycles;
+              $display("check: MBIST with every channel discarding took %0d cycles", cycles);
+            end
+            if (action == ACTION_MBIST_AGAIN)
+              check_again(segment, cycles);
+          end
+          ready_mode = READY_HIGH;
+          if (segment + 1 < segment_count && segment_action[segment + 1] == ACTION_MBIST_AGAIN)
+            raise_after_flush(segment + 1);
+          resolve_cuts(segment);
+          if (segment + 1 < segment_count)
+            start_segment(segment + 1, 1'b1);
         end
       end
     end
@@ -1052,6 +1175,8 @@ module rochelle_im_tb;
       fail_rise[index] = -1;
     fail_check = 1'b0;
     mbist_idle = 0;
+    mbist_rise = 0;
+    mbist_discarding_cycles = -1;
     ready_mode = READY_HIGH;
     gap_percent = 0;
     latency_check = 1'b1;
@@ -1152,10 +1277,8 @@ module rochelle_im_tb;
       run_mbist(index);
       check_lockstep;
     end else begin
-      if (test_name == "mbist_stall") begin
-        ready_mode = READY_LOW;
+      if (test_name == "mbist_stall")
         $display("check: cube_tready low through MBIST entry, flush keeps its framing and ends in marked zeros");
-      end
       run_segments;
     end
 

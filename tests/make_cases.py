@@ -10,7 +10,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.rochelle import IN_FRAME, ChannelModel, log_power, make_packet, pack_beat  # noqa: E402
+from model.rochelle import DISCARDING, IN_FRAME, ChannelModel, log_power, make_packet, pack_beat  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CHANNELS = 4
@@ -29,6 +29,7 @@ PLAIN = 1
 RESET = 2
 MBIST = 3
 MBIST_STALL = 4
+MBIST_AGAIN = 5
 
 NO_RELEASE = 0xFFFF
 RESET_CYCLES = 5
@@ -37,6 +38,13 @@ TOP_LEVEL = 248
 
 # Beats that the top's ingress can take while the partition pads or flushes, exempt from the latency check
 HELD_BEATS = 2
+
+# A stopped MBIST ends 2,200 cycles after mbist_en rises, past the flush timeout.
+STOP_CYCLES = 2200
+
+# MBIST again rises as channel 3's flush beat this many before its last leaves cube3_. The request
+# then reaches the channel in its first cycle of discarding, in which it takes exactly one waiting beat.
+AGAIN_LEAD = 2
 
 
 def record(kind, channel=0, segment=0, aux=0, flag=0, two=0, last=0, data=0):
@@ -151,12 +159,13 @@ class Scene:
 
 
 class Segment:
-    def __init__(self, action=PLAIN, trigger_channel=0, trigger_beat=0, delay=0, param=0):
+    def __init__(self, action=PLAIN, trigger_channel=0, trigger_beat=0, delay=0, param=0, reference=False):
         self.action = action
         self.trigger_channel = trigger_channel
         self.trigger_beat = trigger_beat
         self.delay = delay
         self.param = param
+        self.reference = reference
         self.streams = [Stream() for _ in range(CHANNELS)]
         self.cuts = [[] for _ in range(CHANNELS)]
 
@@ -177,8 +186,22 @@ class Case:
         words = []
         models = [ChannelModel(window=16) for _ in range(CHANNELS)]
         summary = []
+        flush_ends = {}
         for number, segment in enumerate(self.segments):
+            # MBIST again rises near the end of the trigger channel's flush in the MBIST before. By then the
+            # channel has taken the beats that the ingress holds and the one of its first discarding cycle.
+            if segment.action == MBIST_AGAIN:
+                cut, count = flush_ends[segment.trigger_channel]
+                segment.trigger_beat = count - AGAIN_LEAD
+                segment.param = cut + HELD_BEATS + 1
+
+            # A reference MBIST meets every channel discarding, and MBIST again meets its trigger channel so.
+            if segment.reference or segment.action == MBIST_AGAIN:
+                waiting = range(CHANNELS) if segment.reference else [segment.trigger_channel]
+                assert all(models[channel].state == DISCARDING for channel in waiting), \
+                    f"{self.name}: segment {number} meets a channel that is not discarding"
             words.append(record(KIND_SEGMENT, segment.trigger_channel, number, segment.action,
+                                flag=int(segment.reference),
                                 data=segment.trigger_beat << 32 | segment.delay << 16 | segment.param))
             for channel in range(CHANNELS):
                 beats = segment.streams[channel].beats
@@ -203,7 +226,7 @@ class Case:
 
                 # MBIST segments keep the outputs up to the latest cut, then one flush per cut
                 cut_words = []
-                if segment.action in (MBIST, MBIST_STALL):
+                if segment.action in (MBIST, MBIST_STALL, MBIST_AGAIN):
                     after = None
                     for cut in segment.cuts[channel]:
                         # The beat left waiting at the cut is taken after MBIST, which only a data beat survives.
@@ -221,8 +244,9 @@ class Case:
                         if after is None:
                             after = state
                             models[channel] = trial
+                            flush_ends[channel] = (cut, prefix + len(flush))
                         assert state == after, f"{self.name}: channel {channel} ends MBIST differently by cut"
-                    outputs = outputs[:max(released[cut - 1] for cut in segment.cuts[channel])]
+                    outputs = outputs[:max(released[cut - 1] if cut else 0 for cut in segment.cuts[channel])]
                 elif segment.action == RESET:
                     model.reset()
 
@@ -667,7 +691,8 @@ def mbist():
 
 
 def mbist_stall():
-    case = Case("mbist_stall", "MBIST entry with the cube output stopped")
+    case = Case("mbist_stall", "MBIST entry with the cube output stopped, stopped MBIST and MBIST again")
+    mbist_discarding(case)
     segment = case.segment(MBIST_STALL, 0, 0, 0, 0)
     trigger = 85
     segment.trigger_beat = trigger
@@ -687,7 +712,45 @@ def mbist_stall():
         else:
             segment.cuts[channel] = list(range(trigger - 2, trigger + 12))
     mbist_after(case, 610)
+    mbist_stopped(case, 620)
+    again = case.segment(MBIST_AGAIN, 3)
+    again.cuts = [[0] for _ in range(CHANNELS)]
+    mbist_after(case, 630)
     return case
+
+
+def mbist_discarding(case):
+    """MBIST with every channel discarding after reset, whose length every later MBIST that meets a
+    discarding channel must reach."""
+    segment = case.segment(MBIST, 0, 0, 16, reference=True)
+    for channel in range(CHANNELS):
+        scene = Scene(590 + channel, 64)
+        segment.streams[channel].chirp(scene.samples()[:2])
+        segment.cuts[channel] = [1]
+
+
+def mbist_stopped(case, seed):
+    """MBIST stopped after the flush timeout. Channel 3 holds 64 bins to the others' 66, so its flush
+    ends four beats before theirs, and MBIST again meets it discarding while they still drain. Their
+    timed-out flush lets them give up their macros at once, so channel 3 alone decides when the test
+    starts."""
+    segment = case.segment(MBIST_STALL, 0, 0, 24, STOP_CYCLES)
+    for channel in range(CHANNELS):
+        bins = 64 if channel == 3 else 66
+        stream = segment.streams[channel]
+        scene = Scene(seed + channel, bins)
+        stream.packet(3, 12, bins)
+
+        # Three chirps and a part, so that nothing leaves before MBIST while the cube is stopped
+        for chirp in range(3):
+            stream.chirp(scene.samples(scene.sweep() if chirp == 1 else ()))
+        stream.chirp(scene.samples(), beats=10, tlast=False)
+        segment.cuts[channel] = [len(stream)]
+    segment.trigger_beat = len(segment.streams[0]) - 1
+
+    # Beats that reach channel 3's input during the flush and wait there
+    scene = Scene(seed + 10, 64)
+    segment.streams[3].chirp(scene.samples()[:12], gaps=lambda pair: 200 if pair == 0 else 0)
 
 
 def main():
