@@ -427,6 +427,8 @@ Where requests meet
      - While ``mbist_ready`` is high the collars give the macro to the test alone. The channel issues no access then, except the flush beats that leave after the 2,048-cycle time-out, whose reads never reach the macro and whose samples leave as marked zeros
    * - ``mbist_en`` falls during a test
      - The controller stops issuing commands, the partitions take their macros back and the fail bits keep their value. A channel still ending its frame finishes the flush first, and every channel then discards beats until a valid packet
+   * - ``mbist_en`` rises again as a stopped test's flush ends
+     - A channel that has just begun to discard drains its pipeline once more before it hands over its macros, so the test starts no sooner than it would with every channel discarding. A channel still draining after a timed-out flush hands them over at once
    * - Reset during MBIST
      - The test stops, the fail bits and ``mbist_done`` clear, and MBIST starts again after reset if ``mbist_en`` is still high
    * - Reset against the Doppler bus

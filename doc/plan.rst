@@ -207,6 +207,8 @@ The controller is in the top level, and each partition has ``channel_mbist_port`
 
 A flush that has not ended 2,048 cycles after the request because of back-pressure is completed without the macros, so the total stays below 8,300 cycles.
 
+Every entry drains the pipeline before the channel reports ``mbist_ready``, also when the channel was discarding and nothing is in flight. Only a channel whose flush has timed out, and that has not yet gone back to discarding, reports it at once. An entry that meets a discarding channel therefore takes at least as many cycles as one that meets every channel discarding.
+
 Clocking and reset
 ------------------
 
