@@ -537,3 +537,53 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - T27
+     - ``rochelle_im``
+     - 96b7ccb
+     - top on B4's views, rebuilt from the floorplan in another build folder: global route +5.5 ps, detailed route -42.9 ps, route repair in one round
+     - +2.3
+     - -
+     - +7.2 FF
+     - -
+     - -
+     - 91,242 die
+   * - S13
+     - ``rochelle_im``
+     - 96b7ccb
+     - ``signoff run --only slack,electrical,clocks`` of T27: electrical and clocks pass, slack fails only on its pending row
+     - +2.3
+     - -
+     - +7.7
+     - -
+     - -
+     - -
+   * - F7
+     - both
+     - 96b7ccb
+     - flat timing of B4 and T27: ``func`` and ``mbist`` miss on 5 endpoints of one north leg
+     - -9.1
+     - -
+     - +5.1 FF
+     - -
+     - -
+     - -
+   * - R2
+     - both
+     - 96b7ccb
+     - ``make signoff`` from an empty build folder: partition as B4 byte for byte, SIGNOFF PASS (28); top global route -1.4 ps, detailed route -50.3 ps, stopped in route repair by the machine's shutdown
+     - -50.3
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R3
+     - both
+     - 65f4a85
+     - ``make signoff`` on a copy of R2's partition: partition SIGNOFF PASS (28); top global route +3.9 ps, stopped in detailed routing by the machine's shutdown
+     - +3.9
+     - -
+     - -
+     - -
+     - -
+     - -

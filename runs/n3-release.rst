@@ -1,0 +1,48 @@
+N3: leg drivers, route repair margin and make signoff runs
+==========================================================
+
+Runs T27, S13, F7, R2 and R3 of one session, and R4 and R5 of the next, on one machine with 15 cores, each flow run at 8 threads. The session of T27 to R3 ended when its machine was shut down: the build folders of those runs were lost with it, so their figures below are the ones read from the logs and reports while the runs went on, and no report excerpt or picture of them could be kept.
+
+Top: leg drivers and route repair margin (T27, S13, F7)
+-------------------------------------------------------
+
+Flat timing F6 on B4 and T26 read -25.2 ps at SS on 28 endpoints, on input legs whose first stage was the inverter that synthesis had put at the stream module's output: an INVx1 that drove 9 to 14 fF at up to 159 ps of slew before the first leg repeater. The leg script now sizes that inverter to ``leg_driver_cell`` (INVx4 at the top, same threshold voltage), 268 of them. The sign-off S12 of T26 read 7.0 ps of setup below route repair's own 0.0 ps, so route repair's setup step now repairs to a margin of its own, ``route_repair_setup_margin`` (15 ps at the top, 0 in the partition).
+
+Trial T27 is the top of commit 96b7ccb, rebuilt from the floorplan on B4's views in another build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - T26, S12, F6
+     - T27, S13, F7
+   * - Setup at SS after global route
+     - +3.8 ps
+     - +5.5 ps
+   * - Setup at SS after detailed route
+     - -32.1 ps
+     - -42.9 ps
+   * - Setup and hold after route repair (flow's own timing)
+     - 0.0 ps, +6.1 ps FF (two rounds)
+     - +2.3 ps, +7.2 ps FF (one round)
+   * - Sign-off slack, setup and hold
+     - -7.0 ps, hold passes
+     - +2.3 ps, +7.7 ps
+   * - Flat timing, ``func`` and ``mbist`` at SS
+     - -25.2 ps on 28 endpoints
+     - -9.1 ps on 5 endpoints
+   * - Flat timing at FF, hold
+     - passes
+     - passes (hold +5.1 ps at FF)
+
+T27's worst path after route repair ran from ``u_mbist_controller.phase[0]`` to ``element[2]`` inside the controller. S13 was ``signoff run --only slack,electrical,clocks`` on T27: electrical and clocks passed, and slack failed only because the pending row ``rochelle_im:slack`` had nothing left under it, so that row was removed (commit 54ede70). F7's five misses are all on one north leg, ``u_stream_ingress3.output_beat[64]`` to ``u_channel3/u_ingest.chirp[3]``, where four BUFx12f repeaters in LVT took 243 of the 356 ps from the ingress register to the partition's pin. The leg repeaters are SLVT from commit 7529de7 on, which no trial ran before R4.
+
+make signoff runs R2 and R3
+---------------------------
+
+R2 was ``make signoff`` of commit 96b7ccb in a new checkout with an empty build folder. The partition's build gave B4's netlist and views byte for byte (``final.v`` and both Liberty views identical) and its sign-off gave SIGNOFF PASS with 28 checks, as S10 did, so the partition's flow repeats at 8 threads. The top did not repeat T27 from the same inputs: detailed placement mirrored 5,121 instances where T27 mirrored 5,118, and the top read -1.4 ps after global route and -50.3 ps after detailed route. R2 was in route repair when the machine was shut down.
+
+R3 was ``make signoff`` of commit 65f4a85 in a new checkout whose build folder held a copy of R2's partition, which the flow found up to date. Its partition sign-off gave SIGNOFF PASS with 28 checks, and its top read +3.9 ps after global route. It was in detailed routing when the machine was shut down.
+
+Neither run reached the top's sign-off, so neither is a sign-off of the design.
