@@ -3,14 +3,14 @@ Rochelle-IM integration notes
 
 Rochelle-IM enters the chip as one hard block, ``rochelle_im``, which holds four copies of the hardened partition ``rochelle_channel`` around a north-south spine. It takes the four range FFT streams and the chip's test controls on its south edge and gives the corrected streams to the radar cube memory on its north edge, and the Doppler engine's cube read bus passes through it from north to south. It needs one clock, one reset and one supply pair. What you see at the ports is specified in the interface document, and the port budgets are derived in the port budgets document.
 
-The figures below come from run N1 at commit 8d3a97f: the partition of run B3, the top of run T19, their sign-offs S8 and S9 and the flat timing F3. Each table names the run of its figures. Run N1 is not signed off, and the misses that concern you are listed at the end.
+The partition's figures below come from run B5, the partition of run R4, which is a ``make signoff`` of commit 65f4a85 from an empty build folder. B5 has the same netlist and views as run B4, byte for byte. The top of R4 was not built when these notes were written, so the top's figures are still those of run T19 of run N1 (commit 8d3a97f), which was built on the earlier partition B3, and of its sign-off S9. That holds for the die, the pins, the supply pins, the top's static drop, the clock branches, the top's scan chains and the runs on the routed netlists. Where a partition figure could not be read from B5's files, its table names the earlier run. Each table names the run of its figures. The block is not signed off, and the items that stay open are listed at the end.
 
 Die and layers
 --------------
 
 The die is a rectangle with its origin at the south-west corner. The four partitions stand as mirrored pairs east and west of the spine.
 
-.. list-table:: Die of run T19
+.. list-table:: Die of run T19 and partition of run B5
    :header-rows: 1
    :widths: 36 64
 
@@ -25,9 +25,11 @@ The die is a rectangle with its origin at the south-west corner. The four partit
    * - ``u_channel2``, ``u_channel3``
      - North-west at (5.184, 167.616) R0, north-east at (145.152, 167.616) MY
    * - Partition
-     - 128.304 x 146.88 um, routed at 50.3% utilization (B3)
+     - 128.304 x 146.88 um, routed at 50.1% utilization with cells, taps and macros over the core (B5)
+   * - Standard cells of a partition
+     - 42,014 instances, fillers and taps excluded, among them 4,111 buffers, 4,721 scan flip-flops and 64 clock gates, and 21.0% SLVT (B5)
    * - Standard cells of the top
-     - 12,295 instances, fillers and taps excluded
+     - 12,295 instances, fillers and taps excluded (T19)
    * - Signal routing
      - M2 to M7 at the top, M2 to M6 inside the partitions
    * - Power grid
@@ -156,6 +158,8 @@ The static drop was measured on the final databases with the project's own scrip
      - 3%
      - B3 and T19
 
+B5's build folder holds no report of the project's own script, so the partition's rows are those of B3, which B4 repeated to the digit.
+
 The sign-off's own check reads 2.37% on the top's VSS (S9), because it counts each partition at 114.6 mW, the power of the partition's own sign-off (S8), in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures. The same sign-off estimates the whole block at 470.4 mW at TT with the workload's activity (S9), 458.4 mW of it in the four partitions. Both rest on the fake macros' typical-only view and are estimates.
 
 Clock
@@ -178,17 +182,17 @@ Clock
      - 113.1 to 113.5
      - T19 clock tree
    * - Inside a partition, from its clock pin (min to max)
-     - 201.0 to 342.8
-     - 148.7 to 266.2
-     - 118.6 to 224.4
-     - B3 views
+     - 193.6 to 280.2
+     - 143.8 to 220.5
+     - 117.1 to 186.8
+     - B5 views
    * - Top's registers, mean
      - 487.3
      - 378.8
      - 317.7
      - S9
 
-The clock-tree figures of T19 are taken before routing, on estimated wires. Every port budget below counts from the mean arrival at the top's registers, so balance the neighbors' registers to that point of your tree.
+The partition's figures are the rising minimum and maximum clock tree paths of its timing views, so the clock pins inside a partition spread over 86.6 ps at SS, and the latest of them is a sample buffer macro's clock pin (B5). The clock-tree figures of T19 are taken before routing, on estimated wires, and T19's branches are balanced to the insertion delay of B3's views, the midpoint of 201.0 and 342.8 ps at SS. Every port budget below counts from the mean arrival at the top's registers, so balance the neighbors' registers to that point of your tree.
 
 Reset and test controls
 -----------------------
@@ -232,7 +236,7 @@ Scan chains
 
 The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. Chains 0 to 3 are the top's own, and chains 4+8C to 11+8C are chains 0 to 7 of channel C, whose flip-flops lie under ``u_channelC``. Every scan flip-flop drives the next one from its inverting output, so a chain with an odd number of flip-flops inverts the shifted data. The full order of every chain is written by ``make top-scan_shift`` beside its simulation.
 
-.. list-table:: Scan chains of T19 with B3 linked, first flip-flop next to ``scan_in``
+.. list-table:: Scan chains of the top T19 and the partition B5, first flip-flop next to ``scan_in``
    :header-rows: 1
    :widths: 12 10 8 10 30 30
 
@@ -315,12 +319,12 @@ The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`
      - ``u_output_fifo.g_entry[13].value[49]``
      - ``u_sample_buffer.u_collar5.read_word[63]``
 
-The top's chains hold 1,761 flip-flops and each partition's 4,721, with lengths within 0.2% at each level against the 10% allowed. A load or unload takes 591 shift cycles. The two flip-flops of the reset synchronizer are on no chain. The shift simulation passes on all 36 chains of T19's routed netlist with B3's netlist linked four times.
+The top's chains hold 1,761 flip-flops (T19) and each partition's 4,721 (B5), with lengths within 0.2% at each level against the 10% allowed. A load or unload takes 591 shift cycles. The two flip-flops of the reset synchronizer are on no chain. B5's chains were traced on its final database and have the same lengths and end flip-flops as B3's. The shift simulation passes on all 36 chains of T19's routed netlist with B3's netlist linked four times, and on the partition's 8 chains of B4. It has not run on B5.
 
 MBIST
 -----
 
-``mbist_en`` rising starts MBIST, also in the middle of traffic. Each channel first ends its frame: it stops taking input, pads the chirp in progress and emits the chirps it still holds, so every chirp already accepted reaches the cube memory complete. The controller then runs two sessions of March C- at speed, with a masked-write element on top, and raises ``mbist_done``. The fail bits in ``mbist_fail`` are final when ``mbist_done`` rises and stay until the next start or reset. Lower ``mbist_en`` to return to function, and start every channel again with a configuration packet.
+``mbist_en`` rising starts MBIST, also in the middle of traffic. Each channel first ends its frame: it stops taking input, pads the chirp in progress, emits the chirps it still holds and drains its pipeline, so every chirp already accepted reaches the cube memory complete. It then hands its macros to the collars. Once all four channels are ready, the controller runs two sessions of March C- at speed, with a masked-write element on top, and raises ``mbist_done``. The fail bits in ``mbist_fail`` are cleared at the start, are final when ``mbist_done`` rises and stay until the next start or reset. ``mbist_done`` stays high until ``mbist_en`` falls. Lower ``mbist_en`` to return to function, and start every channel again with a configuration packet, since the channels discard beats until a valid packet. MBIST leaves ``status_error`` unchanged.
 
 .. list-table:: MBIST schedule
    :header-rows: 1
@@ -344,26 +348,46 @@ MBIST
 
 Each session takes 2,560 cycles of March C- on solid and checkerboard data and 512 cycles of masked writes. The macro power is the specification's 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro. In ``func`` all 52 macros are active, 20 mW in each partition.
 
-.. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``
+When a channel's flush has not ended 2,048 cycles after the start, because the cube memory holds ``cubeC_tready`` low, the channel hands its macros to the test anyway. The rest of the held chirps then leaves as zero samples with both marks set and their normal ``tlast``, so the framing at ``cubeC_`` is kept and MBIST ends within 8,300 cycles.
+
+If ``mbist_en`` falls before ``mbist_done``, the test stops and the fail bits keep their value. A channel that is still ending its frame finishes its flush first and then discards beats like the others. A new rise of ``mbist_en`` starts a test only once every partition has released its macros. A channel that has just begun to discard drains its pipeline once more before it hands over its macros, so such a test never ends sooner than one that meets every channel discarding. A channel still draining after a timed-out flush hands them over at once. A reset stops a running test and clears the fail bits and ``mbist_done``, and MBIST starts again after the reset if ``mbist_en`` is still high.
+
+.. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``, bench of run R4
    :header-rows: 1
    :widths: 46 14 14 26
 
    * - Case
      - Cycles
      - Limit
-     - Run
-   * - Started in mid-traffic at 256 bins a chirp
+     - Bench run
+   * - Started in mid-traffic, with the channels at 256, 64, 66 and 128 bins a chirp
      - 6,775
      - 10,000
-     - bench run ``mbist``, commit 26303ec
-   * - Started with the cube memory holding ``cubeC_tready`` low
+     - ``mbist``
+   * - Started with every channel discarding after reset (the reference)
+     - 6,174
+     - 10,000
+     - ``mbist_stall``
+   * - Started with the cube memory holding ``cubeC_tready`` low, so the flush times out
      - 8,204
      - 10,000
-     - bench run ``mbist_stall``, commit 23e568d
+     - ``mbist_stall``
+   * - Stopped by ``mbist_en`` falling 2,200 cycles after it rose, past the flush time-out
+     - no ``mbist_done``
+     -
+     - ``mbist_stall``
+   * - Raised again two beats before the end of channel 3's flush after the stopped test
+     - 6,174
+     - at least the reference
+     - ``mbist_stall``
+   * - Started with planted faults, each run setting exactly its faulty macros' fail bits
+     - 6,174
+     - 10,000
+     - ``mbist_fault``
 
-Both runs give the same counts, with every fail bit clear, on the routed netlists of run N1 (T19 with B3's netlist in all four partitions).
+These are the runs of the RTL testbench in the partition's sign-off of run R4 (commit 65f4a85), with every fail bit clear outside the planted runs. In the restarted test channel 3 meets the request in its first cycle of discarding and takes exactly one of the beats that wait at its input. The same sign-off's gate-level runs, with B5's netlist in the four partition instances of the RTL top and four different starting states, give the same counts.
 
-When a channel's flush has not ended 2,048 cycles after the start, because the cube memory holds it off, the channel hands its macros to the test anyway and sends the rest of the held chirps as marked zero samples, so the framing at ``cubeC_`` is kept.
+``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs and one planted-fault run in Icarus on the routed top with the routed partition's netlist in its four instances. It judges every MBIST of a run. The longest must end within 10,000 cycles, no fail bit of any of them may be set, and the bench's own checks must pass. The planted run holds bit 17 of word 21 of sample buffer macro 5 in ``u_channel2`` at one and must set fail bit 31 alone. On the routed netlists of run N1 (T19 with B3's netlist in all four partitions) it gave 6,775 and 8,204 cycles with every fail bit clear and fail bit 31 alone in the planted run. That ``mbist_stall`` held only the start with the cube memory holding ``cubeC_tready`` low. The script has not run on the netlists of R4, whose top was not built.
 
 Port budgets
 ------------
@@ -424,48 +448,49 @@ Every stream and Doppler budget is the specification's, and the others are the p
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/rochelle_channel/`` and ``build/handoff/rochelle_im/`` from the final databases in ``build/``. Run on the databases of run N1, it gives the views of B3 and T19.
+``make handoff`` writes the views of both levels into ``build/handoff/rochelle_channel/`` and ``build/handoff/rochelle_im/``, from the final databases in ``build/`` and the partition's views, and lists each file with its size in ``build/handoff/files.txt``. It starts no flow stage, so run ``make channel-views`` and ``make top-finish`` first. It removes the last hand-off before it starts, so no earlier view outlives a failed run. It fails and names the cause when a final database or a partition view is missing or empty, when the partition's views were written from another ``final.odb`` (as its ``views.stamp`` records), when a session fails, when an SDC does not read back as described below, or when a file of the list is missing or empty. The logs of its sessions are in ``build/handoff/logs/``. ``make signoff`` runs it as its last step. Run on the databases of run N1, it took about 10 minutes on two cores and gave the views of B3 and T19.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 36 64
 
-   * - View
-     - Content
-   * - GDS
-     - The routed layout. The top's GDS has the partition's layout merged in. The kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64`` have no layout, so their cells are empty
-   * - Abstract LEF
-     - Outline, pins and obstructions of the routed design
-   * - Liberty
-     - Slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) timing views, each written in a session with that one corner loaded and with no driving cell on any port. The partition's views also limit the slew at every data input to 80 ps
-   * - Netlist
-     - The routed Verilog netlist, without fillers and taps
-   * - SPEF
-     - The extracted parasitics. The kit has one OpenRCX rule set, so every corner uses the same extraction, as the sign-off does
-   * - SDC
-     - One file for each mode: ``func``, ``mbist`` and ``shift``
+   * - File of each level
+     - Contents
+   * - ``rochelle_channel.gds``
+     - The routed layout from finish. The top's GDS has the partition's layout merged in. The kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64`` have no layout, so both GDS files hold them as empty cells
+   * - ``rochelle_channel.v``
+     - The routed Verilog netlist from finish, without fillers and taps
+   * - ``rochelle_channel.lef``
+     - Abstract of the routed design with its outline, pins and obstructions, the occupied layers bloated. The partition's is the one that ``make channel-views`` writes, and the top's is written from its final database
+   * - ``rochelle_channel_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in an OpenROAD session with that one corner loaded and with no driving cell on any port. The partition's are those of ``make channel-views``, which also limit the slew at every data input to 80 ps. The top's (``flow/handoff_views.tcl``) link each partition as its view of the same corner
+   * - ``rochelle_channel_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - The parasitics that finish extracted. The kit has one OpenRCX rule set, which the sign-off uses at every corner, so the three files hold that one extraction
+   * - ``rochelle_channel_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - The constraints of each mode as the timer holds them on the final database (``flow/handoff_sdc.tcl``, write_sdc). A file needs neither ``SIGNOFF_MODE`` nor the sign-off's own Tcl, because every port budget names as its reference pin the register nearest the mean clock arrival at all three corners
 
-Open items of run N1
---------------------
+The names of the top's files start with ``rochelle_im``. Each SDC is read back in OpenSTA from the hand-off folder and the kit alone, and must give the setup and hold slack at SS that the session which wrote it gave, with no warning on the file. The top's SDC times each partition as its view and holds no macro derate, which is in the partition's SDC.
 
-These misses stand open in run N1 and affect how the block behaves in the chip:
+Open items
+----------
+
+These items stand open in the project's pending list (``signoff/pending``), each with the figure of the run named there:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 24 58 18
 
    * - Item
      - Figure
      - Run
-   * - Setup at SS, top
-     - -47.7 ps on 20 endpoints, the stream legs into the north pair. Output setup -31.0 ps at ``scan_out[27]`` against its 200 ps budget outside ``shift``
-     - S9
    * - Flat timing across both levels
-     - ``func`` and ``mbist``: -113.4 ps setup at SS, -33.0 ps hold at FF on 421 endpoints, among them the Doppler input ports. ``shift``: hold -4.8 ps at FF on 2 endpoints
-     - F3
-   * - Port skew at SS
-     - Partition 57.1 ps, top 69.6 ps, against 44.45 ps
-     - S8, S9
-   * - Static IR drop in the sign-off
-     - 2.37% on the top's VSS against 2%, with the fake macros' own power added (see above)
-     - S9
+     - ``func`` and ``mbist`` miss setup by 25.2 ps at SS and pass at FF, and ``shift`` passes at SS. F5 (B3 and T25) read -27.4 ps and F4 (B3 and T19) -113.4 ps
+     - F6 (B4 and T26, commit de3891c)
+   * - Detailed routing of the top
+     - 63 ps lost from global route (+2.4 ps) to detailed route (-60.7 ps at SS on 25 endpoints, inside the MBIST controller in the south margin, where x1 cells drive up to 262 ps of slew, and on ``u_stream_egress0.ready`` into ``u_channel0``) in 4,532 s on seven shared cores. Route repair needed two rounds to reach +0.1 ps and +6.1 ps of hold at FF. No track plan for the spine was made
+     - T25
+   * - Static IR drop in the top's sign-off, a fault of the sign-off command
+     - 2.37% on VSS against 2%, with each partition counted at 114.6 mW, about 2.7 times its 42 mW with the specification's macro power, because the partition's own sign-off adds that macro power to the fake macros' own 6.18 mW a macro. VDD passes. The project's own script reads 0.80% (VDD) and 1.06% (VSS) in ``func``, 0.82% in ``mbist`` and 1.78% with the partition, against 2% and 3%
+     - T19, S9
+
+The figures of the final build's top will replace the top's figures in this document, which are still those of T19 and its sign-off S9.
