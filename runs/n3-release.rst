@@ -46,3 +46,20 @@ R2 was ``make signoff`` of commit 96b7ccb in a new checkout with an empty build 
 R3 was ``make signoff`` of commit 65f4a85 in a new checkout whose build folder held a copy of R2's partition, which the flow found up to date. Its partition sign-off gave SIGNOFF PASS with 28 checks, and its top read +3.9 ps after global route. It was in detailed routing when the machine was shut down.
 
 Neither run reached the top's sign-off, so neither is a sign-off of the design.
+
+make signoff run R4 and the top of R5
+-------------------------------------
+
+The session after the shutdown began on a new machine with empty build folders (Xeon at 2.0 GHz, 15 cores). R4 is ``make signoff`` of commit 65f4a85 in a new checkout with an empty build folder, started first. R5 is a second ``make signoff`` of the same commit from empty, started beside it, so that the top, which does not repeat, would be built twice.
+
+The partition's flow ran about twice as long as on earlier machines: detailed routing's first pass took 1,418 s (2 h 38 min of CPU), and route repair's first round 1,965 s, with both runs side by side. R4's partition (run B5) and R5's have the same ``final.v`` and views byte for byte, and both are the netlist and views of B4 (same figures, same ``route_repair.rpt``). R4's sign-off S14 ends in SIGNOFF PASS with 28 checks, with the figures of S10::
+
+   pass port_skew/func/SS/clk 0.030498 ns (at most 0.04445), u_marks.write_register/CLK at 0.2271, mean 0.2576; 0 of 391 port registers over
+   pass drop/VDD 0.63386 % (at most 1), 4.44 mV at u_marks.u_collar.g_ram.u_ram.u_macro (41.332, 15.024)
+   SIGNOFF PASS rochelle_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run --release`` on R4's build (S15, ``--out`` of its own) ends in SIGNOFF PASS with 29 checks, ``record`` among them::
+
+   SIGNOFF PASS rochelle_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At that speed R4 could not have reached the end of the top's sign-off and the project's checks within the session. So R5's ``make signoff`` was stopped as its partition's sign-off began, its top was built at once by ``make top-finish`` in the same checkout (run T28), and the partition's sign-off was run there by hand with the same command at 4 jobs (S16, SIGNOFF PASS, 28 checks). R4's top read +4.9 ps after global route (T28: +2.7 ps). R4 was stopped in its top's detailed routing (1,487 violations after the first optimization iteration) to give T28's route repair, sign-off and checks the machine's cores.

@@ -587,3 +587,53 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - B5
+     - ``rochelle_channel``
+     - 65f4a85
+     - partition of R4 from an empty build folder, through views: netlist and views those of B4 byte for byte; R5's partition the same
+     - +31.3
+     - 0
+     - +6.7 FF
+     - -
+     - 0
+     - 18,845 die, 50.1%
+   * - S14
+     - ``rochelle_channel``
+     - 65f4a85
+     - ``signoff run --record`` of B5 in ``make signoff`` (R4): SIGNOFF PASS, 28 checks
+     - +33.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,845 die
+   * - S15
+     - ``rochelle_channel``
+     - 65f4a85
+     - ``signoff run --release`` of B5: SIGNOFF PASS, 29 checks
+     - +33.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,845 die
+   * - S16
+     - ``rochelle_channel``
+     - 65f4a85
+     - ``signoff run --record`` of R5's partition, by hand at 4 jobs: SIGNOFF PASS, 28 checks
+     - +33.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,845 die
+   * - R4
+     - both
+     - 65f4a85
+     - ``make signoff`` from an empty build folder: B5, S14; top global route +4.9 ps, stopped in detailed routing to free the cores for T28
+     - +4.9
+     - -
+     - -
+     - -
+     - -
+     - -

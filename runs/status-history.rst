@@ -1,7 +1,7 @@
 Status history
 ==============
 
-The README's status and targets as they stood at commit 92fd5ab, before the 50% outline (run N1, ``runs/n1-fifty-percent-outline.rst``). The figures are those of the runs they name, on the first outline (partition 136.08 x 155.52 um, die 294.192 x 344.736 um).
+The README's status as it stood at two earlier commits, the older first. The figures are those of the runs they name. At commit 92fd5ab the design still had its first outline (partition 136.08 x 155.52 um, die 294.192 x 344.736 um), before the 50% outline of run N1 (``runs/n1-fifty-percent-outline.rst``).
 
 Status at 92fd5ab
 -----------------
@@ -115,3 +115,28 @@ Figures are from the runs in ``runs/runs.rst``. Slack before the clock tree assu
      - M3, S5, S6
      - 92310cd, ab47378
 
+Status at 65f4a85
+-----------------
+
+The README's status before the make signoff run R4 (``runs/n3-release.rst``), as it stood from commit 65f4a85.
+
+The partition is signed off: run B4 of the flow of commit bb49142 ends its sign-off S10 in SIGNOFF PASS (28 checks). The top is not signed off. Its run T26, built on B4's views by the same flow (and found up to date at commit de3891c), misses setup by 7.0 ps at SS on 13 input paths in its sign-off S12 and stays open on ``ir`` (a 'tool:' row); electrical, clocks, lvs and the rest pass. Run T25, the same top on the earlier partition B3, reached +0.1 ps (S11). No ``make signoff`` of this flow has run to its end: the last one (R1, commit 5f5db88, from an empty build folder) repeated B3 exactly and crashed in the top's route repair, which the flow no longer runs with buffer removal. Release 1.0 is not made. The runs are in ``runs/n2-closure.rst``, the table of all runs in ``runs/runs.rst`` and the earlier status in ``runs/status-history.rst``.
+
+RTL changes after the freeze of commit 32d32ba, each with the report that called for it: the MBIST controller's request and done decoded from its state alone (f61a68e, run M3's slack), the Doppler stages' and the stream modules' data registers gated by groups of bits and the skid registers loaded on every accepted beat (f61a68e, the top's clock-gate enable paths), and the fail bits and error flags registered beside each partition before the pins (26303ec, the top's clock-tree timing on the 50% outline). Bench, coverage and mutants pass at both levels after each.
+
+Closed, with the run that shows it:
+
+* The specification, the reference model and its 29 unit tests; the testbench (15 items of bench at both levels), coverage and mutants at both levels, the four-state check and the macro collision check, all in ``make check``.
+* The partition (B4, S10): SIGNOFF PASS with 28 checks, among them slack (setup +33.7 ps, hold +7.3 ps over all modes and corners), clocks (port skew 30.5 ps at SS against 44.45 ps, 57.1 ps in B3), electrical, drc, lvs, routing, gatesim, ir (0.63%) and goals.
+* The outline at 50% utilization: partition 128.304 x 146.88 um (18,845 um², goal 19,000), routed at 50.1%; die 278.64 x 327.456 um (91,242 um², goal 92,000).
+* The top's electrical and clocks checks (T26, S12; also T25, S11, where slack passed too at +0.1 ps): no partition pin over the view's 80 ps slew and port skew 35.6 ps (S11), where T19 missed setup by 47.7 ps, had 11 partition pins over 80 ps of slew and 69.6 ps of port skew. The causes were buffers that global placement had put on the stream legs and that the bands had moved off the legs' way, the reset synchronizer's bypass gate placed 100 um from it, and port registers on upper nets of the clock tree.
+* Static IR drop with the project's own script and the requirements' macro power: partition 0.78% (VDD) and 0.71% (VSS) in ``func`` and ``mbist`` (B4); top 0.80% and 1.06% in ``func``, 0.82% in ``mbist``, both levels 1.78% at worst (N1), against 1%, 2% and 3%.
+* Scan shift on the routed netlists: the partition's 8 chains (B4), and the top's 36 chains with the routed partition linked four times (N1). MBIST on the routed netlists of N1 (6,775 and 8,204 cycles, every fail bit clear, a planted fault sets its own fail bit alone) and the four-state check on the netlists of both levels (N1, and B4 for the partition).
+
+Open (``signoff/pending``):
+
+* Top slack: -7.0 ps at SS on 13 endpoints, the input paths from ``range0_tdata`` to ``u_stream_ingress0.output_beat`` under the 400 ps budget (T26, S12), with no ECO run yet.
+* Top ``ir``, a 'tool:' row: the sign-off reads 2.36% on VSS against 2% (S12), counting each partition at the 114.6 mW of its own run, in which the locked macro power is added to the fakeregfile Liberty's own; ``flow/ir_drop.tcl`` with the requirements' macro power stands in and passes (above).
+* Flat timing (F6, B4 with T26): ``func`` and ``mbist`` -25.2 ps setup at SS (F4 on N1: -113.4 ps); FF and ``shift`` pass.
+* The top's detailed routing (T26: 2,405 s) still costs 36 ps of setup from global route, which route repair recovers in two rounds.
+* One ``make signoff`` of the final commit, MBIST on the final routed netlists, the hand-off views of the final build and release 1.0.
