@@ -1,7 +1,7 @@
 N3: leg drivers, route repair margin and make signoff runs
 ==========================================================
 
-Runs T27, S13, F7, R2 and R3 of one session, and R4 and R5 of the next, on one machine with 15 cores, each flow run at 8 threads. The session of T27 to R3 ended when its machine was shut down: the build folders of those runs were lost with it, so their figures below are the ones read from the logs and reports while the runs went on, and no report excerpt or picture of them could be kept.
+Runs T27, S13, F7, R2 and R3 of one session, and R4 and R5 of the next, on two machines with 15 cores each, each flow run at 8 threads. The session of T27 to R3 ended when its machine was shut down: the build folders of those runs were lost with it, so their figures below are the ones read from the logs and reports while the runs went on, and no report excerpt or picture of them could be kept.
 
 Top: leg drivers and route repair margin (T27, S13, F7)
 -------------------------------------------------------
@@ -63,3 +63,33 @@ The partition's flow ran about twice as long as on earlier machines: detailed ro
    SIGNOFF PASS rochelle_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 At that speed R4 could not have reached the end of the top's sign-off and the project's checks within the session. So R5's ``make signoff`` was stopped as its partition's sign-off began, its top was built at once by ``make top-finish`` in the same checkout (run T28), and the partition's sign-off was run there by hand with the same command at 4 jobs (S16, SIGNOFF PASS, 28 checks). R4's top read +4.9 ps after global route (T28: +2.7 ps). R4 was stopped in its top's detailed routing (1,487 violations after the first optimization iteration) to give T28's route repair, sign-off and checks the machine's cores.
+
+T28, the top of R5
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at SS unless named (flow's own timing)
+     - T27
+     - T28
+   * - Global route
+     - +5.5 ps
+     - +2.7 ps, hold +9.4 ps at FF
+   * - Detailed route
+     - -42.9 ps
+     - -55.5 ps on 17 endpoints, no router violation, hold +0.1 ps at FF
+   * - Route repair, first round
+     - +2.3 ps, hold +7.2 ps at FF
+     - +9.4 ps, hold +5.6 ps at FF, 2,591 s
+
+T28's detailed routing ended at -55.5 ps, worst at ``u_mbist_controller.address[5]``, with the resizer unable to buffer the nets of the controller's ``element`` and ``phase`` registers and of one egress register (RSZ-0075). Route repair's setup step took it to +0.2 ps by resizing 26 cells and inserting none, and its first round ended at +9.4 ps with 22 hold buffers. Hold at FF (+5.6 ps) was below the 6 ps margin, so a second round began, which was still re-routing when the run was stopped. T28 therefore has no final database, and neither its sign-off nor the project's checks on it ran.
+
+Not done
+--------
+
+* No top of commit 65f4a85 was signed off: R4 was stopped in detailed routing, and T28 in route repair's second round.
+* Flat timing, MBIST on the routed netlists, the four-state check and scan shift did not run on a build of this commit, and the hand-off views were not written.
+* ``signoff run --release`` ran at the partition only (S15).
+* Why the top's detailed placement does not repeat from the same inputs has not been read.

@@ -637,3 +637,23 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - T28
+     - ``rochelle_im``
+     - 65f4a85
+     - top of R5 by ``make top-finish`` on its partition: global route +2.7 ps, detailed route -55.5 ps in about 130 minutes beside R4, route repair's first round +9.4 ps and hold +5.6 ps at FF in 2,591 s; stopped in the second round
+     - +9.4
+     - 0
+     - +5.6 FF
+     - -
+     - 0
+     - 91,242 die
+   * - R5
+     - both
+     - 65f4a85
+     - ``make signoff`` from an empty build folder, stopped as its partition's sign-off began; partition as B5 byte for byte, then S16 and T28 by hand in the same checkout
+     - +9.4
+     - -
+     - +5.6 FF
+     - -
+     - -
+     - -
