@@ -245,9 +245,12 @@ $(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_comm
 $(eval $(call stage_rule,top,$(top),global_route,global_route.odb,$(top_backend_common) flow/global_route.tcl flow/partition_obstructions.tcl $(channel_obstructions) build/$(top)/clock_tree.odb,$(call openroad_run,top,$(top),global_route)))
 $(eval $(call stage_rule,top,$(top),detail_route,detail_route.odb,$(top_backend_common) flow/detail_route.tcl flow/image.tcl build/$(top)/global_route.odb,$(call openroad_run,top,$(top),detail_route)))
 $(eval $(call stage_rule,top,$(top),route_repair,route_repair.odb,$(top_backend_common) flow/route_repair.tcl build/$(top)/detail_route.odb,$(call openroad_run,top,$(top),route_repair)))
-$(eval $(call stage_rule,top,$(top),finish,final.odb,$(common) flow/settings_top.tcl flow/finish.tcl build/$(top)/route_repair.odb $(top_channel_layout),$(call openroad_run,top,$(top),finish)))
+# The top's timing ECO on the repaired database, with the vias extracted at
+# the platform's resistance, and its finish on the result
+$(eval $(call stage_rule,top,$(top),eco,eco.odb,$(top_backend_common) flow/eco.tcl build/$(top)/route_repair.odb,$(call openroad_run,top,$(top),eco)))
+$(eval $(call stage_rule,top,$(top),finish,final.odb,$(common) flow/settings_top.tcl flow/finish.tcl build/$(top)/eco.odb $(top_channel_layout),FINISH_INPUT=eco $(call openroad_run,top,$(top),finish)))
 build/$(top)/final.def build/$(top)/final.v build/$(top)/final.gds: build/$(top)/final.odb
 
 .PHONY: top-route top-final
-top-route: top-route_repair
+top-route: top-eco
 top-final: top-finish

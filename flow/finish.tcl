@@ -5,7 +5,8 @@ source flow/settings_$::env(LEVEL).tcl
 set out $::env(OUT_DIR)
 set stage finish
 set start [clock seconds]
-read_db $out/route_repair.odb
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "route_repair"}]
+read_db $out/$input.odb
 set block [ord::get_db_block]
 
 # Fill every row. The placer fills beside each cell with filler of the

@@ -1,0 +1,218 @@
+# Timing ECO on the repaired routed database
+
+source flow/platform.tcl
+source flow/settings_$::env(LEVEL).tcl
+set_thread_count 8
+set out $::env(OUT_DIR)
+set stage eco
+set start [clock seconds]
+
+read_db $out/route_repair.odb
+set ::clock_tree_built 1
+source flow/timing_corners.tcl
+set block [ord::get_db_block]
+
+# Cut resistance in ohms. The platform's set_layer_rc -via stores its figure
+# in kilohms in the database unscaled, and the extractor reads ohms there, so
+# the flow's earlier stages extract every via at about 0 ohm. The sign-off
+# extracts at the platform's figures, which read 7 to 11 ps slower at the top
+# (runs S12 and S17), so take them into ohms here.
+set cut_ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0.0 && [$layer getResistance] < 1.0} {
+        $layer setResistance [expr {1000.0 * [$layer getResistance]}]
+        lappend cut_ohms "[$layer getName] [format %.1f [$layer getResistance]]"
+    }
+}
+if {![llength $cut_ohms]} {
+    error "no cut layer with the platform's resistance"
+}
+puts "cut resistance (ohm): [join $cut_ohms {, }]"
+
+proc extract_and_read {name} {
+    global out
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $out/$name.spef
+    foreach scene {slow fast} {
+        read_spef -corner $scene $out/$name.spef
+    }
+}
+proc worst_figures {} {
+    return [format "setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF, %d slew and %d capacitance violations" \
+        [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] \
+        [sta::worst_slack -min -scene fast] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+
+extract_and_read ${stage}_before
+set before [worst_figures]
+puts "before the ECO: $before"
+
+# Note each net's pins and each cell's place and master
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+proc cell_state {inst} {
+    return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# Repair slew and capacitance, then setup, then hold, each to a small margin
+# on these parasitics. The margins cover the small difference between this
+# session, which loads both corners, and the sign-off's one corner a run.
+set eco_setup_margin 5
+set eco_hold_margin 3
+global_route -start_incremental
+repair_design -slew_margin 3 -cap_margin 3
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr new_cells
+    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+        incr changed_cells
+    }
+}
+puts "ECO cells inserted: $new_cells, resized: $changed_cells"
+
+# Legalize only the new and resized cells, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or whose cells moved or
+# changed, so that the router routes them again
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $cells_before [$inst getName]] ||
+            [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted $name
+    }
+}
+puts "nets to route again: [llength $rerouted]"
+set route_args {}
+if {[info exists global_route_overflow_iterations]} {
+    set route_args [list -allow_congestion -congestion_iterations $global_route_overflow_iterations]
+}
+global_route -end_incremental -congestion_report_file $out/congestion_$stage.rpt {*}$route_args
+
+set routing_run 0
+set violations 0
+if {[llength $rerouted]} {
+    # Lift the tree's non-default rule from the clock nets that keep their
+    # wires, as route repair does, and give it back after routing
+    set rule_nets {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getName] ni $rerouted} {
+            lappend rule_nets $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    # A pin without an access point (DRT-1231) stops the router, also on a
+    # net that was not changed: remove that net's wires too and route again
+    set max_routing_runs 5
+    for {set routing_run 1} {1} {incr routing_run} {
+        puts "detailed routing, run $routing_run, [llength $rerouted] nets without wires"
+        set failed [catch {
+            tee -variable route_log [list detailed_route -output_drc $out/${stage}_drc.rpt \
+                -output_maze $out/${stage}_maze.log -drc_report_iter_step 1 -verbose 1]
+        } message]
+        if {!$failed} {
+            break
+        }
+        set access_nets {}
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "no cell for pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                lappend access_nets $net
+            }
+        }
+        if {![llength $access_nets] || $routing_run >= $max_routing_runs} {
+            error "detailed routing failed in run $routing_run: $message"
+        }
+        foreach net $access_nets {
+            puts "removing the wires of [$net getName], which has a pin without access point"
+            odb::dbWire_destroy [$net getWire]
+            lappend rerouted [$net getName]
+        }
+    }
+    unset route_log
+    foreach {net rule} $rule_nets {
+        $net setNonDefaultRule $rule
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "detailed routing ended with $violations violations"
+    }
+}
+if {![design_is_routed -verbose]} {
+    error "unrouted nets left after the ECO"
+}
+global_connect
+
+# Write the database before extraction, which drops the router's patches
+write_db $out/eco.odb
+
+extract_and_read $stage
+source flow/report_stage.tcl
+set after [worst_figures]
+puts "after the ECO: $after"
+set file [open $report_path a]
+puts $file "\ncut resistance    [join $cut_ohms {, }] ohm"
+puts $file "before the ECO    $before"
+puts $file "after the ECO     $after"
+puts $file "ECO cells         $new_cells inserted, $changed_cells resized or moved, [llength $rerouted] nets routed again in $routing_run routing runs"
+puts $file "router violations $violations"
+puts $file "runtime_s         [expr {[clock seconds] - $start}]"
+close $file
+puts "runtime_s [expr {[clock seconds] - $start}]"
