@@ -9,25 +9,19 @@ set start [clock seconds]
 
 read_db $out/route_repair.odb
 set ::clock_tree_built 1
-source flow/timing_corners.tcl
-set block [ord::get_db_block]
 
-# Cut resistance in ohms. The platform's set_layer_rc -via stores its figure
-# in kilohms in the database unscaled, and the extractor reads ohms there, so
-# the flow's earlier stages extract every via at about 0 ohm. The sign-off
-# extracts at the platform's figures, which read 7 to 11 ps slower at the top
-# (runs S12 and S17), so take them into ohms here.
-set cut_ohms {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0.0 && [$layer getResistance] < 1.0} {
-        $layer setResistance [expr {1000.0 * [$layer getResistance]}]
-        lappend cut_ohms "[$layer getName] [format %.1f [$layer getResistance]]"
-    }
-}
-if {![llength $cut_ohms]} {
-    error "no cut layer with the platform's resistance"
-}
-puts "cut resistance (ohm): [join $cut_ohms {, }]"
+# Read the constraints only once the routed parasitics are in. The port
+# budgets count from the register nearest the mean clock arrival (the
+# sign-off's at_mean_arrival), which the constraints pick when they are read.
+# Read before the parasitics, as in the earlier stages, they picked a register
+# clocked 10.7 ps before the one that the sign-off picks, so route repair read
+# +9.4 ps where sign-off S17 read -1.3 ps on the same database.
+rename read_sdc read_sdc_now
+proc read_sdc {args} {}
+source flow/timing_corners.tcl
+rename read_sdc {}
+rename read_sdc_now read_sdc
+set block [ord::get_db_block]
 
 proc extract_and_read {name} {
     global out
@@ -45,7 +39,12 @@ proc worst_figures {} {
         [sta::max_capacitance_violation_count]]
 }
 
+# Estimate the global routes first, so that the resizer can buffer the nets
+# that it changes. With only the extracted parasitics it falls back to wire
+# load models (EST-0027) and every buffering move fails (RSZ-0075).
+estimate_parasitics -global_routing
 extract_and_read ${stage}_before
+read_sdc $::env(SDC)
 set before [worst_figures]
 puts "before the ECO: $before"
 
