@@ -39,10 +39,10 @@ proc worst_figures {} {
         [sta::max_capacitance_violation_count]]
 }
 
-# Estimate the global routes first, so that the resizer can buffer the nets
-# that it changes. With only the extracted parasitics it falls back to wire
-# load models (EST-0027) and every buffering move fails (RSZ-0075).
-estimate_parasitics -global_routing
+# The resizer times changed nets by wire load models here (EST-0027), so it
+# repairs by sizing, since every buffering move fails (RSZ-0075). Global
+# route estimates are no way out: route repair's changes left the guides of
+# some nets short of their pins (RSZ-0074).
 extract_and_read ${stage}_before
 read_sdc $::env(SDC)
 set before [worst_figures]
