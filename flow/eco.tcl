@@ -43,7 +43,12 @@ proc worst_figures {} {
 # repairs by sizing, since every buffering move fails (RSZ-0075). Global
 # route estimates are no way out: route repair's changes left the guides of
 # some nets short of their pins (RSZ-0074).
-extract_and_read ${stage}_before
+# Time on route repair's own extraction of this database. Extracting here
+# would drop the router's patches, which the router then finds as violations
+# all over the design.
+foreach scene {slow fast} {
+    read_spef -corner $scene $out/route_repair.spef
+}
 read_sdc $::env(SDC)
 set before [worst_figures]
 puts "before the ECO: $before"
