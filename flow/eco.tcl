@@ -79,11 +79,40 @@ foreach inst [$block getInsts] {
 # on these parasitics. The margins cover the small difference between this
 # session, which loads both corners, and the sign-off's one corner a run.
 set eco_setup_margin 5
+
+# Keep the clock tree as it is, clock gates included, since a clock gate's
+# enable is a setup endpoint that the repair may size. A first trial without
+# this ended at -5.5 ps of hold at FF on a scan path between two gated
+# branches (u_stream_egress2.output_data[44] to output_data[55]).
+set kept {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend kept $net
+    }
+}
+set clock_nets [llength $kept]
+set clock_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend kept $inst
+        incr clock_gates
+    }
+}
+if {!$clock_gates || !$clock_nets} {
+    error "no clock gate or clock net found to keep"
+}
+foreach object $kept {
+    $object setDoNotTouch 1
+}
+puts "kept: $clock_nets clock nets, $clock_gates clock gates"
 set eco_hold_margin 3
 global_route -start_incremental
 repair_design -slew_margin 3 -cap_margin 3
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+foreach object $kept {
+    $object setDoNotTouch 0
+}
 
 set new_cells 0
 set changed_cells 0
@@ -212,7 +241,6 @@ source flow/report_stage.tcl
 set after [worst_figures]
 puts "after the ECO: $after"
 set file [open $report_path a]
-puts $file "\ncut resistance    [join $cut_ohms {, }] ohm"
 puts $file "before the ECO    $before"
 puts $file "after the ECO     $after"
 puts $file "ECO cells         $new_cells inserted, $changed_cells resized or moved, [llength $rerouted] nets routed again in $routing_run routing runs"
