@@ -7,7 +7,16 @@ set out $::env(OUT_DIR)
 set stage eco
 set start [clock seconds]
 
-read_db $out/route_repair.odb
+# Start from route repair's result, and from the last round's when a round
+# left a miss
+set eco_round 1
+set input route_repair
+if {[info exists ::env(ECO_ROUND)]} {
+    set eco_round $::env(ECO_ROUND)
+    set input $stage
+}
+puts "ECO round $eco_round on $input.odb"
+read_db $out/$input.odb
 set ::clock_tree_built 1
 
 # Read the constraints only once the routed parasitics are in. The port
@@ -43,11 +52,11 @@ proc worst_figures {} {
 # repairs by sizing, since every buffering move fails (RSZ-0075). Global
 # route estimates are no way out: route repair's changes left the guides of
 # some nets short of their pins (RSZ-0074).
-# Time on route repair's own extraction of this database. Extracting here
-# would drop the router's patches, which the router then finds as violations
-# all over the design.
+# Time on the extraction that was written with this database. Extracting
+# here would drop the router's patches, which the router then finds as
+# violations all over the design.
 foreach scene {slow fast} {
-    read_spef -corner $scene $out/route_repair.spef
+    read_spef -corner $scene $out/$input.spef
 }
 read_sdc $::env(SDC)
 set before [worst_figures]
@@ -125,6 +134,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO cells inserted: $new_cells, resized: $changed_cells"
+
+# Stop when a later round finds nothing to change, since the last round's
+# database and report then stand
+if {$eco_round > 1 && $new_cells == 0 && $changed_cells == 0} {
+    set file [open $out/${stage}_rounds.txt a]
+    puts $file "round $eco_round: nothing to change, the result of round [expr {$eco_round - 1}] stands"
+    close $file
+    puts "nothing to change in round $eco_round, stopping"
+    exit
+}
 
 # Legalize only the new and resized cells, with every other cell locked
 set locked {}
@@ -240,11 +259,29 @@ extract_and_read $stage
 source flow/report_stage.tcl
 set after [worst_figures]
 puts "after the ECO: $after"
+set rounds_path $out/${stage}_rounds.txt
+set file [open $rounds_path [expr {$eco_round == 1 ? "w" : "a"}]]
+puts $file [format "round %d: %d cells inserted, %d resized or moved, %d nets routed again in %d routing runs, %d s; before: %s; after: %s" \
+    $eco_round $new_cells $changed_cells [llength $rerouted] $routing_run [expr {[clock seconds] - $start}] $before $after]
+close $file
 set file [open $report_path a]
-puts $file "before the ECO    $before"
-puts $file "after the ECO     $after"
-puts $file "ECO cells         $new_cells inserted, $changed_cells resized or moved, [llength $rerouted] nets routed again in $routing_run routing runs"
+puts $file "\n[exec cat $rounds_path]"
 puts $file "router violations $violations"
 puts $file "runtime_s         [expr {[clock seconds] - $start}]"
 close $file
 puts "runtime_s [expr {[clock seconds] - $start}]"
+
+# Repair again in a new session while a miss is left, since rerouting moves
+# the neighbours' coupling and the router keeps its own copy of the design
+set setup_worst [sta::worst_slack -max -scene slow]
+set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+set max_eco_rounds 3
+if {$setup_worst < 0 || $hold_worst < 0} {
+    if {$eco_round >= $max_eco_rounds} {
+        puts "setup $setup_worst ps and hold $hold_worst ps after $eco_round rounds"
+    } else {
+        puts "setup $setup_worst ps, hold $hold_worst ps: repairing again in a new session"
+        set ::env(ECO_ROUND) [expr {$eco_round + 1}]
+        exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+    }
+}
