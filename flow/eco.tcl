@@ -90,9 +90,7 @@ foreach inst [$block getInsts] {
 set eco_setup_margin 5
 
 # Keep the clock tree as it is, clock gates included, since a clock gate's
-# enable is a setup endpoint that the repair may size. A first trial without
-# this ended at -5.5 ps of hold at FF on a scan path between two gated
-# branches (u_stream_egress2.output_data[44] to output_data[55]).
+# enable is a setup endpoint that the repair may size
 set kept {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {

@@ -657,3 +657,93 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - S17
+     - ``rochelle_im``
+     - 65f4a85
+     - ``signoff run --record`` of T28, finished on route repair's first round: SIGNOFF FAIL, slack -1.3 ps on 3 range-stream input ports, one pin 2.4 ps over the slew limit, ``ir`` open on its 'tool:' row; 26 checks pass, drc and lvs among them
+     - -1.3
+     - -1.8
+     - +8.9 FF
+     - 0
+     - 0
+     - 91,242 die
+   * - F8
+     - both
+     - 65f4a85
+     - flat timing of B5 and S17's top: ``func`` and ``mbist`` miss at SS on 8 endpoints (egress ``ready`` into the partitions' output FIFO clock gates, ingress ``output_valid`` into ``u_ingest``); FF and ``shift`` pass
+     - -5.6
+     - -16.4
+     - +7.3 FF
+     - -
+     - -
+     - -
+   * - S19
+     - ``rochelle_channel``
+     - d7fbf1b
+     - ``signoff run --record`` in ``make signoff`` R6, on a copy of B5: SIGNOFF PASS, 28 checks
+     - +33.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,845 die
+   * - R6
+     - both
+     - d7fbf1b
+     - ``make signoff`` on a copy of R4's partition: S19; the top's global placement diverged (GPL-0305) on the same scan netlist as R5, so the top was not built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S18
+     - ``rochelle_channel``
+     - d7fbf1b
+     - ``signoff run --record`` in T29's checkout, after finish ran again on B5's route repair database (same ``final.odb``, new stream): SIGNOFF PASS, 28 checks
+     - +33.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,845 die
+   * - T30
+     - ``rochelle_im``
+     - fecbbf8
+     - global route stage again from T28's clock tree database, 4 threads: the same report as T28
+     - +2.7
+     - 0
+     - +9.4 FF
+     - 0
+     - -
+     - 11,594 cells
+   * - T31
+     - ``rochelle_im``
+     - fecbbf8
+     - as T30, with the signal layers' capacitances fitted to T28's extraction (not in the flow): the MBIST controller's paths inside the repair margin, two buffers on ``element[0]``
+     - -1.8
+     - -2.1
+     - +8.4 FF
+     - 0
+     - -
+     - 11,614 cells
+   * - T29
+     - ``rochelle_im``
+     - 50536fe, c10cf8c
+     - ECO stage on T28's route repair database in T29's checkout: round 1 by ``make top-finish`` (7 slew buffers, 4 cells resized, 25 nets routed again; setup -2.5 ps, hold -5.5 ps at FF), round 2 by hand (1 hold buffer, 2 cells resized, 12 nets); third round not run; finish by hand
+     - -0.1
+     - -0.1
+     - +5.7 FF
+     - -
+     - 0
+     - 91,242 die, 11,630 cells
+   * - F9
+     - both
+     - c10cf8c
+     - flat timing of B5 and T29: ``func`` and ``mbist`` miss at SS on 7 endpoints (egress ``ready`` into the partitions' output FIFO clock gates, ingress ``output_valid`` into ``u_ingest``); FF and ``shift`` pass
+     - -5.6
+     - -15.2
+     - +6.3 FF
+     - -
+     - -
+     - -
