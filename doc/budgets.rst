@@ -187,7 +187,7 @@ The budget slack is the part of a budget that the top leaves unused, measured in
 
 A negative budget slack means that the top needs more time than its budget gives. The flat path still passes as long as the partition's own path is at least that much shorter than its side of the budget, but a partition that used its whole side would fail. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
 
-The table gives the budget slack of run F4, the flat timing of build N1 (the routed partition of run B3 and the top of run T19, commit 8d3a97f). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``.
+The table gives the budget slack of run F9, the flat timing of the routed partition of run B5 and the top of run T29 (commit c10cf8c). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
 
 .. list-table::
    :header-rows: 1
@@ -203,74 +203,74 @@ The table gives the budget slack of run F4, the flat timing of build N1 (the rou
    * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
      - in
      - 320
-     - -69.9 / +140.5
-     - -68.5 / +131.2
-     - -317.1 / +224.4
-     - -298.1 / +232.1
+     - +33.4 / +114.6
+     - +15.0 / +110.9
+     - -38.1 / +168.7
+     - -45.7 / +170.4
    * - ``in_tready``
      - out
      - 340
-     - -55.4 / +39.7
-     - -2.6 / +18.7
-     - -238.7 / +187.4
-     - -230.0 / +178.1
+     - -65.4 / +58.1
+     - -45.0 / +39.1
+     - -275.8 / +161.3
+     - -259.0 / +182.6
    * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
      - out
      - 330
-     - -347.6 / +40.3
-     - -380.3 / +32.7
-     - -207.9 / -2.6
-     - -209.7 / +0.9
+     - -202.3 / +23.9
+     - -261.1 / +43.1
+     - -237.5 / +3.7
+     - -199.7 / +8.3
    * - ``out_tready``
      - in
      - 310
-     - -96.4 / +252.3
-     - -84.9 / +243.3
-     - -48.3 / +191.3
-     - -9.7 / +171.8
+     - -16.4 / +217.1
+     - -14.1 / +209.1
+     - -13.7 / +168.5
+     - +35.2 / +152.3
    * - ``rst_n``
      - in
      - 300
-     - +85.8 / +119.2
-     - -21.8 / +174.7
-     - +192.5 / +47.9
-     - +110.2 / +76.7
+     - +98.9 / +111.8
+     - +112.1 / +105.0
+     - +74.0 / +105.0
+     - +128.1 / +78.1
    * - ``mbist_`` command bus
      - in
      - 300
-     - -48.0 / +142.1
-     - -49.4 / +142.6
-     - -270.0 / +213.5
-     - -263.6 / +208.0
+     - -23.0 / +131.3
+     - +5.1 / +131.9
+     - -195.4 / +189.7
+     - -184.7 / +181.8
    * - ``mbist_ready``
      - out
      - 300
-     - -48.9 / +26.0
-     - -79.2 / +42.5
-     - -170.7 / +111.8
-     - -147.5 / +98.0
+     - -125.8 / +70.7
+     - -31.0 / +33.4
+     - -172.9 / +128.1
+     - -194.0 / +138.5
    * - ``mbist_fail``, ``status_error``
      - out
      - 490
-     - +396.1 / -27.9
-     - +388.6 / -34.6
-     - +358.6 / +35.0
-     - +381.6 / +12.3
+     - +400.0 / -15.1
+     - +405.0 / -13.9
+     - +350.4 / +14.5
+     - +347.7 / +26.0
    * - ``scan_in``
      - in
      - 490 (4,290 in ``shift``)
-     - -20.5 / +116.9
-     - -1.6 / +123.6
-     - -87.7 / +183.8
-     - -121.5 / +193.4
+     - +104.6 / +117.6
+     - +96.4 / +111.3
+     - -12.9 / +161.7
+     - -1.0 / +153.2
    * - ``scan_out``
      - out
      - 490 (4,290 in ``shift``)
-     - +156.4 / +58.4
-     - +170.6 / +61.7
-     - -200.0 / +187.8
-     - -179.4 / +150.2
+     - +221.9 / +69.7
+     - +219.7 / +76.9
+     - +84.8 / +165.6
+     - +69.9 / +178.9
 
-The top breaks the setup budget of most groups at every copy. The derivation above adds up, but the top's layout does not meet two of its assumptions. The top's legs are driven by ``BUFx4f_ASAP7_75t_R`` repeaters every 70 um, behind up to seven placement buffers and inverters that stand beside the launching register, so the stream leg into ``u_channel2`` takes up to 580 ps from the top's register to the pin (``in_tdata[42]``), against 287 ps for an optimally buffered wire of 325 um. The output legs of the south pair take up to 736 ps from the pin to the egress register (``u_channel1/out_tdata[49]``), since placement buffers and the repair's wire buffers carry them after two repeaters. And the partitions' registers are clocked 29 to 49 ps before the top's own at SS (mean arrivals of 438 to 458 ps against 487 ps), where 30 ps was allowed for.
+The top still breaks the setup budget of most output groups, and of the stream inputs of the north pair. The partition's own side of those paths is shorter than its budget, so the whole paths pass, all but seven in F9. Four of them run from the top's egress ``ready`` registers into the partition's output FIFO clock gates through ``out_tready`` (-5.6 ps at worst), one from ``u_stream_ingress2.output_valid`` into ``u_channel2/u_ingest.free_register`` (-2.7 ps), and two are the top's own misses of S20 (``range3_tdata[17]`` into ``u_stream_ingress3``). The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` and ``u_channel1`` is 465 and 467 ps at SS, and that of ``u_channel2`` and ``u_channel3`` 494 and 504 ps, while the register from which the top's port budgets count is clocked at 494.5 ps (S20). So the south pair's inputs lose about 28 ps of their budget and their outputs gain it.
 
-Hold is broken only at FF, on the status outputs of the south pair and the output stream of ``u_channel2``. The fail and error registers beside the status pins are clocked up to 67 ps after the partition's mean at FF (``error_near[1]`` at 344.3 ps against 277.4 ps), which a minimum delay of 0 does not cover. The partition's own clock-to-output covers the difference, so flat hold passes there (+7.2 ps at ``u_channel1/status_error``).
+Hold is broken only at FF on the status outputs of the south pair (-15.1 and -13.9 ps). The partition's own clock-to-output covers the difference, so flat hold passes in every mode, at +6.3 ps at worst.
