@@ -61,6 +61,10 @@ Sign-off S20 of T29 (``signoff run --record``, 8 jobs) reads setup -0.2 ps at SS
 
    fail setup/func/SS: -0.000209 ns (at least 0), range3_tdata[17] to u_stream_ingress3.skid_beat[63]/D; 2 of 3986 endpoints miss, by 0.000337 ns in all
    PASS  electrical   19 of 19 items passed, 144 s
+   PASS  drc          3 of 3 items passed, 2366 s
+   SIGNOFF FAIL rochelle_im (not signed off): 27 passed; failed: slack; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is +6.3 ps at FF. drc (258 rules), lvs, equiv, clocks, crossings, bench, gatesim, coverage and mutants pass, and ``ir`` reads 2.36% on VSS as in S17, open on its 'tool:' row.
 
 Both remaining paths run from a range-stream input port through its hold buffer (``HB4xp67``, 114 ps at SS) and five gates into ``u_stream_ingress3.skid_beat[63]``, whose clock branch behind the stream's skid clock gate arrives 54 ps before the register from which the port budgets count (440.7 against 494.5 ps). The hold buffer serves the hold check of the same input.
 

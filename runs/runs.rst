@@ -747,3 +747,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -
      - -
      - -
+   * - S20
+     - ``rochelle_im``
+     - c10cf8c
+     - ``signoff run --record`` of T29: SIGNOFF FAIL, 27 checks pass (drc, lvs, electrical among them); slack -0.2 ps on 2 range-stream input paths, ``ir`` open on its 'tool:' row
+     - -0.2
+     - -0.3
+     - +6.3
+     - 0
+     - 0
+     - 91,242 die
