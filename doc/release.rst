@@ -28,4 +28,4 @@ Open items, with their best figures:
 * Flat timing across both levels: -5.6 ps setup at SS in ``func`` and ``mbist`` on 7 endpoints (F9); FF and ``shift`` pass.
 * The top's static IR drop in the sign-off, a 'tool:' row: 2.36% on VSS against 2% (S12), where the project's own script with the requirements' macro power reads 1.06% and 1.78% summed with the partition (N1).
 * The cost of the top's detailed routing, 40 to 58 ps of setup from global route (T27, R2, T28), whose cause is read but not yet removed.
-* MBIST on the routed netlists, the IR script and the hand-off views of the release build.
+* The project's checks on T29 pass but flat timing (scan shift, four-state, MBIST on the routed netlists, targets, IR script, hand-off views); they run again on the release build.

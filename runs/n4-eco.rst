@@ -97,6 +97,30 @@ T30 and T31 are the top's global route stage run again from T28's clock tree dat
 
 With the fitted figures the controller's paths fall inside the stage's repair margin and are repaired at once, but the estimate still reads them 30 to 89 ps better than T28's extraction, and the higher M5 and M7 capacitance brings slew repairs on the feedthrough. From the per-endpoint errors, T31 would read about -41 ps after detailed routing on ``address[5]``. T31 was not routed further, and the calibration is not in the flow.
 
+The project's checks on T29 and B5
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Scan shift, top (``make top-scan_shift``)
+     - PASS, 36 chains with the routed partition linked four times
+   * - Four-state check, top
+     - PASS
+   * - MBIST on the routed netlists (``make mbist_gatesim``)
+     - PASS: ``mbist`` done after 6,775 cycles with no fail bit; ``mbist_stall`` 6,174, 8,204 with the cube held off, and 6,174 after restart; the planted stuck-at fault sets exactly fail bit 31 (channel 2, sample buffer macro 5)
+   * - Floorplan targets, top
+     - PASS: aspect ratio 1.175, gaps 6.912 to 11.664 um, SLVT share 17.2% (2,006 of 11,630)
+   * - Static IR drop (``make ir_drop``)
+     - PASS: top 1.05% (VDD) and 1.06% (VSS) in ``func``, 1.05% and 0.95% in ``mbist``; both levels 1.84% at worst; partition 0.78% and 0.71%
+   * - Flat timing (F9)
+     - FAIL at SS in ``func`` and ``mbist`` (-5.6 ps, 7 endpoints); PASS at FF and in ``shift``
+   * - Hand-off views (``make handoff``)
+     - PASS, 19 steps: views of both levels at three corners, the constraints of each mode with their read-back, and the file list
+
 make signoff run R6
 -------------------
 
