@@ -22,14 +22,11 @@ set ::clock_tree_built 1
 # Read the constraints only once the routed parasitics are in. The port
 # budgets count from the register nearest the mean clock arrival (the
 # sign-off's at_mean_arrival), which the constraints pick when they are read.
-# Read before the parasitics, as in the earlier stages, they picked a register
+# Read before the parasitics, as in the stages up to detailed routing, they picked a register
 # clocked 10.7 ps before the one that the sign-off picks, so route repair read
 # +9.4 ps where sign-off S17 read -1.3 ps on the same database.
-rename read_sdc read_sdc_now
-proc read_sdc {args} {}
+set read_sdc_later 1
 source flow/timing_corners.tcl
-rename read_sdc {}
-rename read_sdc_now read_sdc
 set block [ord::get_db_block]
 
 proc extract_and_read {name} {

@@ -88,6 +88,15 @@ if {[info exists placed_cones]} {
     }
 }
 
+# A level whose placement must repeat names the placer's own thread count.
+# The top's placement at 8 threads differed between two runs of the same
+# netlist from the first timing-driven iteration on, and one of them
+# diverged (GPL-0305, run R6): the placer's parallel sums are taken in a
+# different order in each run.
+if {[info exists place_thread_count]} {
+    set_thread_count $place_thread_count
+}
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
 if {[info exists held_cells]} {

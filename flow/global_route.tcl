@@ -9,6 +9,18 @@ set start [clock seconds]
 read_db $out/clock_tree.odb
 set ::clock_tree_built 1
 source flow/timing_corners.tcl
+# A level whose routed wires the platform's layer capacitances misjudge
+# names its own, in fF/um, for this stage's estimate and repair
+if {[info exists global_route_layer_capacitance]} {
+    # set_layer_rc with only a capacitance zeroes the resistance, so each
+    # corner keeps its resistance here and takes the capacitance in F/m
+    foreach {name capacitance} $global_route_layer_capacitance {
+        set layer [[ord::get_db_tech] findLayer $name]
+        foreach scene [sta::scenes] {
+            est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] [expr {$capacitance * 1e-9}]
+        }
+    }
+}
 if {[info exists partition_obstruction_file]} {
     source flow/partition_obstructions.tcl
 }

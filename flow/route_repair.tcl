@@ -18,6 +18,14 @@ if {[info exists ::env(REPAIR_ROUND)]} {
 puts "hold repair round $repair_round on $input.odb"
 read_db $out/$input.odb
 set ::clock_tree_built 1
+# A level that names constraints_after_parasitics reads the constraints
+# once the routed parasitics are in, as the sign-off does. Read before them,
+# the top's constraints picked a port budget reference register clocked
+# 10.7 ps before the sign-off's, and route repair read +9.4 ps where
+# sign-off S17 read -1.3 ps on the same database.
+if {[info exists constraints_after_parasitics]} {
+    set read_sdc_later 1
+}
 source flow/timing_corners.tcl
 set block [ord::get_db_block]
 
@@ -25,6 +33,9 @@ set block [ord::get_db_block]
 # longer after routing than their estimate, which costs hold at their inputs.
 foreach scene {slow fast} {
     read_spef -corner $scene $out/$input.spef
+}
+if {[info exists read_sdc_later]} {
+    read_sdc $::env(SDC)
 }
 
 # Note each net's pins and each cell's place and master before the repair

@@ -126,6 +126,9 @@ set leg_driver_cell INVx4
 # worst input path 7.0 ps worse than this repair's own timing had left it
 # (0.0 ps, run T26), with the same parasitic rules on the finished layout.
 set route_repair_setup_margin 15
+# Route repair reads the constraints after the routed parasitics, as the
+# ECO stage and the sign-off do (flow/route_repair.tcl)
+set constraints_after_parasitics 1
 
 # Cells placed by hand before global placement. The reset synchronizer in
 # the middle of the spine, whose output must reach both edges within a cycle.
@@ -194,6 +197,10 @@ set scan_port_edge south
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
+# The placer's thread count: one, so that the placement repeats. At 8
+# threads two runs of the same scan netlist differed from the first
+# timing-driven iteration on, and one diverged (GPL-0305, run R6).
+set place_thread_count 1
 
 # Let a repeater that global placement left over a partition reach a row
 # in the spine or a margin: 2,000 sites (108 um) across, 700 rows (189 um) up
@@ -238,6 +245,13 @@ set root_delay_limit 30
 # router, which sees the spine's real tracks (run T8).
 set global_route_overflow_iterations 2
 set global_route_adjustments {M2 0.30 M3 0.05 M4 0.10 M5 0.05 M6 0.10 M7 0.0}
+# Signal layer capacitances for global routing's estimate and repair, in
+# fF/um, fitted to the extraction of the routed T28: with the platform's
+# figures the estimate read 14% less signal wire capacitance than the
+# extraction, 27% less in the spine, and the stage read +2.7 ps where the
+# fitted figures read -1.8 ps and repaired the MBIST controller's paths (T30,
+# T31). Resistance agreed within 2% and stays the platform's.
+set global_route_layer_capacitance {M2 0.133 M3 0.191 M4 0.184 M5 0.218 M6 0.191 M7 0.177}
 
 # Finish: layout of the hardened partition, merged into the stream
 set macro_gds [list build/$partition/final.gds]

@@ -20,7 +20,13 @@ foreach {corner tag} {slow SS fast FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_sdc $::env(SDC)
+# A stage that times on routed parasitics may read the constraints itself
+# once those are in (read_sdc_later): the port budgets count from the
+# register nearest the mean clock arrival (the sign-off's at_mean_arrival),
+# which the constraints pick when they are read
+if {![info exists read_sdc_later]} {
+    read_sdc $::env(SDC)
+}
 
 source $platform_dir/setRC.tcl
 
