@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 source flow/settings_$::env(LEVEL).tcl
-set_thread_count 8
+set_thread_count [expr {[info exists flow_thread_count] ? $flow_thread_count : 8}]
 set out $::env(OUT_DIR)
 set stage detail_place
 set start [clock seconds]

@@ -193,6 +193,10 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_port_edge south
 
+# Threads of the heavy stages (global placement, clock tree, routing and
+# repair), eight unless a level names its own. The top's stages run once the
+# partition is built, so they take 12 of the 15 cores, and repeat at that count.
+set flow_thread_count 12
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
