@@ -267,15 +267,18 @@ close $file
 puts "runtime_s [expr {[clock seconds] - $start}]"
 
 # Repair again in a new session while a miss is left, since rerouting moves
-# the neighbours' coupling and the router keeps its own copy of the design
+# the neighbours' coupling and the router keeps its own copy of the design.
+# Slew and capacitance count too: in run T32 the first round's routing left
+# one partition input at 108 ps against its 80 ps budget with timing met.
 set setup_worst [sta::worst_slack -max -scene slow]
 set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set max_eco_rounds 3
-if {$setup_worst < 0 || $hold_worst < 0} {
+if {$setup_worst < 0 || $hold_worst < 0 || $electrical > 0} {
     if {$eco_round >= $max_eco_rounds} {
-        puts "setup $setup_worst ps and hold $hold_worst ps after $eco_round rounds"
+        puts "setup $setup_worst ps, hold $hold_worst ps and $electrical slew or capacitance violations after $eco_round rounds"
     } else {
-        puts "setup $setup_worst ps, hold $hold_worst ps: repairing again in a new session"
+        puts "setup $setup_worst ps, hold $hold_worst ps, $electrical slew or capacitance violations: repairing again in a new session"
         set ::env(ECO_ROUND) [expr {$eco_round + 1}]
         exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
     }
