@@ -187,7 +187,7 @@ The budget slack is the part of a budget that the top leaves unused, measured in
 
 A negative budget slack means that the top needs more time than its budget gives. The flat path still passes as long as the partition's own path is at least that much shorter than its side of the budget, but a partition that used its whole side would fail. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
 
-The table gives the budget slack of run F9, the flat timing of the routed partition of run B5 and the top of run T29 (commit c10cf8c). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
+The table gives the budget slack of run F11, the flat timing of the routed partition of run B6 and the top of run T35 (commit f564002). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
 
 .. list-table::
    :header-rows: 1
@@ -203,74 +203,74 @@ The table gives the budget slack of run F9, the flat timing of the routed partit
    * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
      - in
      - 320
-     - +33.4 / +114.6
-     - +15.0 / +110.9
-     - -38.1 / +168.7
-     - -45.7 / +170.4
+     - +7.5 / +116.3
+     - -6.6 / +129.7
+     - -17.7 / +157.5
+     - -63.8 / +175.7
    * - ``in_tready``
      - out
      - 340
-     - -65.4 / +58.1
-     - -45.0 / +39.1
-     - -275.8 / +161.3
-     - -259.0 / +182.6
+     - -89.3 / +44.4
+     - -46.6 / +35.2
+     - -309.9 / +184.6
+     - -178.3 / +168.3
    * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
      - out
      - 330
-     - -202.3 / +23.9
-     - -261.1 / +43.1
-     - -237.5 / +3.7
-     - -199.7 / +8.3
+     - -301.5 / +50.2
+     - -297.4 / +46.1
+     - -177.9 / +26.6
+     - -219.9 / +18.8
    * - ``out_tready``
      - in
      - 310
-     - -16.4 / +217.1
-     - -14.1 / +209.1
-     - -13.7 / +168.5
-     - +35.2 / +152.3
+     - -14.8 / +221.9
+     - -15.6 / +215.8
+     - +25.9 / +140.9
+     - +18.1 / +154.0
    * - ``rst_n``
      - in
      - 300
-     - +98.9 / +111.8
-     - +112.1 / +105.0
-     - +74.0 / +105.0
-     - +128.1 / +78.1
+     - +55.7 / +131.4
+     - +127.0 / +98.0
+     - +146.6 / +65.2
+     - +158.6 / +59.5
    * - ``mbist_`` command bus
      - in
      - 300
-     - -23.0 / +131.3
-     - +5.1 / +131.9
-     - -195.4 / +189.7
-     - -184.7 / +181.8
+     - -32.4 / +142.7
+     - -39.2 / +140.2
+     - -164.1 / +173.9
+     - -166.5 / +176.7
    * - ``mbist_ready``
      - out
      - 300
-     - -125.8 / +70.7
-     - -31.0 / +33.4
-     - -172.9 / +128.1
-     - -194.0 / +138.5
+     - -52.5 / +39.0
+     - -18.3 / +26.2
+     - -171.1 / +130.1
+     - -182.7 / +133.1
    * - ``mbist_fail``, ``status_error``
      - out
      - 490
-     - +400.0 / -15.1
-     - +405.0 / -13.9
-     - +350.4 / +14.5
-     - +347.7 / +26.0
+     - +371.5 / -18.0
+     - +373.7 / -13.1
+     - +321.8 / +30.5
+     - +332.3 / +30.8
    * - ``scan_in``
      - in
      - 490 (4,290 in ``shift``)
-     - +104.6 / +117.6
-     - +96.4 / +111.3
-     - -12.9 / +161.7
-     - -1.0 / +153.2
+     - +105.7 / +116.2
+     - +101.6 / +118.0
+     - +2.6 / +147.2
+     - +1.5 / +152.6
    * - ``scan_out``
      - out
      - 490 (4,290 in ``shift``)
-     - +221.9 / +69.7
-     - +219.7 / +76.9
-     - +84.8 / +165.6
-     - +69.9 / +178.9
+     - +226.9 / +69.3
+     - +219.8 / +70.8
+     - +72.7 / +174.4
+     - +64.1 / +188.3
 
-The top still breaks the setup budget of most output groups, and of the stream inputs of the north pair. The partition's own side of those paths is shorter than its budget, so the whole paths pass, all but seven in F9. Four of them run from the top's egress ``ready`` registers into the partition's output FIFO clock gates through ``out_tready`` (-5.6 ps at worst), one from ``u_stream_ingress2.output_valid`` into ``u_channel2/u_ingest.free_register`` (-2.7 ps), and two are the top's own misses of S20 (``range3_tdata[17]`` into ``u_stream_ingress3``). The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` and ``u_channel1`` is 465 and 467 ps at SS, and that of ``u_channel2`` and ``u_channel3`` 494 and 504 ps, while the register from which the top's port budgets count is clocked at 494.5 ps (S20). So the south pair's inputs lose about 28 ps of their budget and their outputs gain it.
+The top still breaks the setup budget of most output groups, and of the stream inputs of the north pair. The partition's own side of those paths is shorter than its budget, so the whole paths pass, all but six in F11 (-28.2 ps in all). Three of them run from ``u_stream_ingress3`` through the north leg into ``u_channel3/u_ingest`` (-8.8, -7.7 and -5.9 ps), two from the top's egress ``ready`` registers into the output FIFO clock gates of ``u_channel1`` and ``u_channel0`` through ``out_tready`` (-2.7 and -2.2 ps), and the sixth misses by 0.9 ps. The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` and ``u_channel1`` is 463.9 and 466.9 ps at SS, and that of ``u_channel2`` and ``u_channel3`` 511.2 and 508.6 ps, while the mean arrival at the top's port registers is 463.1 ps (S24). So the north pair's inputs gain about 46 ps of their budget and their outputs lose it.
 
-Hold is broken only at FF on the status outputs of the south pair (-15.1 and -13.9 ps). The partition's own clock-to-output covers the difference, so flat hold passes in every mode, at +6.3 ps at worst.
+Hold is broken only at FF on the status outputs of the south pair (-18.0 and -13.1 ps). The partition's own clock-to-output covers the difference, so flat hold passes in every mode, at +5.8 ps at worst.

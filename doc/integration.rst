@@ -3,14 +3,14 @@ Rochelle-IM integration notes
 
 Rochelle-IM enters the chip as one hard block, ``rochelle_im``, which holds four copies of the hardened partition ``rochelle_channel`` around a north-south spine. It takes the four range FFT streams and the chip's test controls on its south edge and gives the corrected streams to the radar cube memory on its north edge, and the Doppler engine's cube read bus passes through it from north to south. It needs one clock, one reset and one supply pair. What you see at the ports is specified in the interface document, and the port budgets are derived in the port budgets document.
 
-The partition's figures below come from run B5, the partition of run R4, which is a ``make signoff`` of commit 65f4a85 from an empty build folder. B5 has the same netlist and views as run B4, byte for byte. The top of R4 was not built when these notes were written, so the top's figures are still those of run T19 of run N1 (commit 8d3a97f), which was built on the earlier partition B3, and of its sign-off S9. That holds for the die, the pins, the supply pins, the top's static drop, the clock branches, the top's scan chains and the runs on the routed netlists. Where a partition figure could not be read from B5's files, its table names the earlier run. Each table names the run of its figures. The block is not signed off, and the items that stay open are listed at the end.
+The figures below come from run R7, a ``make signoff`` of commit 14151a7 from a clean checkout with an empty build folder. Its partition build B6 has the final database of the earlier run B5, byte for byte, and its sign-off S21 ends in SIGNOFF PASS with 28 checks. Its top build T32 is built on B6's views, and S22 is the top's sign-off. The top handed off is T35 of run R8, which is T32 with a second round of the timing ECO stage (one more buffer, on the net of one partition input), signed off in S24 with the same slack as S22. Every figure of T32 below holds for T35 but the top's cell and buffer counts, each one higher. Each table names the run of its figures. The block is not signed off, and the items that stay open are listed at the end.
 
 Die and layers
 --------------
 
 The die is a rectangle with its origin at the south-west corner. The four partitions stand as mirrored pairs east and west of the spine.
 
-.. list-table:: Die of run T19 and partition of run B5
+.. list-table:: Die of run T32 and partition of run B6
    :header-rows: 1
    :widths: 36 64
 
@@ -25,11 +25,11 @@ The die is a rectangle with its origin at the south-west corner. The four partit
    * - ``u_channel2``, ``u_channel3``
      - North-west at (5.184, 167.616) R0, north-east at (145.152, 167.616) MY
    * - Partition
-     - 128.304 x 146.88 um, routed at 50.1% utilization with cells, taps and macros over the core (B5)
+     - 128.304 x 146.88 um, routed at 50.1% utilization with cells, taps and macros over the core (B6)
    * - Standard cells of a partition
-     - 42,014 instances, fillers and taps excluded, among them 4,111 buffers, 4,721 scan flip-flops and 64 clock gates, and 21.0% SLVT (B5)
+     - 42,014 instances, fillers and taps excluded, among them 4,111 buffers, 4,721 scan flip-flops and 64 clock gates, and 21.0% SLVT (B6)
    * - Standard cells of the top
-     - 12,295 instances, fillers and taps excluded (T19)
+     - 11,592 instances, fillers and taps excluded, among them 7,054 buffers, 1,761 scan flip-flops and 73 clock gates, and 17.5% SLVT (T32)
    * - Signal routing
      - M2 to M7 at the top, M2 to M6 inside the partitions
    * - Power grid
@@ -44,9 +44,9 @@ The block's wiring and grid fill M1 to M9 over the whole die, so leave that area
 Pins
 ----
 
-Every signal pin stands on the south or the north edge, in groups of one interface each. Each group stands on one layer, M5 at a 0.144 um pitch or M7 at a 0.128 um pitch. The pin order document lists the layer and position of every pin and bus, written from the routed top of run T19.
+Every signal pin stands on the south or the north edge, in groups of one interface each. Each group stands on one layer, M5 at a 0.144 um pitch or M7 at a 0.128 um pitch. The pin order document lists the layer and position of every pin and bus, written from the routed top of run T32.
 
-.. list-table:: Pin groups of run T19, from west to east
+.. list-table:: Pin groups of run T32, from west to east
    :header-rows: 1
    :widths: 12 70 18
 
@@ -107,9 +107,9 @@ Each stream group holds ``tdata`` from bit 0 upward, then ``tlast``, ``tready``,
 Supply and static IR drop
 -------------------------
 
-The supply pins are the M9 straps of the mesh: 51 VDD and 51 VSS straps, 1.6 um wide, each net at a 5.4 um pitch, running from y = 1.071 to 326.169 um (T19, pin order document). Connect the chip's grid to all of them.
+The supply pins are the M9 straps of the mesh: 51 VDD and 51 VSS straps, 1.6 um wide, each net at a 5.4 um pitch, running from y = 1.071 to 326.169 um (T32, pin order document). Connect the chip's grid to all of them.
 
-The static drop was measured on the final databases with the project's own script (``make ir_drop``), which takes 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro as the specification gives, toggles every signal in one cycle of five and feeds each rail at its M9 pins alone, held at 0.63 V. Your grid's drop to the pins comes on top of these figures.
+The static drop was measured on the final databases with the project's own script (``make ir_drop``), which takes 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro as the specification gives, toggles every signal in one cycle of five and feeds each rail at its own supply pins alone (M9 at the top, M6 in the partition), held at 0.63 V. Your grid's drop to the pins comes on top of these figures.
 
 .. list-table:: Static IR drop, worst point of each rail
    :header-rows: 1
@@ -126,41 +126,41 @@ The static drop was measured on the final databases with the project's own scrip
      - 0.78%
      - 0.71%
      - 1%
-     - B3
+     - B6
    * - Partition
      - ``mbist``
      - 0.78%
      - 0.71%
      - 1%
-     - B3
+     - B6
    * - Top
      - ``func``
-     - 0.80%
+     - 1.06%
      - 1.06%
      - 2%
-     - T19
+     - T32
    * - Top
      - ``mbist``
-     - 0.80%
-     - 0.82%
+     - 1.06%
+     - 0.93%
      - 2%
-     - T19
+     - T32
    * - Both levels
      - ``func``
-     - 1.59%
-     - 1.78%
+     - 1.84%
+     - 1.77%
      - 3%
-     - B3 and T19
+     - B6 and T32
    * - Both levels
      - ``mbist``
-     - 1.59%
-     - 1.53%
+     - 1.84%
+     - 1.64%
      - 3%
-     - B3 and T19
+     - B6 and T32
 
-B5's build folder holds no report of the project's own script, so the partition's rows are those of B3, which B4 repeated to the digit.
+These are the figures of R7's own ``ir_drop`` step. The top's worst VDD point is a clock buffer in the spine at (138.78, 240.57), and its worst VSS point in ``func`` is on the supply pins of ``u_channel2``. Both ``mbist`` sessions give the same drop at each level.
 
-The sign-off's own check reads 2.37% on the top's VSS (S9), because it counts each partition at 114.6 mW, the power of the partition's own sign-off (S8), in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures. The same sign-off estimates the whole block at 470.4 mW at TT with the workload's activity (S9), 458.4 mW of it in the four partitions. Both rest on the fake macros' typical-only view and are estimates.
+The sign-off's own check reads 2.36% (16.5 mV) on the top's VSS against 2% (S22), because it counts each partition at 114.2 mW, the power of the partition's own sign-off (S21), in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures. The same sign-off estimates the whole block at 470.7 mW at TT with the workload's activity (S22), 456.8 mW of it in the four partitions. Both rest on the fake macros' typical-only view and are estimates.
 
 Clock
 -----
@@ -177,22 +177,24 @@ Clock
      - FF
      - Run
    * - Partition clock pins, four branches
-     - 213.9 to 220.6
+     - 213.0 to 260.5
      -
-     - 113.1 to 113.5
-     - T19 clock tree
+     - 110.8 to 146.7
+     - T32
    * - Inside a partition, from its clock pin (min to max)
      - 193.6 to 280.2
      - 143.8 to 220.5
      - 117.1 to 186.8
-     - B5 views
+     - B6 views
    * - Top's registers, mean
-     - 487.3
-     - 378.8
-     - 317.7
-     - S9
+     - 463.1
+     - 361.7
+     - 304.6
+     - S22
 
-The partition's figures are the rising minimum and maximum clock tree paths of its timing views, so the clock pins inside a partition spread over 86.6 ps at SS, and the latest of them is a sample buffer macro's clock pin (B5). The clock-tree figures of T19 are taken before routing, on estimated wires, and T19's branches are balanced to the insertion delay of B3's views, the midpoint of 201.0 and 342.8 ps at SS. Every port budget below counts from the mean arrival at the top's registers, so balance the neighbors' registers to that point of your tree.
+The partition clock pins were read on T32's final database with its extraction and the ``func`` constraints, their 5% derate included, as the latest arrival at SS and the earliest at FF that the clock tree stage's group report gives (``flow/report_clock_groups.tcl``). The pins of ``u_channel0`` and ``u_channel1`` are reached at 213.0 and 215.5 ps at SS, and those of the north pair at 260.5 and 258.0 ps, so the north pair is clocked about 45 ps later. Before routing, on estimated wires, the clock tree stage read 217.2 to 236.6 ps at SS. T32's branches are balanced to the insertion delay of B6's views, the midpoint of 193.6 and 280.2 ps at SS.
+
+The partition's figures are the rising minimum and maximum clock tree paths of its timing views (``rochelle_channel_slow.lib``, ``_typical.lib`` and ``_fast.lib``), so the clock pins inside a partition spread over 86.6 ps at SS, and the latest of them is a sample buffer macro's clock pin. The top's mean is the one that the sign-off's clocks check gives at each corner, the same in all three modes (S22), and the register nearest it at each corner (``u_stream_egress1.output_data[44]`` at SS) is the point from which every port budget below counts. Read like the partition pins above, with the derate, the same registers' mean is 496.3 ps at SS. Balance the neighbors' registers to that point of your tree.
 
 Reset and test controls
 -----------------------
@@ -236,7 +238,7 @@ Scan chains
 
 The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. Chains 0 to 3 are the top's own, and chains 4+8C to 11+8C are chains 0 to 7 of channel C, whose flip-flops lie under ``u_channelC``. Every scan flip-flop drives the next one from its inverting output, so a chain with an odd number of flip-flops inverts the shifted data. The full order of every chain is written by ``make top-scan_shift`` beside its simulation.
 
-.. list-table:: Scan chains of the top T19 and the partition B5, first flip-flop next to ``scan_in``
+.. list-table:: Scan chains of the top T32 and the partition B6, first flip-flop next to ``scan_in``
    :header-rows: 1
    :widths: 12 10 8 10 30 30
 
@@ -251,7 +253,7 @@ The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`
      - 441
      - inverted
      - ``u_stream_ingress2.skid_beat[0]``
-     - ``u_stream_ingress0.skid_beat[30]``
+     - ``u_stream_ingress0.output_beat[30]``
    * - 1
      - top 1
      - 440
@@ -319,7 +321,7 @@ The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`
      - ``u_output_fifo.g_entry[13].value[49]``
      - ``u_sample_buffer.u_collar5.read_word[63]``
 
-The top's chains hold 1,761 flip-flops (T19) and each partition's 4,721 (B5), with lengths within 0.2% at each level against the 10% allowed. A load or unload takes 591 shift cycles. The two flip-flops of the reset synchronizer are on no chain. B5's chains were traced on its final database and have the same lengths and end flip-flops as B3's. The shift simulation passes on all 36 chains of T19's routed netlist with B3's netlist linked four times, and on the partition's 8 chains of B4. It has not run on B5.
+The top's chains hold 1,761 flip-flops (T32) and each partition's 4,721 (B6), with lengths within 0.2% at each level against the 10% allowed. A load or unload takes 591 shift cycles. The two flip-flops of the reset synchronizer are on no chain. The chains were traced on the final databases of T32 and B6. In R7 the shift simulation passes on the partition's 8 chains of B6 and on all 36 chains of T32's routed netlist with B6's netlist linked four times.
 
 MBIST
 -----
@@ -352,7 +354,7 @@ When a channel's flush has not ended 2,048 cycles after the start, because the c
 
 If ``mbist_en`` falls before ``mbist_done``, the test stops and the fail bits keep their value. A channel that is still ending its frame finishes its flush first and then discards beats like the others. A new rise of ``mbist_en`` starts a test only once every partition has released its macros. A channel that has just begun to discard drains its pipeline once more before it hands over its macros, so such a test never ends sooner than one that meets every channel discarding. A channel still draining after a timed-out flush hands them over at once. A reset stops a running test and clears the fail bits and ``mbist_done``, and MBIST starts again after the reset if ``mbist_en`` is still high.
 
-.. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``, bench of run R4
+.. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``, bench of run R7
    :header-rows: 1
    :widths: 46 14 14 26
 
@@ -385,9 +387,26 @@ If ``mbist_en`` falls before ``mbist_done``, the test stops and the fail bits ke
      - 10,000
      - ``mbist_fault``
 
-These are the runs of the RTL testbench in the partition's sign-off of run R4 (commit 65f4a85), with every fail bit clear outside the planted runs. In the restarted test channel 3 meets the request in its first cycle of discarding and takes exactly one of the beats that wait at its input. The same sign-off's gate-level runs, with B5's netlist in the four partition instances of the RTL top and four different starting states, give the same counts.
+These are the runs of the RTL testbench in the partition's sign-off S21 of run R7 (commit 14151a7), with every fail bit clear outside the planted runs. In the restarted test channel 3 meets the request in its first cycle of discarding and takes exactly one of the beats that wait at its input. The same sign-off's gate-level runs, with B6's netlist in the four partition instances of the RTL top and four different starting states, give the same counts.
 
-``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs and one planted-fault run in Icarus on the routed top with the routed partition's netlist in its four instances. It judges every MBIST of a run. The longest must end within 10,000 cycles, no fail bit of any of them may be set, and the bench's own checks must pass. The planted run holds bit 17 of word 21 of sample buffer macro 5 in ``u_channel2`` at one and must set fail bit 31 alone. On the routed netlists of run N1 (T19 with B3's netlist in all four partitions) it gave 6,775 and 8,204 cycles with every fail bit clear and fail bit 31 alone in the planted run. That ``mbist_stall`` held only the start with the cube memory holding ``cubeC_tready`` low. The script has not run on the netlists of R4, whose top was not built.
+``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs and one planted-fault run in Icarus on the routed top with the routed partition's netlist in its four instances. It judges every MBIST of a run. The longest must end within 10,000 cycles, no fail bit of any of them may be set, and the bench's own checks must pass. The planted run holds bit 17 of word 21 of sample buffer macro 5 in ``u_channel2`` at one and must set fail bit 31 alone. In run R7 it passes on T32's routed netlist with B6's netlist in all four partitions, in 578 s with its three runs in parallel:
+
+.. list-table:: MBIST on the routed netlists of run R7
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Bench run
+     - Cycles to ``mbist_done``
+     - ``mbist_fail``
+   * - ``mbist``
+     - 6,775
+     - all clear
+   * - ``mbist_stall``
+     - 6,174, 8,204 and 6,174 (reference, flush time-out, restart)
+     - all clear
+   * - Planted fault
+     - 6,174
+     - bit 31 alone
 
 Port budgets
 ------------
@@ -448,7 +467,7 @@ Every stream and Doppler budget is the specification's, and the others are the p
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/rochelle_channel/`` and ``build/handoff/rochelle_im/``, from the final databases in ``build/`` and the partition's views, and lists each file with its size in ``build/handoff/files.txt``. It starts no flow stage, so run ``make channel-views`` and ``make top-finish`` first. It removes the last hand-off before it starts, so no earlier view outlives a failed run. It fails and names the cause when a final database or a partition view is missing or empty, when the partition's views were written from another ``final.odb`` (as its ``views.stamp`` records), when a session fails, when an SDC does not read back as described below, or when a file of the list is missing or empty. The logs of its sessions are in ``build/handoff/logs/``. ``make signoff`` runs it as its last step. Run on the databases of run N1, it took about 10 minutes on two cores and gave the views of B3 and T19.
+``make handoff`` writes the views of both levels into ``build/handoff/rochelle_channel/`` and ``build/handoff/rochelle_im/``, from the final databases in ``build/`` and the partition's views, and lists each file with its size in ``build/handoff/files.txt``. It starts no flow stage, so run ``make channel-views`` and ``make top-finish`` first. It removes the last hand-off before it starts, so no earlier view outlives a failed run. It fails and names the cause when a final database or a partition view is missing or empty, when the partition's views were written from another ``final.odb`` (as its ``views.stamp`` records), when a session fails, when an SDC does not read back as described below, or when a file of the list is missing or empty. The logs of its sessions are in ``build/handoff/logs/``. ``make signoff`` runs it as its last step. In R7 it passed in 335 s and gave the views of B6 and T32, 12 files for each level.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +493,7 @@ The names of the top's files start with ``rochelle_im``. Each SDC is read back i
 Open items
 ----------
 
-These items stand open in the project's pending list (``signoff/pending``), each with the figure of the run named there:
+The top's sign-off S24 (T35, run R8) ends in SIGNOFF OPEN with 28 checks passed: setup is +6.7 ps at SS and hold +5.8 ps at FF in every mode, and only the static IR drop stays open. In S22 (T32) one partition input stood at 108.4 ps against its 80 ps slew budget after the ECO stage's routing, and T35's second ECO round buffered that net. These items stay open, each with the figure of the run named:
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +503,11 @@ These items stand open in the project's pending list (``signoff/pending``), each
      - Figure
      - Run
    * - Flat timing across both levels
-     - ``func`` and ``mbist`` miss setup by 25.2 ps at SS and pass at FF, and ``shift`` passes at SS. F5 (B3 and T25) read -27.4 ps and F4 (B3 and T19) -113.4 ps
-     - F6 (B4 and T26, commit de3891c)
+     - ``func`` and ``mbist`` miss setup by 8.8 ps at SS on 6 endpoints and pass at FF, and ``shift`` passes at both corners. The worst paths run from ``u_stream_ingress3.output_valid`` and ``output_beat[64]`` into ``u_channel3/u_ingest`` (-8.8 to -5.9 ps) and from the egress ``ready`` registers of channels 0 and 1 into their output FIFO clock gates (-2.2 and -2.7 ps). F9 (B5 and T29) read -5.6 ps on 7 endpoints
+     - F10 (B6 and T32, commit 14151a7)
    * - Detailed routing of the top
-     - 63 ps lost from global route (+2.4 ps) to detailed route (-60.7 ps at SS on 25 endpoints, inside the MBIST controller in the south margin, where x1 cells drive up to 262 ps of slew, and on ``u_stream_egress0.ready`` into ``u_channel0``) in 4,532 s on seven shared cores. Route repair needed two rounds to reach +0.1 ps and +6.1 ps of hold at FF. No track plan for the spine was made
-     - T25
+     - 23.5 ps lost from global route (-5.1 ps at SS on 5 endpoints) to detailed route (-28.6 ps on 17 endpoints, worst from ``range0_tvalid`` into the output clock gates of ``u_stream_ingress0``) in 1,847 s. Route repair needed two rounds to reach +7.3 ps and +6.2 ps of hold at FF. Earlier builds lost 40 to 58 ps (T27, R2, T28)
+     - T32
    * - Static IR drop in the top's sign-off, a fault of the sign-off command
-     - 2.37% on VSS against 2%, with each partition counted at 114.6 mW, about 2.7 times its 42 mW with the specification's macro power, because the partition's own sign-off adds that macro power to the fake macros' own 6.18 mW a macro. VDD passes. The project's own script reads 0.80% (VDD) and 1.06% (VSS) in ``func``, 0.82% in ``mbist`` and 1.78% with the partition, against 2% and 3%
-     - T19, S9
-
-The figures of the final build's top will replace the top's figures in this document, which are still those of T19 and its sign-off S9.
+     - 2.36% on VSS against 2%, with each partition counted at 114.2 mW, about 2.7 times its 42 mW with the specification's macro power, because the partition's own sign-off adds that macro power to the fake macros' own 6.18 mW a macro. VDD passes at 1.69%. The project's own script with the specification's macro power reads 1.06% on both rails of the top in ``func``, 0.93% on VSS in ``mbist``, and 1.84% with the partition, against 2% and 3%
+     - T32, S22, S24

@@ -757,3 +757,123 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - 91,242 die
+   * - T33, T34
+     - ``rochelle_im``
+     - 14151a7
+     - global placement on the early views of the placed partition, at one thread, in two checkouts: the same database byte for byte; T33 on to detailed placement
+     - +5.0
+     - -
+     - +13.6
+     - -
+     - -
+     - -
+   * - B6
+     - ``rochelle_channel``
+     - 14151a7
+     - partition of R7, from an empty build folder: final database the same as B5's byte for byte; route repair one round
+     - +31.3
+     - 0
+     - +6.7 FF
+     - -
+     - 0
+     - 18,845 die, 42,010 cells
+   * - S21
+     - ``rochelle_channel``
+     - 14151a7
+     - ``signoff run --record`` of B6 in R7: SIGNOFF PASS, 28 checks
+     - +33.7
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 18,845 die
+   * - T32
+     - ``rochelle_im``
+     - 14151a7
+     - top of R7: global route -5.1 ps with fitted layer capacitances, detailed route -28.6 ps (1,850 s, 0 violations), route repair two rounds, ECO one round (7 buffers), one pin left over its slew budget
+     - +7.3
+     - 0
+     - +6.2 FF
+     - 0
+     - 0
+     - 91,242 die, 11,592 cells
+   * - S22
+     - ``rochelle_im``
+     - 14151a7
+     - ``signoff run --record`` of T32 in R7: SIGNOFF FAIL, 26 checks pass; electrical 1 pin at 108.4 ps against 80 ps, slack fails only on a pending row with nothing under it, ``ir`` open on its 'tool:' row
+     - +6.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 91,242 die
+   * - F10
+     - both
+     - 14151a7
+     - flat timing of B6 and T32: ``func`` and ``mbist`` miss at SS on 6 endpoints (north leg of ``u_channel3``, egress ``ready`` into the output FIFO clock gates); FF and ``shift`` pass
+     - -8.8
+     - -28.2
+     - +5.8 FF
+     - -
+     - -
+     - -
+   * - R7
+     - both
+     - 14151a7
+     - ``make signoff`` from a clean checkout with an empty build folder: 12 steps pass, 2 fail (top sign-off S22, flat timing F10); 3 h 33 min
+     - +6.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - -
+   * - T35
+     - ``rochelle_im``
+     - f564002
+     - T32's route repair database through the ECO stage again: round 1 as T32's, round 2 one buffer for the pin over its slew budget
+     - +7.1
+     - 0
+     - +6.4 FF
+     - 0
+     - 0
+     - 91,242 die, 11,593 cells
+   * - S24
+     - ``rochelle_im``
+     - f564002
+     - ``signoff run --record`` of T35 in R8: SIGNOFF OPEN, 28 checks pass, ``ir`` open on its 'tool:' row (2.36% on VSS)
+     - +6.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 91,242 die
+   * - S23
+     - ``rochelle_channel``
+     - f564002
+     - ``signoff run --record`` of B6 in R8: SIGNOFF PASS, 28 checks
+     - +33.7
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 18,845 die
+   * - F11
+     - both
+     - f564002
+     - flat timing of B6 and T35: the figures of F10
+     - -8.8
+     - -28.2
+     - +5.8 FF
+     - -
+     - -
+     - -
+   * - R8
+     - both
+     - f564002
+     - ``make signoff`` on a copy of R7's build folder: top ECO stage and finish again (T35), every sign-off and check; 12 steps pass, 2 fail (top sign-off S24 open on ``ir``, flat timing F11)
+     - +6.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - -

@@ -1,7 +1,7 @@
 Status history
 ==============
 
-The README's status as it stood at two earlier commits, the older first. The figures are those of the runs they name. At commit 92fd5ab the design still had its first outline (partition 136.08 x 155.52 um, die 294.192 x 344.736 um), before the 50% outline of run N1 (``runs/n1-fifty-percent-outline.rst``).
+The README's status as it stood at earlier commits, the older first. The figures are those of the runs they name. At commit 92fd5ab the design still had its first outline (partition 136.08 x 155.52 um, die 294.192 x 344.736 um), before the 50% outline of run N1 (``runs/n1-fifty-percent-outline.rst``).
 
 Status at 92fd5ab
 -----------------
@@ -140,3 +140,31 @@ Open (``signoff/pending``):
 * Flat timing (F6, B4 with T26): ``func`` and ``mbist`` -25.2 ps setup at SS (F4 on N1: -113.4 ps); FF and ``shift`` pass.
 * The top's detailed routing (T26: 2,405 s) still costs 36 ps of setup from global route, which route repair recovers in two rounds.
 * One ``make signoff`` of the final commit, MBIST on the final routed netlists, the hand-off views of the final build and release 1.0.
+
+Status at 19644d2
+-----------------
+
+The README's status before the make signoff runs R7 and R8 (``runs/n5-release.rst``), as it stood from commit 19644d2.
+
+The partition is signed off. Run R4, ``make signoff`` of commit 65f4a85 from a clean checkout with an empty build folder, rebuilt it (run B5, the same netlist and views as B4) and its sign-off S14 ends in SIGNOFF PASS with 28 checks. ``signoff run --release`` on that build ends in SIGNOFF PASS with 29 checks (S15). Its sign-offs S18 and S19 at commit d7fbf1b pass as well.
+
+The top is not signed off, by 0.2 ps. Its latest layout is run T29 (commits 50536fe and c10cf8c): the top of R5 (T28, commit 65f4a85) with the new timing ECO stage on its routed database, in two rounds. Sign-off S20 of T29 ends in SIGNOFF FAIL with 27 checks passed, drc and lvs among them: setup misses by 0.2 ps at SS on 2 range-stream input paths into ``u_stream_ingress3``, hold is +6.3 ps at FF, electrical passes, and ``ir`` stays open on its 'tool:' row. The flow had read the top up to 10.7 ps better than the sign-off, because its stages read the constraints before the routed parasitics, so that the port budgets counted from another register than the sign-off's. The ECO stage reads them in the sign-off's order, and its timing before repair equals S17's, the sign-off of T28 (setup -1.3 ps, hold +8.9 ps at FF). A third ECO round, which the stage asked for, was not run in the session. No ``make signoff`` has yet reached the top's sign-off: R6 stopped in the top's global placement, which does not repeat from run to run and diverged there. Release 1.0 is not made. The runs of this status are in ``runs/n4-eco.rst``, the table of all runs in ``runs/runs.rst`` and the earlier status in ``runs/status-history.rst``.
+
+Closed, with the run that shows it:
+
+* The specification, the reference model and its 29 unit tests; the testbench (15 items of bench at both levels), coverage and mutants at both levels, the four-state check and the macro collision check, all in ``make check``.
+* The partition: SIGNOFF PASS in S14 (R4) with setup +33.7 ps and hold +7.3 ps over all modes and corners, port skew 30.5 ps at SS against 44.45 ps, ``ir`` 0.63% against 1%, drc (258 rules) and lvs.
+* The outline at 50% utilization: partition 128.304 x 146.88 um (18,845 um², goal 19,000), routed at 50.1%; die 278.64 x 327.456 um (91,242 um², goal 92,000).
+* Static IR drop with the project's own script and the requirements' macro power: partition 0.78% (VDD) and 0.71% (VSS) in ``func`` and ``mbist`` (B4); top 1.05% and 1.06% in ``func``, 1.05% and 0.95% in ``mbist``, both levels 1.84% at worst (T29), against 1%, 2% and 3%.
+* The project's checks on T29's netlists and database: scan shift of the top's 36 chains with the routed partition linked four times, the four-state check, MBIST on the routed netlists (6,775 cycles, the stall bench and the planted fault), the floorplan targets, the IR script (above) and the hand-off views (``make handoff``). The partition's 8 chains shift on B4.
+
+Open (``signoff/pending`` and below):
+
+* The top's sign-off: setup -0.2 ps on 2 endpoints in S20 (T29). A third round of the ECO stage was not run.
+* One ``make signoff`` run that reaches the top's sign-off. The top's global placement does not repeat at 8 threads from the same scan netlist, and in R6 it diverged (GPL-0305).
+* The flow's stages after the clock tree, at both levels, read the constraints before the routed parasitics, so their port budgets count from another register than the sign-off's. Only the top's ECO stage reads them in the sign-off's order. Moving the other stages changes the partition's flow and so needs a new partition build.
+* ``flow/eco.tcl`` repeats route repair's legalizing and re-routing code, which can go to one shared file only with a change of ``flow/route_repair.tcl``, and so with a new partition build.
+* Flat timing (F9, B5 with T29): ``func`` and ``mbist`` -5.6 ps setup at SS on 7 endpoints, from the top's egress ``ready`` registers into the partitions' output FIFO clock gates and from one ingress ``output_valid`` into ``u_ingest``; FF and ``shift`` pass. The north leg that F7 missed passes.
+* The top's detailed routing costs 40 to 58 ps of setup from global route (T27, R2, T28). The cause is read (``runs/n4-eco.rst``): global route's layer capacitances read 14% less than the extraction, 27% less in the spine, where the MBIST controller's next-state logic is spread. Route repair and the ECO stage recover it by sizing.
+* Top ``ir``, a 'tool:' row: the sign-off reads 2.36% on VSS against 2% (S20), counting each partition at the 114.6 mW of its own run, in which the locked macro power is added to the fakeregfile Liberty's own; ``flow/ir_drop.tcl`` with the requirements' macro power stands in and passes (above).
+* The integration notes still give the top's figures of T19, and release 1.0 is not made.
