@@ -84,7 +84,26 @@ F10 is R7's flat timing of B6 and T32. The worst path runs from the top's ``u_st
    clock network delay (propagated)    419.1   capture, 78 ps before the launch
    slack                               -8.8
 
-The next ones are the north leg of ``u_channel3`` (``output_beat[64]`` to ``u_ingest.chirp[3]``, -7.7 ps) and the egress ``ready`` legs into the output FIFO clock gates of ``u_channel1`` and ``u_channel0`` (-2.7 and -2.2 ps). The top's sign-off, which times each partition by its view, reads these paths at least 6.7 ps better. The view gives each input a single setup figure that holds the partition's own clock and data paths, while flat timing derates the partition's capture clock by 0.95 and its data path by 1.05 in the context of the top's clock, so the two differ by several picoseconds on paths that cross the boundary. This is the cause that the figures point at, and it is not proven.
+The next ones are the north leg of ``u_channel3`` (``output_beat[64]`` to ``u_ingest.chirp[3]``, -7.7 ps) and the egress ``ready`` legs into the output FIFO clock gates of ``u_channel1`` and ``u_channel0`` (-2.7 and -2.2 ps). The top's sign-off, which times each partition by its view, reads these paths at least 6.7 ps better. The same path timed in OpenSTA on T35 with the view, the flow's libraries and the ECO stage's extraction reads +17.9 ps, with the partition's setup figure for ``in_tvalid`` at 199.1 ps. Flat timing's figure for the same part of the path is 226.0 ps (388.3 ps of data inside the partition, 29.5 ps of setup, less 191.8 ps of the partition's own clock tree), each delay derated by 5% late or early as the constraints set. Without the derate the partition's path gives 369.8 + 29.5 - 201.9 = 197.4 ps, within 2 ps of the view. So the views carry no on-chip variation derate, and the top reads every path into a partition about 5% of the partition's own path short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``u_stream_ingress3.output_valid`` to ``u_channel3``
+     - Top with the view
+     - Flat, derated
+     - Flat, no derate
+   * - Setup figure of the partition's side (ps)
+     - 199.1
+     - 226.0
+     - 197.4
+   * - Slack (ps)
+     - +17.9
+     - -8.8
+     - -
+
+The 197.4 ps is computed from the flat path's delays divided by 1.05 and 0.95, not timed.
 
 make signoff run R8
 -------------------
@@ -138,6 +157,6 @@ Not done
 
 * A ``make signoff`` of commit f564002 from an empty build folder. R8 reused R7's build up to the top's route repair, so it is not a run from a clean checkout, and release 1.0 is not made.
 * ``signoff run --release``: the top's ``ir`` stays open, and the release bars allow no open item.
-* Flat timing: the six paths that F10 and F11 miss by up to 8.8 ps are seen only in flat timing. Neither the top's repair nor its sign-off times them whole, since both read each partition as its view. A fix needs a margin in the top's flow on the paths into the partitions' inputs, or views whose input figures carry the derate of the partition's own clock and data paths; neither is built.
+* Flat timing: the six paths that F10 and F11 miss by up to 8.8 ps are seen only in flat timing. Neither the top's repair nor its sign-off times them whole, since both read each partition as its view. The views carry no on-chip variation derate (above). A fix needs views whose figures carry the derate of the partition's own clock and data paths, or a matching derate on the view's checks in the top's constraints; neither is built.
 * The partition's stages still read the constraints before the routed parasitics, and ``flow/eco.tcl`` still repeats route repair's re-routing code; both need a change of the partition's stages and so a new partition build.
 * R7's first start was killed by a command of this session that matched its recipe's shell, and was started again from an empty folder. Nothing of the first start is in R7.
