@@ -39,11 +39,13 @@ proc clock_balance_measure {block_pins insertion} {
     return $result
 }
 
-# Return the worst mismatch of one block pin over both corners, in ps
+# Return the worst mismatch of one block pin over both corners against its
+# target, the registers' mean plus the settings' block_clock_offset, in ps
 proc clock_balance_error {measure name} {
+    set offset [expr {[info exists ::block_clock_offset] ? $::block_clock_offset : 0.0}]
     set worst 0.0
     foreach corner {slow fast} {
-        set error [expr {[dict get $measure $corner registers] - [dict get $measure $corner $name]}]
+        set error [expr {[dict get $measure $corner registers] + $offset - [dict get $measure $corner $name]}]
         if {abs($error) > abs($worst)} {
             set worst $error
         }
@@ -135,6 +137,8 @@ foreach corner {slow fast} {
             [dict get $before $corner $name] [dict get $after $corner $name]]
     }
 }
+lappend balance_report [format "target            registers' mean plus %.1f ps" \
+    [expr {[info exists block_clock_offset] ? $block_clock_offset : 0.0}]]
 lappend balance_report "branch buffers    [llength $branch_buffers]"
 lappend balance_report "root delay        [llength $root_buffers] buffers"
 lappend balance_report "trim buffers      [expr {[llength $balance_buffers] - [llength $branch_buffers] - [llength $root_buffers]}]"
