@@ -29,6 +29,11 @@ read_sdc $::env(SDC)
 read_spef build/$design/final.spef
 write_timing_model -library_name ${design}_$role -cell_name $design $out/${design}_$role.lib
 
+# Add the derate of the inside to each data input's checks, as in the
+# partition's views
+source flow/view_derate.tcl
+view_derate $out/${design}_$role.lib $role
+
 # Write the abstract once, from the slow session
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
