@@ -110,8 +110,90 @@ foreach object $kept {
 }
 puts "kept: $clock_nets clock nets, $clock_gates clock gates"
 set eco_hold_margin 3
+
+# Split a net whose load is still over its slew limit after repair_design,
+# which cannot buffer here (above): put a buffer for that load at the corner
+# of the L from the driver to the load that lies outside every hardened
+# block, so that each half is routed on its own. In T37 the first round left
+# wire11786/A at 341.8 ps against 320 ps, on a 37.8 fF net from the die's
+# west margin at (2.8, 245.4) to the stacked gap at (96.1, 166.1) um.
+proc slew_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]
+            && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc split_slew_nets {block} {
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks [$inst getBBox]
+        }
+    }
+    set split 0
+    foreach name [slew_violators] {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            puts "slew split: $name is no cell's input, left"
+            continue
+        }
+        set load [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$load getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            puts "slew split: the net of $name is no signal net to change, left"
+            continue
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+            puts "slew split: the net of $name has no cell driver, left"
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        set corner {}
+        foreach {x y} [list $driver_x $load_y $load_x $driver_y] {
+            set inside 0
+            foreach box $blocks {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                set corner [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                break
+            }
+        }
+        if {![llength $corner]} {
+            puts "slew split: both corners of the net of $name lie in a hardened block, left"
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell $::slew_split_buffer -load_pins [list [get_pins $name]] \
+            -location $corner -buffer_name eco_split_ -net_name eco_split_net_]
+        puts "slew split: $name from [[$driver getInst] getName] gets [get_full_name $buffer] at $corner um"
+        incr split
+    }
+    return $split
+}
+set slew_split_buffer BUFx16f_ASAP7_75t_SL
+
 global_route -start_incremental
 repair_design -slew_margin 3 -cap_margin 3
+if {[sta::max_slew_violation_count] > 0} {
+    puts "slew split: [split_slew_nets $block] buffers"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
 foreach object $kept {
