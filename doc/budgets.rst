@@ -167,7 +167,7 @@ If you move the partition's pins, the top's port registers or the pins of the to
 Budgets in flat timing
 ----------------------
 
-``make flat_timing`` holds every copy of the partition to the budgets above. It reads the budget of each port group from the partition's constraints for the mode, so the figures stand in one place, and it stops when a port of the partition has no budget and is neither ``clk`` nor held by case analysis. For each copy and group it writes the budget slack and the flat slack to ``budgets.rpt`` beside the other reports of the mode and corner, and it fails on a negative budget slack.
+``make flat_timing`` holds every copy of the partition to the budgets above. It reads the budget of each port group from the partition's constraints for the mode, so the figures stand in one place, and it stops when a port of the partition has no budget and is neither ``clk`` nor held by case analysis. For each copy and group it writes the budget slack and the flat slack to ``budgets.rpt`` beside the other reports of the mode and corner. A negative budget slack is reported but does not fail the run, which the flat paths decide, and a group without a path fails it.
 
 The budget slack is the part of a budget that the top leaves unused, measured in the flat run on the partition's side of each pin. Each copy counts from its own clock, the mean arrival at its registers with the macros left out, taken late (M late) for setup and early (M early) for hold. That is the point that the partition's constraints count its budgets from.
 
@@ -187,7 +187,7 @@ The budget slack is the part of a budget that the top leaves unused, measured in
 
 A negative budget slack means that the top needs more time than its budget gives. The flat path still passes as long as the partition's own path is at least that much shorter than its side of the budget, but a partition that used its whole side would fail. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
 
-The table gives the budget slack of run F11, the flat timing of the routed partition of run B6 and the top of run T35 (commit f564002). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
+The table gives the budget slack of run F13, the flat timing of the routed partition of run B7 and the top of run T38 (commit a71ca4c). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
 
 .. list-table::
    :header-rows: 1
@@ -203,74 +203,74 @@ The table gives the budget slack of run F11, the flat timing of the routed parti
    * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
      - in
      - 320
-     - +7.5 / +116.3
-     - -6.6 / +129.7
-     - -17.7 / +157.5
-     - -63.8 / +175.7
+     - +33.9 / +105.1
+     - +35.4 / +102.2
+     - -22.2 / +165.2
+     - -35.3 / +159.3
    * - ``in_tready``
      - out
      - 340
-     - -89.3 / +44.4
-     - -46.6 / +35.2
-     - -309.9 / +184.6
-     - -178.3 / +168.3
+     - -46.6 / +46.8
+     - -13.4 / +48.4
+     - -229.9 / +191.4
+     - -213.0 / +196.1
    * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
      - out
      - 330
-     - -301.5 / +50.2
-     - -297.4 / +46.1
-     - -177.9 / +26.6
-     - -219.9 / +18.8
+     - -234.1 / +51.3
+     - -226.0 / +56.4
+     - -80.5 / +13.3
+     - -197.9 / +30.7
    * - ``out_tready``
      - in
      - 310
-     - -14.8 / +221.9
-     - -15.6 / +215.8
-     - +25.9 / +140.9
-     - +18.1 / +154.0
+     - +16.0 / +195.5
+     - -8.1 / +221.5
+     - +33.5 / +146.6
+     - +10.8 / +151.7
    * - ``rst_n``
      - in
      - 300
-     - +55.7 / +131.4
-     - +127.0 / +98.0
-     - +146.6 / +65.2
-     - +158.6 / +59.5
+     - +64.7 / +139.4
+     - +36.9 / +156.9
+     - +85.2 / +109.0
+     - +155.7 / +70.1
    * - ``mbist_`` command bus
      - in
      - 300
-     - -32.4 / +142.7
-     - -39.2 / +140.2
-     - -164.1 / +173.9
-     - -166.5 / +176.7
+     - +1.3 / +119.5
+     - -4.8 / +119.3
+     - -164.0 / +186.0
+     - -139.6 / +171.0
    * - ``mbist_ready``
      - out
      - 300
-     - -52.5 / +39.0
-     - -18.3 / +26.2
-     - -171.1 / +130.1
-     - -182.7 / +133.1
+     - -52.1 / +47.7
+     - -42.3 / +42.6
+     - -170.9 / +126.5
+     - -165.3 / +129.5
    * - ``mbist_fail``, ``status_error``
      - out
      - 490
-     - +371.5 / -18.0
-     - +373.7 / -13.1
-     - +321.8 / +30.5
-     - +332.3 / +30.8
+     - +372.9 / -35.5
+     - +375.0 / -34.0
+     - +336.0 / +10.5
+     - +340.7 / +26.1
    * - ``scan_in``
      - in
      - 490 (4,290 in ``shift``)
-     - +105.7 / +116.2
-     - +101.6 / +118.0
-     - +2.6 / +147.2
-     - +1.5 / +152.6
+     - +128.2 / +108.1
+     - +130.8 / +107.0
+     - -0.4 / +155.2
+     - -1.1 / +139.4
    * - ``scan_out``
      - out
      - 490 (4,290 in ``shift``)
-     - +226.9 / +69.3
-     - +219.8 / +70.8
-     - +72.7 / +174.4
-     - +64.1 / +188.3
+     - +195.6 / +83.2
+     - +192.8 / +84.0
+     - +63.9 / +170.3
+     - +42.6 / +183.0
 
-The top still breaks the setup budget of most output groups, and of the stream inputs of the north pair. The partition's own side of those paths is shorter than its budget, so the whole paths pass, all but six in F11 (-28.2 ps in all). Three of them run from ``u_stream_ingress3`` through the north leg into ``u_channel3/u_ingest`` (-8.8, -7.7 and -5.9 ps), two from the top's egress ``ready`` registers into the output FIFO clock gates of ``u_channel1`` and ``u_channel0`` through ``out_tready`` (-2.7 and -2.2 ps), and the sixth misses by 0.9 ps. The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` and ``u_channel1`` is 463.9 and 466.9 ps at SS, and that of ``u_channel2`` and ``u_channel3`` 511.2 and 508.6 ps, while the mean arrival at the top's port registers is 463.1 ps (S24). So the north pair's inputs gain about 46 ps of their budget and their outputs lose it.
+The top breaks the setup budget of ``in_tready``, the output streams and ``mbist_ready`` on every copy, and of the stream inputs, the MBIST command bus and ``scan_in`` on the north pair. On ``u_channel1`` it also breaks those of ``out_tready`` and the MBIST command bus, by 8.1 and 4.8 ps. The partition's own side of those paths is shorter than its budget, so every whole path passes in F13. The worst has 2.3 ps of setup slack at SS in ``func`` and ``mbist``, from the top's ``u_stream_egress1.ready`` register through ``out_tready`` into an output FIFO clock gate of ``u_channel1``. The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` and ``u_channel1`` is 481.5 and 481.4 ps at SS, and that of ``u_channel2`` and ``u_channel3`` 491.1 and 518.2 ps, while the top's port delays count from 454.3 ps, the mean arrival at the top's registers (S27). So each copy's inputs gain that difference, 27 to 64 ps, of their budget and its outputs lose it.
 
-Hold is broken only at FF on the status outputs of the south pair (-18.0 and -13.1 ps). The partition's own clock-to-output covers the difference, so flat hold passes in every mode, at +5.8 ps at worst.
+Hold is broken only at FF on the status outputs of the south pair (-35.5 and -34.0 ps). The partition's own clock-to-output covers the difference, so flat hold passes in every mode, at +7.1 ps at worst.

@@ -3,14 +3,14 @@ Rochelle-IM integration notes
 
 Rochelle-IM enters the chip as one hard block, ``rochelle_im``, which holds four copies of the hardened partition ``rochelle_channel`` around a north-south spine. It takes the four range FFT streams and the chip's test controls on its south edge and gives the corrected streams to the radar cube memory on its north edge, and the Doppler engine's cube read bus passes through it from north to south. It needs one clock, one reset and one supply pair. What you see at the ports is specified in the interface document, and the port budgets are derived in the port budgets document.
 
-The figures below come from run R7, a ``make signoff`` of commit 14151a7 from a clean checkout with an empty build folder. Its partition build B6 has the final database of the earlier run B5, byte for byte, and its sign-off S21 ends in SIGNOFF PASS with 28 checks. Its top build T32 is built on B6's views, and S22 is the top's sign-off. The top handed off is T35 of run R8, which is T32 with a second round of the timing ECO stage (one more buffer, on the net of one partition input), signed off in S24 with the same slack as S22. Every figure of T32 below holds for T35 but the top's cell and buffer counts, each one higher. Each table names the run of its figures. The block is not signed off, and the items that stay open are listed at the end.
+The figures below come from run R9, a ``make signoff`` of commit 84cc305 from a clean checkout with an empty build folder. Before the top's ECO stage began, its checkout was fast-forwarded to commit a71ca4c, which changes only that stage. The partition build B7 has the final database of B6, byte for byte, and its sign-off S26 ends in SIGNOFF PASS with 28 checks. The top build T38 is built on B7's views, and S27 is the top's sign-off. Each table names the run of its figures. The block is not signed off, and the items that stay open are listed at the end.
 
 Die and layers
 --------------
 
 The die is a rectangle with its origin at the south-west corner. The four partitions stand as mirrored pairs east and west of the spine.
 
-.. list-table:: Die of run T32 and partition of run B6
+.. list-table:: Die of run T38 and partition of run B7
    :header-rows: 1
    :widths: 36 64
 
@@ -25,11 +25,11 @@ The die is a rectangle with its origin at the south-west corner. The four partit
    * - ``u_channel2``, ``u_channel3``
      - North-west at (5.184, 167.616) R0, north-east at (145.152, 167.616) MY
    * - Partition
-     - 128.304 x 146.88 um, routed at 50.1% utilization with cells, taps and macros over the core (B6)
+     - 128.304 x 146.88 um, routed at 50.1% utilization with cells, taps and macros over the core (B7)
    * - Standard cells of a partition
-     - 42,014 instances, fillers and taps excluded, among them 4,111 buffers, 4,721 scan flip-flops and 64 clock gates, and 21.0% SLVT (B6)
+     - 42,014 instances, fillers and taps excluded, among them 4,111 buffers, 4,721 scan flip-flops and 64 clock gates, and 21.0% SLVT (B7)
    * - Standard cells of the top
-     - 11,592 instances, fillers and taps excluded, among them 7,054 buffers, 1,761 scan flip-flops and 73 clock gates, and 17.5% SLVT (T32)
+     - 11,543 instances, fillers and taps excluded, among them 7,005 buffers, 1,761 scan flip-flops and 73 clock gates, and 17.7% SLVT (T38)
    * - Signal routing
      - M2 to M7 at the top, M2 to M6 inside the partitions
    * - Power grid
@@ -44,9 +44,9 @@ The block's wiring and grid fill M1 to M9 over the whole die, so leave that area
 Pins
 ----
 
-Every signal pin stands on the south or the north edge, in groups of one interface each. Each group stands on one layer, M5 at a 0.144 um pitch or M7 at a 0.128 um pitch. The pin order document lists the layer and position of every pin and bus, written from the routed top of run T32.
+Every signal pin stands on the south or the north edge, in groups of one interface each. Each group stands on one layer, M5 at a 0.144 um pitch or M7 at a 0.128 um pitch. The pin order document lists the layer and position of every pin and bus, written from the routed top of run T38.
 
-.. list-table:: Pin groups of run T32, from west to east
+.. list-table:: Pin groups of run T38, from west to east
    :header-rows: 1
    :widths: 12 70 18
 
@@ -107,7 +107,7 @@ Each stream group holds ``tdata`` from bit 0 upward, then ``tlast``, ``tready``,
 Supply and static IR drop
 -------------------------
 
-The supply pins are the M9 straps of the mesh: 51 VDD and 51 VSS straps, 1.6 um wide, each net at a 5.4 um pitch, running from y = 1.071 to 326.169 um (T32, pin order document). Connect the chip's grid to all of them.
+The supply pins are the M9 straps of the mesh: 51 VDD and 51 VSS straps, 1.6 um wide, each net at a 5.4 um pitch, running from y = 1.071 to 326.169 um (T38, pin order document). Connect the chip's grid to all of them.
 
 The static drop was measured on the final databases with the project's own script (``make ir_drop``), which takes 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro as the specification gives, toggles every signal in one cycle of five and feeds each rail at its own supply pins alone (M9 at the top, M6 in the partition), held at 0.63 V. Your grid's drop to the pins comes on top of these figures.
 
@@ -126,46 +126,46 @@ The static drop was measured on the final databases with the project's own scrip
      - 0.78%
      - 0.71%
      - 1%
-     - B6
+     - B7
    * - Partition
      - ``mbist``
      - 0.78%
      - 0.71%
      - 1%
-     - B6
+     - B7
    * - Top
      - ``func``
-     - 1.06%
+     - 0.91%
      - 1.06%
      - 2%
-     - T32
+     - T38
    * - Top
      - ``mbist``
-     - 1.06%
-     - 0.93%
+     - 0.91%
+     - 0.83%
      - 2%
-     - T32
+     - T38
    * - Both levels
      - ``func``
-     - 1.84%
+     - 1.69%
      - 1.77%
      - 3%
-     - B6 and T32
+     - B7 and T38
    * - Both levels
      - ``mbist``
-     - 1.84%
-     - 1.64%
+     - 1.69%
+     - 1.54%
      - 3%
-     - B6 and T32
+     - B7 and T38
 
-These are the figures of R7's own ``ir_drop`` step. The top's worst VDD point is a clock buffer in the spine at (138.78, 240.57), and its worst VSS point in ``func`` is on the supply pins of ``u_channel2``. Both ``mbist`` sessions give the same drop at each level.
+These are the figures of R9's own ``ir_drop`` step. The top's worst VDD point is a filler cell in the spine at (138.62, 86.67), its worst VSS point in ``func`` is on the supply pins of ``u_channel2``, and that in ``mbist`` is a clock buffer in the spine at (139.05, 241.38). Both ``mbist`` sessions give the same drop at each level.
 
-The sign-off's own check reads 2.36% (16.5 mV) on the top's VSS against 2% (S22), because it counts each partition at 114.2 mW, the power of the partition's own sign-off (S21), in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures. The same sign-off estimates the whole block at 470.7 mW at TT with the workload's activity (S22), 456.8 mW of it in the four partitions. Both rest on the fake macros' typical-only view and are estimates.
+The sign-off's own check reads 2.36% (16.5 mV) on the top's VSS against 2% (S27), because it counts each partition at 114.2 mW, the power of the partition's own sign-off (S26), in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures. The same sign-off estimates the whole block at 470.6 mW at TT with the workload's activity (S27), 456.8 mW of it in the four partitions. Both rest on the fake macros' typical-only view and are estimates.
 
 Clock
 -----
 
-``clk`` enters in the middle of the south edge, beside ``rst_n``. The period is 889 ps in ``func`` and ``mbist`` and 10 ns in ``shift``, with 27 ps of setup and 8 ps of hold uncertainty. The top's tree feeds its own registers and, through one branch each up the spine, the four partition clock pins. The branches are balanced so that each partition pin plus the partition's own insertion delay meets the mean arrival at the top's registers.
+``clk`` enters in the middle of the south edge, beside ``rst_n``. The period is 889 ps in ``func`` and ``mbist`` and 10 ns in ``shift``, with 27 ps of setup and 8 ps of hold uncertainty. The top's tree feeds its own registers and, through one branch each up the spine, the four partition clock pins. The branches are balanced so that each partition pin plus the partition's own insertion delay comes 15 ps after the mean arrival at the top's registers (``block_clock_offset`` in ``flow/settings_top.tcl``), within one trim buffer. The top's paths into a partition are then its binding ones, at +0.9 ps of setup at SS, and those out of a partition keep at least 44.0 ps (S27).
 
 .. list-table:: Clock arrival after the ``clk`` pin, in ps
    :header-rows: 1
@@ -177,24 +177,24 @@ Clock
      - FF
      - Run
    * - Partition clock pins, four branches
-     - 213.0 to 260.5
+     - 230.2 to 267.5
      -
-     - 110.8 to 146.7
-     - T32
+     - 120.4 to 148.2
+     - T38
    * - Inside a partition, from its clock pin (min to max)
      - 193.6 to 280.2
      - 143.8 to 220.5
      - 117.1 to 186.8
-     - B6 views
+     - B7 views
    * - Top's registers, mean
-     - 463.1
-     - 361.7
-     - 304.6
-     - S22
+     - 454.3
+     - 355.4
+     - 299.4
+     - S27
 
-The partition clock pins were read on T32's final database with its extraction and the ``func`` constraints, their 5% derate included, as the latest arrival at SS and the earliest at FF that the clock tree stage's group report gives (``flow/report_clock_groups.tcl``). The pins of ``u_channel0`` and ``u_channel1`` are reached at 213.0 and 215.5 ps at SS, and those of the north pair at 260.5 and 258.0 ps, so the north pair is clocked about 45 ps later. Before routing, on estimated wires, the clock tree stage read 217.2 to 236.6 ps at SS. T32's branches are balanced to the insertion delay of B6's views, the midpoint of 193.6 and 280.2 ps at SS.
+The partition clock pins were read on T38's final database with its extraction and the ``func`` constraints, their 5% derate included, as the latest arrival at SS and the earliest at FF that the clock tree stage's group report gives (``flow/report_clock_groups.tcl``). The pins of ``u_channel0``, ``u_channel1``, ``u_channel2`` and ``u_channel3`` are reached at 230.9, 230.2, 240.7 and 267.5 ps at SS and at 120.6, 120.4, 132.9 and 148.2 ps at FF, so ``u_channel3`` is clocked about 37 ps after the south pair at SS. T38's branches are balanced to the insertion delay of B7's views, 236.9 ps at SS, the midpoint of 193.6 and 280.2 ps. Before routing, on estimated wires, the clock tree stage put each pin plus that insertion delay at 467.1, 467.5, 459.6 and 482.7 ps at SS, against a mean of 450.1 ps at the top's registers.
 
-The partition's figures are the rising minimum and maximum clock tree paths of its timing views (``rochelle_channel_slow.lib``, ``_typical.lib`` and ``_fast.lib``), so the clock pins inside a partition spread over 86.6 ps at SS, and the latest of them is a sample buffer macro's clock pin. The top's mean is the one that the sign-off's clocks check gives at each corner, the same in all three modes (S22), and the register nearest it at each corner (``u_stream_egress1.output_data[44]`` at SS) is the point from which every port budget below counts. Read like the partition pins above, with the derate, the same registers' mean is 496.3 ps at SS. Balance the neighbors' registers to that point of your tree.
+The partition's figures are the rising minimum and maximum clock tree paths of its timing views (``rochelle_channel_slow.lib``, ``_typical.lib`` and ``_fast.lib``), so the clock pins inside a partition spread over 86.6 ps at SS, and the latest of them is a sample buffer macro's clock pin. The top's mean is the one that the sign-off's clocks check gives at each corner, the same in all three modes (S27), and the register nearest it at each corner (``u_stream_egress1.output_data[56]`` at SS) is the point from which every port budget below counts. Read like the partition pins above, with the derate, the top's registers are reached at 461.6 to 505.1 ps at SS, with a mean of 487.0 ps (T38). Balance the neighbors' registers to that point of your tree.
 
 Reset and test controls
 -----------------------
@@ -238,7 +238,7 @@ Scan chains
 
 The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. Chains 0 to 3 are the top's own, and chains 4+8C to 11+8C are chains 0 to 7 of channel C, whose flip-flops lie under ``u_channelC``. Every scan flip-flop drives the next one from its inverting output, so a chain with an odd number of flip-flops inverts the shifted data. The full order of every chain is written by ``make top-scan_shift`` beside its simulation.
 
-.. list-table:: Scan chains of the top T32 and the partition B6, first flip-flop next to ``scan_in``
+.. list-table:: Scan chains of the top T38 and the partition B7, first flip-flop next to ``scan_in``
    :header-rows: 1
    :widths: 12 10 8 10 30 30
 
@@ -321,7 +321,7 @@ The block has 36 chains, shifted at 100 MHz with ``scan_en`` high. ``scan_in[k]`
      - ``u_output_fifo.g_entry[13].value[49]``
      - ``u_sample_buffer.u_collar5.read_word[63]``
 
-The top's chains hold 1,761 flip-flops (T32) and each partition's 4,721 (B6), with lengths within 0.2% at each level against the 10% allowed. A load or unload takes 591 shift cycles. The two flip-flops of the reset synchronizer are on no chain. The chains were traced on the final databases of T32 and B6. In R7 the shift simulation passes on the partition's 8 chains of B6 and on all 36 chains of T32's routed netlist with B6's netlist linked four times.
+The top's chains hold 1,761 flip-flops (T38) and each partition's 4,721 (B7), with lengths within 0.2% at each level against the 10% allowed. A load or unload takes 591 shift cycles. The two flip-flops of the reset synchronizer are on no chain. The chains were traced on the final databases of T38 and B7. In R9 the shift simulation passes on the partition's 8 chains of B7 and on all 36 chains of T38's routed netlist with B7's netlist linked four times.
 
 MBIST
 -----
@@ -354,7 +354,7 @@ When a channel's flush has not ended 2,048 cycles after the start, because the c
 
 If ``mbist_en`` falls before ``mbist_done``, the test stops and the fail bits keep their value. A channel that is still ending its frame finishes its flush first and then discards beats like the others. A new rise of ``mbist_en`` starts a test only once every partition has released its macros. A channel that has just begun to discard drains its pipeline once more before it hands over its macros, so such a test never ends sooner than one that meets every channel discarding. A channel still draining after a timed-out flush hands them over at once. A reset stops a running test and clears the fail bits and ``mbist_done``, and MBIST starts again after the reset if ``mbist_en`` is still high.
 
-.. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``, bench of run R7
+.. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``, bench of run S26
    :header-rows: 1
    :widths: 46 14 14 26
 
@@ -387,11 +387,11 @@ If ``mbist_en`` falls before ``mbist_done``, the test stops and the fail bits ke
      - 10,000
      - ``mbist_fault``
 
-These are the runs of the RTL testbench in the partition's sign-off S21 of run R7 (commit 14151a7), with every fail bit clear outside the planted runs. In the restarted test channel 3 meets the request in its first cycle of discarding and takes exactly one of the beats that wait at its input. The same sign-off's gate-level runs, with B6's netlist in the four partition instances of the RTL top and four different starting states, give the same counts.
+These are the runs of the RTL testbench in the partition's sign-off S26 of run R9 (commit 84cc305), with every fail bit clear outside the planted runs. In the restarted test channel 3 meets the request in its first cycle of discarding and takes exactly one of the beats that wait at its input. The same sign-off's gate-level runs, with B7's netlist in the four partition instances of the RTL top and four different starting states, give the same counts.
 
-``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs and one planted-fault run in Icarus on the routed top with the routed partition's netlist in its four instances. It judges every MBIST of a run. The longest must end within 10,000 cycles, no fail bit of any of them may be set, and the bench's own checks must pass. The planted run holds bit 17 of word 21 of sample buffer macro 5 in ``u_channel2`` at one and must set fail bit 31 alone. In run R7 it passes on T32's routed netlist with B6's netlist in all four partitions, in 578 s with its three runs in parallel:
+``make mbist_gatesim`` runs the bench's ``mbist`` and ``mbist_stall`` runs and one planted-fault run in Icarus on the routed top with the routed partition's netlist in its four instances. It judges every MBIST of a run. The longest must end within 10,000 cycles, no fail bit of any of them may be set, and the bench's own checks must pass. The planted run holds bit 17 of word 21 of sample buffer macro 5 in ``u_channel2`` at one and must set fail bit 31 alone. In run R9 it passes on T38's routed netlist with B7's netlist in all four partitions, in 487 s with its three runs in parallel:
 
-.. list-table:: MBIST on the routed netlists of run R7
+.. list-table:: MBIST on the routed netlists of run R9
    :header-rows: 1
    :widths: 30 40 30
 
@@ -462,12 +462,12 @@ Every stream and Doppler budget is the specification's, and the others are the p
      - 200 out
      - Test controller or software
 
-``rst_n``, ``mbist_en``, ``test_mode`` and ``scan_en`` are in the previous section. The port budgets document gives the reason for each budget.
+``rst_n``, ``mbist_en``, ``test_mode`` and ``scan_en`` are in the previous section. The port budgets document gives the reason for each budget and the part of each partition budget that the top leaves unused. Flat timing of B7 and T38 across both levels (F13) passes in every mode at SS and FF, with +2.3 ps of setup at SS and +7.1 ps of hold at FF at worst.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/rochelle_channel/`` and ``build/handoff/rochelle_im/``, from the final databases in ``build/`` and the partition's views, and lists each file with its size in ``build/handoff/files.txt``. It starts no flow stage, so run ``make channel-views`` and ``make top-finish`` first. It removes the last hand-off before it starts, so no earlier view outlives a failed run. It fails and names the cause when a final database or a partition view is missing or empty, when the partition's views were written from another ``final.odb`` (as its ``views.stamp`` records), when a session fails, when an SDC does not read back as described below, or when a file of the list is missing or empty. The logs of its sessions are in ``build/handoff/logs/``. ``make signoff`` runs it as its last step. In R7 it passed in 335 s and gave the views of B6 and T32, 12 files for each level.
+``make handoff`` writes the views of both levels into ``build/handoff/rochelle_channel/`` and ``build/handoff/rochelle_im/``, from the final databases in ``build/`` and the partition's views, and lists each file with its size in ``build/handoff/files.txt``. It starts no flow stage, so run ``make channel-views`` and ``make top-finish`` first. It removes the last hand-off before it starts, so no earlier view outlives a failed run. It fails and names the cause when a final database or a partition view is missing or empty, when the partition's views were written from another ``final.odb`` (as its ``views.stamp`` records), when a session fails, when an SDC does not read back as described below, or when a file of the list is missing or empty. The logs of its sessions are in ``build/handoff/logs/``. ``make signoff`` runs it as its last step. In R9 it passed in 403 s and gave the views of B7 and T38, 12 files for each level.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ Hand-off views
    * - ``rochelle_channel.lef``
      - Abstract of the routed design with its outline, pins and obstructions, the occupied layers bloated. The partition's is the one that ``make channel-views`` writes, and the top's is written from its final database
    * - ``rochelle_channel_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in an OpenROAD session with that one corner loaded and with no driving cell on any port. The partition's are those of ``make channel-views``, which also limit the slew at every data input to 80 ps. The top's (``flow/handoff_views.tcl``) link each partition as its view of the same corner
+     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in an OpenROAD session with that one corner loaded and with no driving cell on any port. The partition's are those of ``make channel-views``, which also limit the slew at every data input to 80 ps. OpenROAD's timing model leaves out the constraints' on-chip variation derate, so each view's setup and hold constraint at a data input gets the difference between that input's worst path inside timed with the 5% derate (10% on the macros) and without it (``flow/view_derate.tcl``): up to 29 ps of setup at SS on the partition's stream inputs. Derate the views' delay arcs with your own cell derate, as the top does with the partition's, but not their check arcs, which already hold it. The top's (``flow/handoff_views.tcl``) link each partition as its view of the same corner
    * - ``rochelle_channel_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - The parasitics that finish extracted. The kit has one OpenRCX rule set, which the sign-off uses at every corner, so the three files hold that one extraction
    * - ``rochelle_channel_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
@@ -493,7 +493,7 @@ The names of the top's files start with ``rochelle_im``. Each SDC is read back i
 Open items
 ----------
 
-The top's sign-off S24 (T35, run R8) ends in SIGNOFF OPEN with 28 checks passed: setup is +6.7 ps at SS and hold +5.8 ps at FF in every mode, and only the static IR drop stays open. In S22 (T32) one partition input stood at 108.4 ps against its 80 ps slew budget after the ECO stage's routing, and T35's second ECO round buffered that net. These items stay open, each with the figure of the run named:
+The top's sign-off S27 (T38) ends in SIGNOFF OPEN with 28 checks passed, and only the static IR drop stays open. Setup is +0.9 ps at SS in ``func`` and ``mbist``, on the path from ``u_stream_egress1.ready`` to ``u_channel1/out_tready``, and hold is +7.1 ps at FF in every mode. These items stay open, each with the figure of the run named:
 
 .. list-table::
    :header-rows: 1
@@ -502,12 +502,9 @@ The top's sign-off S24 (T35, run R8) ends in SIGNOFF OPEN with 28 checks passed:
    * - Item
      - Figure
      - Run
-   * - Flat timing across both levels
-     - ``func`` and ``mbist`` miss setup by 8.8 ps at SS on 6 endpoints and pass at FF, and ``shift`` passes at both corners. The worst paths run from ``u_stream_ingress3.output_valid`` and ``output_beat[64]`` into ``u_channel3/u_ingest`` (-8.8 to -5.9 ps) and from the egress ``ready`` registers of channels 0 and 1 into their output FIFO clock gates (-2.2 and -2.7 ps). F9 (B5 and T29) read -5.6 ps on 7 endpoints
-     - F10 (B6 and T32, commit 14151a7)
    * - Detailed routing of the top
-     - 23.5 ps lost from global route (-5.1 ps at SS on 5 endpoints) to detailed route (-28.6 ps on 17 endpoints, worst from ``range0_tvalid`` into the output clock gates of ``u_stream_ingress0``) in 1,847 s. Route repair needed two rounds to reach +7.3 ps and +6.2 ps of hold at FF. Earlier builds lost 40 to 58 ps (T27, R2, T28)
-     - T32
+     - 41.3 ps lost from global route (+0.4 ps at SS, no failing endpoint) to detailed route (-40.9 ps on 17 endpoints, worst from ``range0_tdata[23]`` into ``u_stream_ingress0.output_beat[63]``) in 3,172 s. One round of route repair reached +1.4 ps at SS and +7.1 ps of hold at FF, and the ECO stage left +0.9 ps. Earlier builds lost 23.5 to 58 ps (T32, T27, R2, T28)
+     - T38
    * - Static IR drop in the top's sign-off, a fault of the sign-off command
-     - 2.36% on VSS against 2%, with each partition counted at 114.2 mW, about 2.7 times its 42 mW with the specification's macro power, because the partition's own sign-off adds that macro power to the fake macros' own 6.18 mW a macro. VDD passes at 1.69%. The project's own script with the specification's macro power reads 1.06% on both rails of the top in ``func``, 0.93% on VSS in ``mbist``, and 1.84% with the partition, against 2% and 3%
-     - T32, S22, S24
+     - 2.36% on VSS against 2%, with each partition counted at 114.2 mW, about 2.7 times its 42 mW with the specification's macro power, because the partition's own sign-off adds that macro power to the fake macros' own 6.18 mW a macro. VDD passes at 1.69%. The project's own script with the specification's macro power reads 1.06% at worst on the top (VSS in ``func``) and 1.77% with the partition, against 2% and 3%
+     - S27, T38

@@ -877,3 +877,123 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - -
+   * - T36
+     - ``rochelle_im``
+     - 274688b
+     - back end on the views with the derate, in a copy of R8's build folder; stopped in detailed routing
+     - -10.6 GR
+     - -10.6
+     - +9.7 FF
+     - 0
+     - -
+     - -
+   * - T37
+     - ``rochelle_im``
+     - 84cc305, ECO a71ca4c
+     - back end with the clock offset, in a copy of R8's build folder (B6): global route -4.0, detailed route -49.1, route repair +13.8, ECO one round with one slew split
+     - +13.6
+     - 0
+     - +8.3 FF
+     - 0
+     - 0
+     - 91,242 die, 11,546 cells
+   * - S25
+     - ``rochelle_im``
+     - a71ca4c
+     - ``signoff run`` of T37: SIGNOFF OPEN, 29 checks pass, ``ir`` open on its 'tool:' row (2.36% on VSS)
+     - +13.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 91,242 die
+   * - F12
+     - both
+     - a71ca4c
+     - flat timing of B6 and T37: every mode and corner passes; into the partitions +16.1, out of them +33.0
+     - +15.4
+     - 0
+     - +7.3 FF
+     - -
+     - -
+     - -
+   * - B7
+     - ``rochelle_channel``
+     - 84cc305
+     - R9's partition build from an empty folder: ``final.odb`` the same as B6's byte for byte; views with the derate
+     - +31.3
+     - 0
+     - +6.7 FF
+     - 0
+     - 0
+     - 18,845 die
+   * - S26
+     - ``rochelle_channel``
+     - 84cc305
+     - ``signoff run --record`` of B7 in R9: SIGNOFF PASS, 28 checks
+     - +33.7
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 18,845 die
+   * - S28
+     - ``rochelle_channel``
+     - a71ca4c
+     - ``signoff run --release`` of B7: SIGNOFF PASS, 29 checks
+     - +33.7
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 18,845 die
+   * - T38
+     - ``rochelle_im``
+     - 84cc305, ECO a71ca4c
+     - R9's top: global route +0.4, detailed route -40.9 (3,175 s), route repair +1.4, ECO one round with one slew split
+     - +0.9
+     - 0
+     - +7.1 FF
+     - 0
+     - 0
+     - 91,242 die, 11,543 cells
+   * - S27
+     - ``rochelle_im``
+     - a71ca4c
+     - ``signoff run --record`` of T38 in R9: SIGNOFF OPEN, 28 checks pass, ``ir`` open on its 'tool:' row (2.36% on VSS)
+     - +0.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 91,242 die
+   * - S29
+     - ``rochelle_im``
+     - a71ca4c
+     - ``signoff run --release`` of T38: SIGNOFF FAIL on ``ir`` alone, since the release bars allow no open item
+     - +0.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 91,242 die
+   * - F13
+     - both
+     - a71ca4c
+     - flat timing of B7 and T38: every mode and corner passes; into the partitions +2.3, out of them +37.9
+     - +2.3
+     - 0
+     - +7.1 FF
+     - -
+     - -
+     - -
+   * - R9
+     - both
+     - 84cc305 to a71ca4c
+     - ``make signoff`` from a clean checkout and an empty build folder (the checkout was fast-forwarded to a71ca4c before the top's ECO stage): 13 steps pass, 1 fails (top sign-off S27 open on ``ir``); flat timing F13 passes
+     - +0.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - -

@@ -17,16 +17,16 @@ rochelle_channel,wire_length_um,235129
 rochelle_im,bench_bins_per_cycle,2
 rochelle_im,bench_latency_cycles,9
 rochelle_im,bench_mbist_cycles,6775
-rochelle_im,cell_area_um2,1943.6
+rochelle_im,cell_area_um2,1942.07
 rochelle_im,core_area_um2,90018.6
 rochelle_im,die_area_um2,91242.3
 rochelle_im,excepted_endpoints,14
 rochelle_im,exceptions,6
-rochelle_im,hold_slack_ns,0.005775
+rochelle_im,hold_slack_ns,0.007135
 rochelle_im,max_delays_ns,0.4
 rochelle_im,period_ns,0.889
-rochelle_im,power_mw,470.739
-rochelle_im,setup_slack_ns,0.006735
+rochelle_im,power_mw,470.561
+rochelle_im,setup_slack_ns,0.000919
 rochelle_im,synth_cells,5268
 rochelle_im,timed_endpoints,13835
-rochelle_im,wire_length_um,361201
+rochelle_im,wire_length_um,359714

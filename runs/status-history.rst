@@ -168,3 +168,29 @@ Open (``signoff/pending`` and below):
 * The top's detailed routing costs 40 to 58 ps of setup from global route (T27, R2, T28). The cause is read (``runs/n4-eco.rst``): global route's layer capacitances read 14% less than the extraction, 27% less in the spine, where the MBIST controller's next-state logic is spread. Route repair and the ECO stage recover it by sizing.
 * Top ``ir``, a 'tool:' row: the sign-off reads 2.36% on VSS against 2% (S20), counting each partition at the 114.6 mW of its own run, in which the locked macro power is added to the fakeregfile Liberty's own; ``flow/ir_drop.tcl`` with the requirements' macro power stands in and passes (above).
 * The integration notes still give the top's figures of T19, and release 1.0 is not made.
+
+Status at 85c2e59
+-----------------
+
+The partition is signed off, and the top passes every check of the sign-off but its static IR drop, which stays open on a 'tool:' row. The design is therefore not signed off.
+
+Run R7, ``make signoff`` of commit 14151a7 from a clean checkout with an empty build folder, rebuilt both levels on a new machine and ran every sign-off and check in 3 h 33 min. Its partition (B6) is B5's byte for byte, and its sign-off S21 ends in SIGNOFF PASS with 28 checks. Its top (T32) met timing in the sign-off S22 (setup +6.7 ps, hold +5.8 ps), with drc and lvs passing, but one partition input stood at 108 ps against its 80 ps slew budget after the ECO stage's routing, and the pending row of the top's slack had nothing left under it. The ECO stage now repeats on a slew or capacitance violation too (commit f564002). Run R8 is ``make signoff`` of that commit on a copy of R7's build folder, so it rebuilt only the top's ECO stage and finish (T35, two ECO rounds) and ran every sign-off and check again. Its top sign-off S24 ends in SIGNOFF OPEN: 28 checks pass and ``ir`` stays open. The project's own checks on R8's build pass except flat timing. The run records are in ``runs/n5-release.rst``, the table of all runs in ``runs/runs.rst`` and the earlier status in ``runs/status-history.rst``.
+
+Closed, with the run that shows it:
+
+* The specification, the reference model and its 29 unit tests; the testbench (15 items of bench at both levels), coverage and mutants at both levels, the four-state check and the macro collision check, all in ``make check``.
+* The partition: SIGNOFF PASS in S21 (R7) and S23 (R8) with setup +33.7 ps and hold +7.3 ps over all modes and corners, drc (258 rules) and lvs.
+* The top in sign-off S24 (R8): slack (setup +6.7 ps, hold +5.8 ps in every mode and corner), electrical, clocks (port skew 35.9 ps at FF against 44.45 ps), drc, lvs, routing, equivalence, crossings, bench, gatesim, coverage and mutants.
+* One ``make signoff`` from a clean checkout that reaches the end at both levels (R7), and the top's global placement repeating byte for byte at one thread (T33 and T34, on the placed partition's views).
+* The outline at 50% utilization: partition 128.304 x 146.88 um (18,845 um², goal 19,000), routed at 50.1%; die 278.64 x 327.456 um (91,242 um², goal 92,000).
+* Static IR drop with the project's own script and the requirements' macro power, in ``func`` and ``mbist``: partition 0.78% (VDD) and 0.71% (VSS); top 1.06% and 1.06% in ``func``, 1.06% and 0.93% in ``mbist``; both levels 1.84% at worst, against 1%, 2% and 3% (R7, R8).
+* The project's checks on the routed netlists and databases of R8: scan shift of all 36 chains with the routed partition linked four times, the four-state checks, MBIST (6,775 cycles, the stall bench at 8,204 at most, the planted fault on exactly its own fail bit), the floorplan targets, the IR script and the hand-off views.
+
+Open (``signoff/pending`` and below):
+
+* Top ``ir``, a 'tool:' row: the sign-off reads 2.36% on VSS against 2% (S22, S24). It counts each partition at the 114.2 mW of the partition's own sign-off, in which the locked macro power is added to the fakeregfile Liberty's own, and puts that whole current on one node of the partition's nearest supply stripe, which is the worst point of each rail. ``flow/ir_drop.tcl`` with the requirements' macro power stands in and passes (above).
+* Flat timing (F10 on B6 and T32, F11 on B6 and T35): ``func`` and ``mbist`` -8.8 ps setup at SS on 6 endpoints, all from the top's registers into a partition through a long leg (the north leg of ``u_channel3`` and the egress ``ready`` legs); FF and ``shift`` pass. The top's sign-off, which times each partition by its view, reads these paths at least 6.7 ps better, because the partition's views carry no on-chip variation derate (``runs/n5-release.rst``).
+* The top's detailed routing still costs 23.5 ps of setup from global route (T32, 40 to 58 ps before the fitted layer capacitances), which route repair recovers by sizing.
+* The partition's stages after the clock tree still read the constraints before the routed parasitics; its sign-off passes with them as they are.
+* ``flow/eco.tcl`` repeats route repair's legalizing and re-routing code, which can move to one shared file only with a change of ``flow/route_repair.tcl``, and so with a new partition build.
+* Release 1.0 is not made, since the release bars allow no open item.
