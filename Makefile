@@ -122,7 +122,7 @@ views_run = for corner in slow typical fast; do VIEW_CORNER=$$$$corner \
 $(eval $(call stage_rule,channel,$(channel),clock_tree,clock_tree.odb,$(backend_common) flow/clock_tree.tcl flow/image.tcl build/$(channel)/detail_place.odb,$(call openroad_run,channel,$(channel),clock_tree)))
 $(eval $(call stage_rule,channel,$(channel),global_route,global_route.odb,$(backend_common) flow/global_route.tcl build/$(channel)/clock_tree.odb,$(call openroad_run,channel,$(channel),global_route)))
 $(eval $(call stage_rule,channel,$(channel),detail_route,detail_route.odb,$(backend_common) flow/detail_route.tcl flow/image.tcl build/$(channel)/global_route.odb,$(call openroad_run,channel,$(channel),detail_route)))
-$(eval $(call stage_rule,channel,$(channel),route_repair,route_repair.odb,$(backend_common) flow/route_repair.tcl build/$(channel)/detail_route.odb,$(call openroad_run,channel,$(channel),route_repair)))
+$(eval $(call stage_rule,channel,$(channel),route_repair,route_repair.odb,$(backend_common) flow/route_repair.tcl flow/reroute.tcl build/$(channel)/detail_route.odb,$(call openroad_run,channel,$(channel),route_repair)))
 $(eval $(call stage_rule,channel,$(channel),finish,final.odb,$(common) flow/settings_channel.tcl flow/finish.tcl build/$(channel)/route_repair.odb,$(call openroad_run,channel,$(channel),finish)))
 $(eval $(call stage_rule,channel,$(channel),views,$(channel)_slow.lib,$(common) flow/settings_channel.tcl flow/views.tcl flow/view_derate.tcl build/$(channel)/final.odb constraints/$(channel).sdc,$(views_run)))
 build/$(channel)/final.def build/$(channel)/final.v build/$(channel)/final.gds: build/$(channel)/final.odb
@@ -244,10 +244,10 @@ top_backend_common := $(common) flow/settings_top.tcl flow/timing_corners.tcl fl
 $(eval $(call stage_rule,top,$(top),clock_tree,clock_tree.odb,$(top_backend_common) flow/clock_tree.tcl flow/clock_branches.tcl flow/clock_balance.tcl flow/image.tcl build/$(top)/detail_place.odb,$(call openroad_run,top,$(top),clock_tree)))
 $(eval $(call stage_rule,top,$(top),global_route,global_route.odb,$(top_backend_common) flow/global_route.tcl flow/partition_obstructions.tcl $(channel_obstructions) build/$(top)/clock_tree.odb,$(call openroad_run,top,$(top),global_route)))
 $(eval $(call stage_rule,top,$(top),detail_route,detail_route.odb,$(top_backend_common) flow/detail_route.tcl flow/image.tcl build/$(top)/global_route.odb,$(call openroad_run,top,$(top),detail_route)))
-$(eval $(call stage_rule,top,$(top),route_repair,route_repair.odb,$(top_backend_common) flow/route_repair.tcl build/$(top)/detail_route.odb,$(call openroad_run,top,$(top),route_repair)))
+$(eval $(call stage_rule,top,$(top),route_repair,route_repair.odb,$(top_backend_common) flow/route_repair.tcl flow/reroute.tcl build/$(top)/detail_route.odb,$(call openroad_run,top,$(top),route_repair)))
 # The top's timing ECO on the repaired database, with the vias extracted at
 # the platform's resistance, and its finish on the result
-$(eval $(call stage_rule,top,$(top),eco,eco.odb,$(top_backend_common) flow/eco.tcl build/$(top)/route_repair.odb,$(call openroad_run,top,$(top),eco)))
+$(eval $(call stage_rule,top,$(top),eco,eco.odb,$(top_backend_common) flow/eco.tcl flow/reroute.tcl build/$(top)/route_repair.odb,$(call openroad_run,top,$(top),eco)))
 $(eval $(call stage_rule,top,$(top),finish,final.odb,$(common) flow/settings_top.tcl flow/finish.tcl build/$(top)/eco.odb $(top_channel_layout),FINISH_INPUT=eco $(call openroad_run,top,$(top),finish)))
 build/$(top)/final.def build/$(top)/final.v build/$(top)/final.gds: build/$(top)/final.odb
 

@@ -62,7 +62,7 @@ set_output_delay {*}$outside -min 0 [get_ports in_tready]
 set ports [get_ports {out_tdata[*] out_tuser[*] out_tlast out_tvalid}]
 set_output_delay {*}$outside -max 330 $ports
 set_output_delay {*}$outside -min 0 $ports
-set_input_delay {*}$outside -max 310 [get_ports out_tready]
+set_input_delay {*}$outside -max 400 [get_ports out_tready]
 set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
 # Reset from the top's reset register

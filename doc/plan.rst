@@ -41,7 +41,7 @@ Structure
    * - ``channel_interpolator``
      - One bin: choice of i and j, weighted sum, division by i+j, rounding. Used twice
    * - ``channel_output_fifo``
-     - Output FIFO and the credit that drives ``in_tready``
+     - Output FIFO with a skid register, and the credit that drives ``in_tready``
    * - ``channel_mbist_port``
      - Partition side of the MBIST command bus: registers, pattern expansion, collar select
    * - ``mbist_collar``

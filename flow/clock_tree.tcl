@@ -364,10 +364,11 @@ if {[info exists clock_tree_blocks]} {
     source flow/clock_branches.tcl
 }
 
-# Time the built tree and count port budgets from its mean arrival
+# Time the built tree and count port budgets from its mean arrival, on the
+# tree's estimated wires
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 estimate_parasitics -placement
+read_sdc $::env(SDC)
 
 # Delay each group of stranded registers that the tree now clocks early,
 # such as those behind a leaf that feeds clock gates, by buffers ahead of its

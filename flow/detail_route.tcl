@@ -8,6 +8,7 @@ set stage detail_route
 set start [clock seconds]
 read_db $out/global_route.odb
 set ::clock_tree_built 1
+set read_sdc_later 1
 source flow/timing_corners.tcl
 if {![grt::have_routes]} {
     error "global_route.odb holds no global routes"
@@ -32,6 +33,7 @@ write_spef $out/$stage.spef
 foreach scene {slow fast} {
     read_spef -corner $scene $out/$stage.spef
 }
+read_sdc $::env(SDC)
 source flow/report_stage.tcl
 
 set file [open $report_path a]

@@ -19,12 +19,8 @@ puts "ECO round $eco_round on $input.odb"
 read_db $out/$input.odb
 set ::clock_tree_built 1
 
-# Read the constraints only once the routed parasitics are in. The port
-# budgets count from the register nearest the mean clock arrival (the
-# sign-off's at_mean_arrival), which the constraints pick when they are read.
-# Read before the parasitics, as in the stages up to detailed routing, they picked a register
-# clocked 10.7 ps before the one that the sign-off picks, so route repair read
-# +9.4 ps where sign-off S17 read -1.3 ps on the same database.
+# Read the constraints only once the routed parasitics are in, as route
+# repair does
 set read_sdc_later 1
 source flow/timing_corners.tcl
 set block [ord::get_db_block]
@@ -56,30 +52,12 @@ foreach scene {slow fast} {
     read_spef -corner $scene $out/$input.spef
 }
 read_sdc $::env(SDC)
+source flow/reroute.tcl
 set before [worst_figures]
 puts "before the ECO: $before"
 
 # Note each net's pins and each cell's place and master
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-proc cell_state {inst} {
-    return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
+note_design $block
 
 # Repair slew and capacitance, then setup, then hold, each to a small margin
 # on these parasitics. The margins cover the small difference between this
@@ -222,108 +200,12 @@ if {$eco_round > 1 && $new_cells == 0 && $changed_cells == 0} {
     exit
 }
 
-# Legalize only the new and resized cells, with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [cell_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Remove the wires of every net whose pins changed or whose cells moved or
-# changed, so that the router routes them again
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $cells_before [$inst getName]] ||
-            [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
-            set changed 1
-        }
-    }
-    if {$changed} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend rerouted $name
-    }
-}
+# Legalize the new and resized cells and route their nets again
+legalize_changed $block
+set rerouted [remove_changed_wires $block]
 puts "nets to route again: [llength $rerouted]"
-set route_args {}
-if {[info exists global_route_overflow_iterations]} {
-    set route_args [list -allow_congestion -congestion_iterations $global_route_overflow_iterations]
-}
-global_route -end_incremental -congestion_report_file $out/congestion_$stage.rpt {*}$route_args
-
-set routing_run 0
-set violations 0
-if {[llength $rerouted]} {
-    # Lift the tree's non-default rule from the clock nets that keep their
-    # wires, as route repair does, and give it back after routing
-    set rule_nets {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$net getName] ni $rerouted} {
-            lappend rule_nets $net $rule
-            $net setNonDefaultRule NULL
-        }
-    }
-
-    # A pin without an access point (DRT-1231) stops the router, also on a
-    # net that was not changed: remove that net's wires too and route again
-    set max_routing_runs 5
-    for {set routing_run 1} {1} {incr routing_run} {
-        puts "detailed routing, run $routing_run, [llength $rerouted] nets without wires"
-        set failed [catch {
-            tee -variable route_log [list detailed_route -output_drc $out/${stage}_drc.rpt \
-                -output_maze $out/${stage}_maze.log -drc_report_iter_step 1 -verbose 1]
-        } message]
-        if {!$failed} {
-            break
-        }
-        set access_nets {}
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "no cell for pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                lappend access_nets $net
-            }
-        }
-        if {![llength $access_nets] || $routing_run >= $max_routing_runs} {
-            error "detailed routing failed in run $routing_run: $message"
-        }
-        foreach net $access_nets {
-            puts "removing the wires of [$net getName], which has a pin without access point"
-            odb::dbWire_destroy [$net getWire]
-            lappend rerouted [$net getName]
-        }
-    }
-    unset route_log
-    foreach {net rule} $rule_nets {
-        $net setNonDefaultRule $rule
-    }
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations > 0} {
-        error "detailed routing ended with $violations violations"
-    }
-}
+set routing_run [route_changed $block $stage $rerouted]
+set violations [expr {$routing_run ? [drt::detailed_route_num_drvs] : 0}]
 if {![design_is_routed -verbose]} {
     error "unrouted nets left after the ECO"
 }

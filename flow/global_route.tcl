@@ -8,6 +8,7 @@ set stage global_route
 set start [clock seconds]
 read_db $out/clock_tree.odb
 set ::clock_tree_built 1
+set read_sdc_later 1
 source flow/timing_corners.tcl
 # A level whose routed wires the platform's layer capacitances misjudge
 # names its own, in fF/um, for this stage's estimate and repair
@@ -47,8 +48,11 @@ pin_access
 tee -file $out/${stage}_usage.log \
     [concat global_route -congestion_report_file $out/congestion.rpt -verbose $route_args]
 
-# Repair slew and capacitance, then timing, on the routed parasitics
+# Repair slew and capacitance, then timing, on the routed parasitics. Read
+# the constraints once those are in, so that the port budgets count from the
+# register that the sign-off picks.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 repair_design -slew_margin 10 -cap_margin 10
 set setup_margin 10
 set hold_margin 10

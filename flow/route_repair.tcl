@@ -18,14 +18,14 @@ if {[info exists ::env(REPAIR_ROUND)]} {
 puts "hold repair round $repair_round on $input.odb"
 read_db $out/$input.odb
 set ::clock_tree_built 1
-# A level that names constraints_after_parasitics reads the constraints
-# once the routed parasitics are in, as the sign-off does. Read before them,
-# the top's constraints picked a port budget reference register clocked
-# 10.7 ps before the sign-off's, and route repair read +9.4 ps where
-# sign-off S17 read -1.3 ps on the same database.
-if {[info exists constraints_after_parasitics]} {
-    set read_sdc_later 1
-}
+
+# Read the constraints only once the routed parasitics are in, as the
+# sign-off does. The port budgets count from the register nearest the mean
+# clock arrival (the sign-off's at_mean_arrival), which the constraints pick
+# when they are read. Read before the parasitics, the top's constraints
+# picked a register clocked 10.7 ps before the sign-off's, and route repair
+# read +9.4 ps where sign-off S17 read -1.3 ps on the same database.
+set read_sdc_later 1
 source flow/timing_corners.tcl
 set block [ord::get_db_block]
 
@@ -34,31 +34,11 @@ set block [ord::get_db_block]
 foreach scene {slow fast} {
     read_spef -corner $scene $out/$input.spef
 }
-if {[info exists read_sdc_later]} {
-    read_sdc $::env(SDC)
-}
+read_sdc $::env(SDC)
+source flow/reroute.tcl
 
 # Note each net's pins and each cell's place and master before the repair
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-proc cell_state {inst} {
-    return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
+note_design $block
 
 # Repair hold at both corners. The constraints already hold 8 ps of hold
 # uncertainty, and the margin covers flat timing, which reads hold inside
@@ -70,12 +50,7 @@ global_route -start_incremental
 # Repair slew and capacitance on the extracted wires, since the detailed
 # router's layers can differ from those that global routing estimated
 repair_design -slew_margin 0 -cap_margin 0
-set design_cells 0
-foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-        incr design_cells
-    }
-}
+set design_cells [new_cell_count $block]
 puts "design repair cells inserted: $design_cells"
 
 # Repair setup misses first, at the level's route_repair_setup_margin (no
@@ -89,21 +64,11 @@ if {[info exists route_repair_setup_margin]} {
     set route_setup_margin $route_repair_setup_margin
 }
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-set setup_cells [expr {-$design_cells}]
-foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-        incr setup_cells
-    }
-}
+set setup_cells [expr {[new_cell_count $block] - $design_cells}]
 puts "setup repair cells inserted: $setup_cells"
 
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-set hold_buffers [expr {-$setup_cells - $design_cells}]
-foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-        incr hold_buffers
-    }
-}
+set hold_buffers [expr {[new_cell_count $block] - $setup_cells - $design_cells}]
 puts "hold buffers inserted: $hold_buffers"
 
 # Stop when a further round finds nothing to insert, since the last round's
@@ -116,24 +81,8 @@ if {$repair_round > 1 && $hold_buffers == 0 && $setup_cells == 0 && $design_cell
     exit
 }
 
-# Legalize only the new and resized cells, with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [cell_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Remove the wires of every net whose pins changed or whose cells moved or
-# changed, so that the router routes them again
+# Legalize the new and resized cells and route their nets again
+legalize_changed $block
 set moved_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -142,93 +91,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "new, moved or resized cells: $moved_cells"
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $cells_before [$inst getName]] ||
-            [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
-            set changed 1
-        }
-    }
-    if {$changed} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend rerouted $name
-    }
-}
+set rerouted [remove_changed_wires $block]
 puts "nets to route again: [llength $rerouted]"
-# A level whose global routing keeps its overflow (flow/global_route.tcl)
-# keeps it here too
-set route_args {}
-if {[info exists global_route_overflow_iterations]} {
-    set route_args [list -allow_congestion -congestion_iterations $global_route_overflow_iterations]
-}
-global_route -end_incremental -congestion_report_file $out/congestion_$stage.rpt {*}$route_args
-
-# Lift the tree's non-default rule from the clock nets that keep their
-# wires, and give it back after routing. Read back from the database, their
-# vias at the cell pins break the rule's double spacing to the M1 and M2
-# rails (about 440 markers that no pass repairs), though they meet the
-# kit's own spacing.
-set rule_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getName] ni $rerouted} {
-        lappend rule_nets $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-puts "clock nets routed by the default rule: [expr {[llength $rule_nets] / 2}]"
-
-# Route the changed nets. A pin that the router finds without an access point
-# (DRT-1231) stops it, also on a net that was not changed, so remove that
-# net's wires too and route again.
-set max_routing_runs 5
-for {set routing_run 1} {1} {incr routing_run} {
-    puts "detailed routing, run $routing_run, [llength $rerouted] nets without wires"
-    set failed [catch {
-        tee -variable route_log [list detailed_route -output_drc $out/${stage}_drc.rpt \
-            -output_maze $out/${stage}_maze.log -drc_report_iter_step 1 -verbose 1]
-    } message]
-    if {!$failed} {
-        break
-    }
-    set access_nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "no cell for pin $pin"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            lappend access_nets $net
-        }
-    }
-    if {![llength $access_nets] || $routing_run >= $max_routing_runs} {
-        error "detailed routing failed in run $routing_run: $message"
-    }
-    foreach net $access_nets {
-        puts "removing the wires of [$net getName], which has a pin without access point"
-        odb::dbWire_destroy [$net getWire]
-        lappend rerouted [$net getName]
-    }
-}
-unset route_log
-foreach {net rule} $rule_nets {
-    $net setNonDefaultRule $rule
-}
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-    error "detailed routing ended with $violations violations"
-}
+set routing_run [route_changed $block $stage $rerouted]
+set violations [expr {$routing_run ? [drt::detailed_route_num_drvs] : 0}]
 if {![design_is_routed -verbose]} {
     error "unrouted nets left after detailed routing"
 }

@@ -126,9 +126,6 @@ set leg_driver_cell INVx4
 # worst input path 7.0 ps worse than this repair's own timing had left it
 # (0.0 ps, run T26), with the same parasitic rules on the finished layout.
 set route_repair_setup_margin 15
-# Route repair reads the constraints after the routed parasitics, as the
-# ECO stage and the sign-off do (flow/route_repair.tcl)
-set constraints_after_parasitics 1
 
 # Cells placed by hand before global placement. The reset synchronizer in
 # the middle of the spine, whose output must reach both edges within a cycle.

@@ -16,33 +16,39 @@ module channel_output_fifo (
     input  wire        out_tready
 );
 
-    // The output register is one of the 16 entries, so the store holds 15.
+    // The output register is one of the 16 entries that the credit counts, so the store
+    // holds 15. The skid register beside it is not counted.
     localparam STORE_LAST = 4'd14;
 
     reg       out_valid;
+    reg       skid_valid;
 
     // Reservations
     reg [4:0] reserved;
     reg       room_for_two;
     reg       room_for_three;
+    reg       left;
 
     wire       leaving;
     wire [4:0] reserved_next;
 
     assign leaving       = out_valid & out_tready;
-    assign reserved_next = reserved + {4'd0, beat_emit} - {4'd0, leaving};
+    assign reserved_next = reserved + {4'd0, beat_emit} - {4'd0, left};
 
-    // Count a beat from its cycle 2 until it leaves. The beat issued in the cycle before is
-    // still in beat_emit, so it is taken off the room combinationally.
+    // Count a beat from its cycle 2 until the cycle after it leaves. The beat issued in the
+    // cycle before is still in beat_emit, so it is taken off the room combinationally. A beat
+    // is freed one cycle late so that out_tready reaches only registers and clock gates.
     always @(posedge clk) begin
         if (!rst_n) begin
             reserved       <= 5'd0;
             room_for_two   <= 1'b1;
             room_for_three <= 1'b1;
+            left           <= 1'b0;
         end else begin
             reserved       <= reserved_next;
             room_for_two   <= (reserved_next <= 5'd14);
             room_for_three <= (reserved_next <= 5'd13);
+            left           <= leaving;
         end
     end
 
@@ -58,22 +64,34 @@ module channel_output_fifo (
     wire bypass;
     wire store_write;
     wire store_read;
+    wire incoming;
+    wire skid_load;
 
+    // A beat moves to the output while the skid register is empty
     assign store_empty = (stored == 4'd0);
-    assign out_free    = ~out_valid | out_tready;
+    assign out_free    = ~skid_valid;
     assign bypass      = write_valid & out_free & store_empty;
     assign store_write = write_valid & ~bypass;
     assign store_read  = out_free & ~store_empty;
+    assign incoming    = out_free & (write_valid | ~store_empty);
+    assign skid_load   = incoming & out_valid & ~out_tready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid     <= 1'b0;
+            skid_valid    <= 1'b0;
             write_pointer <= 4'd0;
             read_pointer  <= 4'd0;
             stored        <= 4'd0;
         end else begin
-            if (out_free) begin
-                out_valid <= write_valid | ~store_empty;
+            if (~out_valid | out_tready) begin
+                out_valid <= skid_valid | incoming;
+            end
+
+            if (skid_valid) begin
+                skid_valid <= ~out_tready;
+            end else begin
+                skid_valid <= skid_load;
             end
 
             if (store_write) begin
@@ -118,11 +136,30 @@ module channel_output_fifo (
         end
     endgenerate
 
-    // Output register
+    // Skid register, loaded when a beat arrives while the output stalls
+    wire       skid_clk;
+    wire [66:0] next_entry;
+    reg  [66:0] skid_entry;
+
+    assign next_entry = store_empty ? write_entry : head_entry;
+
+    clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (skid_load),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_entry <= next_entry;
+    end
+
+    // Output register, refilled from the skid register first
     wire out_clk;
     wire out_load;
 
-    assign out_load = out_free & (write_valid | ~store_empty);
+    assign out_load = (~out_valid | out_tready) & (skid_valid | incoming);
 
     clock_gate u_out_gate (
         .clk       (clk),
@@ -135,7 +172,7 @@ module channel_output_fifo (
     reg [66:0] out_entry;
 
     always @(posedge out_clk) begin
-        out_entry <= store_empty ? write_entry : head_entry;
+        out_entry <= skid_valid ? skid_entry : next_entry;
     end
 
     assign out_tdata  = out_entry[63:0];

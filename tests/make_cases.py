@@ -44,7 +44,7 @@ STOP_CYCLES = 2200
 
 # MBIST again rises as channel 3's flush beat this many before its last leaves cube3_. The request
 # then reaches the channel in its first cycle of discarding, in which it takes exactly one waiting beat.
-AGAIN_LEAD = 2
+AGAIN_LEAD = 1
 
 
 def record(kind, channel=0, segment=0, aux=0, flag=0, two=0, last=0, data=0):
