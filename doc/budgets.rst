@@ -156,7 +156,7 @@ An input's budget is t(L) of the longest top wire that feeds it, in Manhattan di
      - 257 + 200 + 30 (257 + 4,000 + 30)
      - 490 (4,290 in ``shift``)
 
-``out_tready`` gets 400 ps, more than its sum, because the top's ready leg to the south copies took 334 to 340 ps from the top's clock edge through three leg repeaters. Inside the partition ``out_tready`` reaches only the output register's two valid bits and the clock gates of the output and skid registers, which leaves the inside well over 300 ps.
+``out_tready`` gets 400 ps, more than its sum, because the top's ready leg to the south copies took 334 to 340 ps from the top's clock edge through three leg repeaters. Inside the partition ``out_tready`` reaches only the valid bits of the output and skid registers, their two clock gates and the credit's ``left`` register, which leaves the inside well over 300 ps.
 
 The other ports keep these budgets in ``shift``, because the top's registers that drive them keep their clock-to-output and wiring at any period. ``test_mode`` and ``scan_en`` are held by case analysis as at the top. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, the input of a repeater that the top places within about 15 um of the pin (15 um x 0.179 fF/um + 2.2 fF).
 

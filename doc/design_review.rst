@@ -133,8 +133,26 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Every partition origin on a multiple of 1.728 um in y, on both the 0.432 um grid and the 0.064 um M6 grid: the north pair at 176.256 um, 6.912 um above the south pair
      - Detailed routing of the top with no router violation
      - closed for DRT-0255: T9's detailed routing passed the pins where T8 stopped; routing with no violation is open
+   * - R21
+     - minor
+     - With the skid register beside the output register, the store grows only while both are full, so the 16 credits leave at most 14 beats in the store and one of its 15 entries (67 flip-flops and a clock gate) is never used. Back-pressure runs peak at 14 stored
+     - Store of 14 entries, and the FIFO's comment says that the credit counts the output and skid registers
+     - Bench: backpressure, backpressure_framing and mbist_stall with the 14-entry store
+     - passes: bench, every run
+   * - R22
+     - minor
+     - The budget text said that ``out_tready`` reaches only the two valid bits and two clock-gate enables, but it also reaches the credit's ``left`` register. The partition's sign-off configuration still stated 310 ps for ``out_tready``
+     - The text names ``left``, and the configuration states 400 ps as the constraints do
+     - Partition sign-off, port budgets
+     - fixed in text and configuration
+   * - R23
+     - none
+     - Back-pressure starting and ending with the output register empty or full, the skid register empty or full, the store empty or not and ``write_valid`` high or low, and reset in mid-traffic: no beat is lost, duplicated or reordered, no write meets a full store, and the latency stays 9 cycles. The MBIST-again case's lead of 1 beat meets the first discarding cycle, and a lead of 2 does not
+     - None needed
+     - Bench: every run, and the check of MBIST again in mbist_stall
+     - passes: bench, every run
 
-R19 and R20 come from runs of the flow, not from a review, and these changes of the top's floorplan have not been reviewed yet.
+R19 and R20 come from runs of the flow, not from a review, and these changes of the top's floorplan have not been reviewed yet. R21 to R23 come from a review of the output FIFO's skid register against the requirements and the interface, read by a reviewer who had no part in the change. It worked each back-pressure case cycle by cycle, ran the bench on the old and new RTL, and drove the FIFO alone with a producer that keeps to the credit, pipeline delays of 1 to 10 cycles and seven patterns of ``out_tready``.
 
 Known weaknesses
 ----------------

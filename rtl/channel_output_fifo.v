@@ -16,9 +16,9 @@ module channel_output_fifo (
     input  wire        out_tready
 );
 
-    // The output register is one of the 16 entries that the credit counts, so the store
-    // holds 15. The skid register beside it is not counted.
-    localparam STORE_LAST = 4'd14;
+    // The credit counts 16 beats, the output and skid registers among them. The store grows
+    // only while both are full, so it holds 14.
+    localparam STORE_LAST = 4'd13;
 
     reg       out_valid;
     reg       skid_valid;
@@ -109,14 +109,14 @@ module channel_output_fifo (
     // Store entries, each behind its own clock gate
     wire [66:0]   write_entry;
     wire [66:0]   head_entry;
-    wire [1004:0] entries;
+    wire [937:0]  entries;
 
     assign write_entry = {write_last, write_user, write_data};
     assign head_entry  = entries[67 * read_pointer +: 67];
 
     genvar entry;
     generate
-        for (entry = 0; entry < 15; entry = entry + 1) begin : g_entry
+        for (entry = 0; entry < 14; entry = entry + 1) begin : g_entry
             wire       entry_clk;
             reg [66:0] value;
 

@@ -57,7 +57,7 @@ output_ns = [0.0, 0.340]
 [[timing.port]]
 name = ["out_*"]
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.310]
+input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.330]
 
 [[timing.port]]
