@@ -216,6 +216,19 @@ $(top_ir_runs): top-ir_drop-%:
 	LEVEL=top DATABASE=$(TOP_DB) OUT_DIR=$(IR_DROP_DIR) SDC=constraints/$(top).sdc SIGNOFF_MODE=$* \
 		$(OPENROAD) -no_init -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DROP_DIR)/$(top)_$*.log
 
+# Setup slack at the partition's macro pins in func and mbist, with the
+# parasitics extracted beside its database
+CHANNEL_SPEF ?= $(dir $(CHANNEL_DB))final.spef
+macro_paths_runs := $(foreach mode,func mbist,macro_paths-$(mode))
+
+.PHONY: macro_paths $(macro_paths_runs)
+macro_paths: $(macro_paths_runs)
+$(macro_paths_runs): macro_paths-%:
+	@mkdir -p build/macro_paths
+	LEVEL=channel DATABASE=$(CHANNEL_DB) SPEF=$(CHANNEL_SPEF) SDC=constraints/$(channel).sdc SIGNOFF_MODE=$* \
+		REPORT=build/macro_paths/$(channel)_$*.rpt \
+		$(OPENROAD) -no_init -exit flow/report_macro_paths.tcl 2>&1 | tee build/macro_paths/$(channel)_$*.log
+
 # Hand-off views of both levels in build/handoff, from their final databases
 # and the partition's views. It never starts a flow stage.
 .PHONY: handoff

@@ -4,9 +4,16 @@ source flow/platform.tcl
 source flow/settings_$::env(LEVEL).tcl
 set database $::env(DATABASE)
 set sdc $::env(SDC)
+set mode $::env(SIGNOFF_MODE)
 set target 45.0
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
-puts "report_macro_paths: $database, [file tail $sdc] in func at SS, target $target ps"
+puts "report_macro_paths: $database, [file tail $sdc] in $mode at SS, target $target ps"
+if {$mode ni {func mbist}} {
+    error "report_macro_paths: SIGNOFF_MODE must be func or mbist, not $mode"
+}
+if {![file exists $database]} {
+    error "report_macro_paths: no database $database"
+}
 
 # Read the database and the slow corner
 read_db $database
@@ -26,11 +33,14 @@ foreach iterm [$clock_net getITerms] {
         set ::clock_tree_built 1
     }
 }
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 read_sdc $sdc
 # Read extracted parasitics of a routed database, else estimate them from placement
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+        error "report_macro_paths: no parasitics $::env(SPEF)"
+    }
     read_spef $::env(SPEF)
     set parasitics "read from [file tail $::env(SPEF)]"
 } else {
@@ -64,7 +74,14 @@ foreach inst [$block getInsts] {
             continue
         }
         set slack [get_property $pin slack_max]
-        if {$slack eq "INF" || $slack > 1e6} {
+        if {$slack eq "INF"} {
+            incr untimed
+            continue
+        }
+        if {![string is double -strict $slack]} {
+            error "report_macro_paths: no slack figure at $pin_name ($slack)"
+        }
+        if {$slack > 1e6} {
             incr untimed
             continue
         }
@@ -91,7 +108,7 @@ foreach row $rows {
     }
 }
 set lines {}
-lappend lines "macro pin setup slack at SS, func, target $target ps"
+lappend lines "macro pin setup slack at SS, $mode, target $target ps"
 foreach row $rows {
     lappend lines [format "%8.1f  %s" {*}$row]
 }
@@ -108,13 +125,13 @@ if {[llength $rows]} {
         -fields {slew cap fanout} -digits 1
 }
 if {$macro_count == 0 || [llength $rows] == 0} {
-    puts "FAIL no timed macro pin in the database"
+    puts "FAIL no timed macro pin in the database in $mode"
     exit 1
 }
-puts [format "%d macros, %d pins timed, %d untimed (constant or unloaded), worst %.1f ps, %d below %.0f ps" \
-    $macro_count [llength $rows] $untimed [lindex $rows 0 0] [llength $below] $target]
+puts [format "%s: %d macros, %d pins timed, %d untimed (constant or unloaded), worst %.1f ps at %s, %d below %.0f ps" \
+    $mode $macro_count [llength $rows] $untimed {*}[lindex $rows 0] [llength $below] $target]
 if {[llength $below]} {
-    puts "FAIL macro paths below the target"
+    puts "FAIL macro paths below the target in $mode"
     exit 1
 }
-puts "PASS every macro path meets $target ps"
+puts "PASS every macro path meets $target ps in $mode"

@@ -43,6 +43,7 @@ step four_state_top make top-four_state
 step mbist_gatesim env MBIST_GATESIM_JOBS=3 make mbist_gatesim
 step flat_timing make -k -j 3 flat_timing
 step targets_channel make channel-targets
+step macro_paths make -k macro_paths
 step targets_top make top-targets
 step ir_drop make ir_drop
 
