@@ -39,7 +39,13 @@ proc port_registers {net forward depth} {
             }
         }
     }
-    return [lsort -unique $found]
+    # Order them by name. Handles sort by memory address, which changes from
+    # run to run.
+    set unique [dict create]
+    foreach inst $found {
+        dict set unique [$inst getName] $inst
+    }
+    return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
 }
 
 # Collect each edge's registers with the x of their pin

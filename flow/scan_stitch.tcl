@@ -30,8 +30,16 @@ proc remove_dangling {net} {
         odb::dbInst_destroy $inst
     }
     odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] {
-        remove_dangling $input
+
+    # Follow the inputs in the order of their names. Handles sort by memory
+    # address, which changes from run to run, and the order of removal decides
+    # the ids that later stages give to new objects.
+    set names [lsort -unique [lmap input $inputs {$input getName}]]
+    foreach name $names {
+        set input [[ord::get_db_block] findNet $name]
+        if {$input ne "NULL"} {
+            remove_dangling $input
+        }
     }
 }
 
