@@ -60,9 +60,11 @@ puts "before the ECO: $before"
 note_design $block
 
 # Repair slew and capacitance, then setup, then hold, each to a small margin
-# on these parasitics. The margins cover the small difference between this
-# session, which loads both corners, and the sign-off's one corner a run.
-set eco_setup_margin 5
+# on these parasitics. The hold margin covers the small difference between
+# this session, which loads both corners, and the sign-off's one corner a
+# run. Setup is repaired to 12 ps, so that a rebuild keeps the 10 ps that the
+# release aims at.
+set eco_setup_margin 12
 
 # Keep the clock tree as it is, clock gates included, since a clock gate's
 # enable is a setup endpoint that the repair may size
