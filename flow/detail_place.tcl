@@ -6,6 +6,24 @@ set_thread_count [expr {[info exists flow_thread_count] ? $flow_thread_count : 8
 set out $::env(OUT_DIR)
 set stage detail_place
 set start [clock seconds]
+
+# Mirror the legal placement in a session of its own, started below. In the
+# session that legalized it, optimize_mirroring read the placer's earlier
+# state and flipped a different set of cells in each run: 5,117 and 5,114
+# from one database, where a session that reads that database flips 5,118
+# in every run.
+if {[info exists ::env(DETAIL_PLACE_MIRROR)]} {
+    read_db $out/detail_place_legal.odb
+    source flow/timing_setup.tcl
+    optimize_mirroring
+    check_placement -verbose
+    estimate_parasitics -placement
+    source flow/report_timing.tcl
+    write_db $out/detail_place.odb
+    source flow/image.tcl
+    exit
+}
+
 read_db $out/scan_stitch.odb
 source flow/timing_setup.tcl
 estimate_parasitics -placement
@@ -46,14 +64,13 @@ detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement -max_displacement $detail_max_displacement
-optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
 
-source flow/report_timing.tcl
 # Connect the supplies of cells added by this stage
 global_connect
+write_db $out/detail_place_legal.odb
 
-write_db $out/detail_place.odb
-source flow/image.tcl
+# Mirror in a new session
+set ::env(DETAIL_PLACE_MIRROR) 1
+exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
 puts "runtime_s [expr {[clock seconds] - $start}]"
