@@ -216,6 +216,11 @@ $(top_ir_runs): top-ir_drop-%:
 	LEVEL=top DATABASE=$(TOP_DB) OUT_DIR=$(IR_DROP_DIR) SDC=constraints/$(top).sdc SIGNOFF_MODE=$* \
 		$(OPENROAD) -no_init -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DROP_DIR)/$(top)_$*.log
 
+# Power budget of the partition from its sign-off report and the partition's IR runs
+.PHONY: power_budget
+power_budget:
+	$(PYTHON) flow/power_budget.py build/signoff/$(channel)/report.json $(IR_DROP_DIR)
+
 # Setup slack at the partition's macro pins in func and mbist, with the
 # parasitics extracted beside its database
 CHANNEL_SPEF ?= $(dir $(CHANNEL_DB))final.spef

@@ -276,3 +276,50 @@ The table gives the budget slack of run F13, the flat timing of the routed parti
 The top breaks the setup budget of ``in_tready``, the output streams and ``mbist_ready`` on every copy, and of the stream inputs, the MBIST command bus and ``scan_in`` on the north pair. On ``u_channel1`` it also breaks those of ``out_tready`` and the MBIST command bus, by 8.1 and 4.8 ps. The partition's own side of those paths is shorter than its budget, so every whole path passes in F13. The worst has 2.3 ps of setup slack at SS in ``func`` and ``mbist``, from the top's ``u_stream_egress1.ready`` register through ``out_tready`` into an output FIFO clock gate of ``u_channel1``. The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` and ``u_channel1`` is 481.5 and 481.4 ps at SS, and that of ``u_channel2`` and ``u_channel3`` 491.1 and 518.2 ps, while the top's port delays count from 454.3 ps, the mean arrival at the top's registers (S27). So each copy's inputs gain that difference, 27 to 64 ps, of their budget and its outputs lose it.
 
 Hold is broken only at FF on the status outputs of the south pair (-35.5 and -34.0 ps). The partition's own clock-to-output covers the difference, so flat hold passes in every mode, at +7.1 ps at worst.
+
+Power budget of the partition
+-----------------------------
+
+The top's sign-off counts each copy of the partition as one block in its static IR drop, at the power that ``[power.macro_mw]`` of the top's configuration gives for ``rochelle_channel``. Without that entry it would take the power of the partition's own sign-off, 114.2 mW, of which 100.3 mW is the 13 macros: the fakeregfile Liberty gives each macro 6.18 mW, and the partition's limits add the specification's 1.6 or 0.8 mW on top. The specification takes 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64, 20.0 mW in a partition, so the budget puts that figure in place of the sign-off's macro power.
+
+``make power_budget`` (``flow/power_budget.py``) derives the budget from the partition's sign-off report and from ``make channel-ir_drop`` on the same database, which it checks by the database's SHA-256. It takes the larger of two figures, the sign-off's workload power with the specification's macro power and the IR script's partition power, which toggles every signal in one cycle of five. It adds 10% and rounds up to 0.1 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Term
+     - mW
+     - Source
+   * - Workload power of the sign-off
+     - 114.21
+     - ``power_mw`` of the ``power`` check
+   * - Macro power of the sign-off
+     - 100.33
+     - ``macro_power_mw`` of the ``power`` check
+   * - Macro power of the specification
+     - 20.00
+     - 12 x 1.6 + 1 x 0.8, the macros of the sign-off's power run
+   * - Workload power with the specification's macro power
+     - 33.87
+     - 114.21 - 100.33 + 20.00
+   * - IR script in ``func``
+     - 41.70
+     - 20.00 of it in the macros
+   * - IR script in ``mbist``, worst session
+     - 32.10
+     - 10.40 of it in the macros
+   * - Larger figure plus 10%
+     - 45.87
+     -
+   * - Budget
+     - 45.9
+     - ``rochelle_channel`` in ``[power.macro_mw]``
+
+These figures come from the partition's sign-off report of a build of commit 9edd5e3, the design of release 1.0 and of run R9. Its sign-off passes and gives the same 114.2 mW as S26, and the IR script reads the same drops as on B7 (0.78% on VDD, 0.71% on VSS). They rest on the macros' typical-only view and are estimates.
+
+The margin lets a rebuild or a small change, such as an ECO, stay within the budget without a new derivation. The partition's sign-off has read 114.2 to 114.6 mW over its builds, and the IR script already toggles above the workload's rate. 10% (4.2 mW) is ten times that spread and about a fifth of the 21.7 mW that the IR script gives the partition's cells.
+
+``make channel-ir_drop`` holds the partition to the budget. It reads the figure from the top's configuration, fails when the entry is missing, and in each mode prints the partition's power beside the budget and fails when the power is larger. In ``func`` all 13 macros are active. In ``mbist`` the script takes the worst session, with every macro that any copy tests in it active, as the MBIST schedule of the integration notes gives (26 macros over the die). That is six 128x64 macros and the marks macro, 10.4 mW, so the partition reads 9.6 mW less than in ``func``.
+
+If you change the partition, run its sign-off and ``make channel-ir_drop``, then ``make power_budget``, and enter the new figure in the top's configuration when it is larger.

@@ -20,6 +20,29 @@ set channel_results $out/rochelle_channel_$mode.tcl
 if {$::env(LEVEL) eq "channel"} {
     file delete -force $channel_results
 }
+
+# Read the partition's power budget, which the top's sign-off counts for each copy
+if {$::env(LEVEL) eq "channel"} {
+    set budget_file signoff/rochelle_im.toml
+    set budget_mw ""
+    set table ""
+    set file [open $budget_file]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*\[+\s*([^]\s]+)\s*\]+} $line -> table]} {
+            continue
+        }
+        if {$table eq "power.macro_mw"
+            && [regexp [format {^\s*%s\s*=\s*([^#\s]+)} $design] $line -> budget_mw]} {
+            break
+        }
+    }
+    close $file
+    if {![regexp {^\d+(\.\d+)?$} $budget_mw] || $budget_mw == 0} {
+        error "ir_drop: no power budget for $design under \[power.macro_mw\] in $budget_file"
+    }
+    puts "ir_drop: power budget of $design $budget_mw mW ($budget_file)"
+}
+
 read_db $database
 set block [ord::get_db_block]
 
@@ -203,6 +226,7 @@ set report [open $out/${design}_$mode.rpt w]
 puts $report "$design $mode on $database, supply $supply V, limit $limit_pct%"
 set failures 0
 set worst {VDD 0.0 VSS 0.0}
+set mode_mw 0.0
 set channel_macro_mw {}
 foreach session $sessions {
     # Set the macros of this session: a partition stands for its worst copy,
@@ -246,6 +270,9 @@ foreach session $sessions {
         if {$drop_mv > [dict get $worst $net_name]} {
             dict set worst $net_name $drop_mv
         }
+        if {$power_mw > $mode_mw} {
+            set mode_mw $power_mw
+        }
         set cell_mw [expr {$power_mw - $macro_mw}]
     }
 }
@@ -265,6 +292,14 @@ foreach net_name {VDD VSS} {
     set pct [expr {100.0 * $drop_mv / ($supply * 1e3)}]
     judge [expr {$pct <= $limit_pct}] [format "%s %s %s %.2f mV %.2f%% of %.2f V, limit %.1f%%" \
         $design $mode $net_name $drop_mv $pct $supply $limit_pct]
+}
+
+# Hold the partition's power to its budget. In mbist this is the worst
+# session with the macros of every copy that it tests, six 128x64 and the
+# marks macro, so it reads 9.6 mW below func.
+if {$::env(LEVEL) eq "channel"} {
+    judge [expr {$mode_mw <= $budget_mw}] [format "%s %s power %.2f mW, budget %.2f mW" \
+        $design $mode $mode_mw $budget_mw]
 }
 
 # Add the partition's worst drop to the top's worst drop anywhere on its

@@ -46,6 +46,7 @@ step targets_channel make channel-targets
 step macro_paths make -k macro_paths
 step targets_top make top-targets
 step ir_drop make ir_drop
+step power_budget make power_budget
 
 # Hand-off views from the final databases
 step handoff make handoff

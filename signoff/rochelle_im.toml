@@ -45,6 +45,10 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# Power of each partition copy for static IR drop, from flow/power_budget.py
+[power.macro_mw]
+rochelle_channel = 45.9
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
