@@ -763,9 +763,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 
-# Legalize
+# Legalize. Global routing mirrors the result in a new session, since
+# mirroring in this session flipped other cells in each run (R10: 15 leg
+# repeaters apart between two runs from one database).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

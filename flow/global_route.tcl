@@ -7,6 +7,10 @@ set out $::env(OUT_DIR)
 set stage global_route
 set start [clock seconds]
 read_db $out/clock_tree.odb
+
+# Mirror the tree stage's legal placement, here where the placer starts
+# from the database and flips the same cells in every run
+optimize_mirroring
 set ::clock_tree_built 1
 set read_sdc_later 1
 source flow/timing_corners.tcl
