@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 1.1 candidate
+---------------------
+
+Commit 949cccf is the candidate for release 1.1, with run R10 (run records, N7). Release 1.1 is not made: R10's partition passes the sign-off and its release bars, but its top had not finished building when this record was written, so the top's sign-off, its release bars and the project's checks of the top did not run on it.
+
+R10 is ``make signoff`` from a clean checkout of 949cccf with an empty build folder. It rebuilt the partition and its views, and its later steps were then run by hand at the same commit and on the same build, side by side, to fit the session: the partition's sign-off with ``--record`` as ``flow/signoff.sh`` runs it, the top's build, and the project's checks of the partition. The top's release bars are to run at commit 22e4402, which differs from 949cccf only in ``signoff/pending``: it removes the row ``rochelle_im:ir``, whose 'tool:' reason no longer holds once the partition's power budget is stated, and which the sign-off fails as a row with nothing under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``rochelle_channel``
+     - B8, S30
+     - SIGNOFF PASS with 28 checks (setup +22.5 ps, hold +6.3 ps, ir 0.63%)
+   * - ``rochelle_channel``, release bars
+     - B8, S32
+     - SIGNOFF PASS with 29 checks
+   * - ``rochelle_im``
+     - T39
+     - not run: detailed routing and was in route repair: global placement 281 s, detailed placement 49 s, clock tree 323 s, global route +3.8 ps at SS (293 s), detailed route -38.1 ps on 14 endpoints with no router violation and hold +9.6 ps at FF (5,025 s beside other runs)
+
+The project's checks of the partition pass on B8: scan shift of its 8 chains, the four-state checks on the RTL and the routed netlist, setup at every macro pin (+84.7 ps against 45 ps in ``func`` and ``mbist``), the IR script with the power budget (0.78% and 0.71%, 42.1 mW in ``func`` and 32.5 mW in ``mbist`` against 45.9 mW), and the floorplan targets (50.2%, SLVT 24.8%, chains within 0.2%).
+
 Release 1.0
 -----------
 

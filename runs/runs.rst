@@ -997,3 +997,73 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - -
+   * - E1
+     - ``rochelle_channel``
+     - 512ad26
+     - partition build of the skid register, stopped in detailed routing to free the machine for R10; its stages through the tree repeat in R10
+     - +8.2 GR
+     - 0
+     - +7.7 FF
+     - 0
+     - -
+     - -
+   * - D1 to D4
+     - ``rochelle_im``
+     - 9edd5e3, 228c4be
+     - stages of the top run twice from one input: scan stitching repeats; detailed placement does not (mirroring in the legalizing session, 5,117 against 5,114 cells) until the mirroring has a session of its own (N7)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - B8
+     - ``rochelle_channel``
+     - 949cccf
+     - partition build of R10: detailed route 4,712 s, route repair one round, views (``out_tready`` setup 71.5 ps at SS)
+     - +22.6
+     - 0
+     - +6.3 FF
+     - 0
+     - 0
+     - 18,845
+   * - S30
+     - ``rochelle_channel``
+     - 949cccf
+     - sign-off of B8: SIGNOFF PASS, 28 checks, power 114.45 mW, ir 0.63%, port skew 27.6 ps
+     - +22.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 18,845
+   * - S32
+     - ``rochelle_channel``
+     - 949cccf
+     - ``signoff run --release`` of B8: SIGNOFF PASS, 29 checks
+     - +22.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 18,845
+   * - T39
+     - ``rochelle_im``
+     - 949cccf
+     - top build of R10 on B8, not finished: global route +3.8 ps (293 s), detailed route -38.1 ps on 14 endpoints, no router violation (5,025 s); the routed wires follow the guides within 1%
+     - -38.1
+     - -124.2
+     - +9.6 FF
+     - 0
+     - 0 router
+     - 91,242 die
+   * - R10
+     - both
+     - 949cccf
+     - ``make signoff`` from a clean checkout and an empty build folder, continued by its steps by hand from the partition's sign-off on: partition PASS (S30, S32) and its checks pass; the top was in route repair when the session ended
+     - +22.5 partition
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - -

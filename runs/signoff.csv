@@ -2,18 +2,18 @@ name,figure,value
 rochelle_channel,bench_bins_per_cycle,2
 rochelle_channel,bench_latency_cycles,9
 rochelle_channel,bench_mbist_cycles,6775
-rochelle_channel,cell_area_um2,5423.99
+rochelle_channel,cell_area_um2,5448.76
 rochelle_channel,core_area_um2,18318.1
 rochelle_channel,die_area_um2,18845.3
 rochelle_channel,excepted_endpoints,0
 rochelle_channel,exceptions,2
-rochelle_channel,hold_slack_ns,0.007279
+rochelle_channel,hold_slack_ns,0.006313
 rochelle_channel,period_ns,0.889
-rochelle_channel,power_mw,114.206
-rochelle_channel,setup_slack_ns,0.03372
-rochelle_channel,synth_cells,39362
-rochelle_channel,timed_endpoints,34404
-rochelle_channel,wire_length_um,235129
+rochelle_channel,power_mw,114.449
+rochelle_channel,setup_slack_ns,0.022513
+rochelle_channel,synth_cells,39501
+rochelle_channel,timed_endpoints,34416
+rochelle_channel,wire_length_um,240391
 rochelle_im,bench_bins_per_cycle,2
 rochelle_im,bench_latency_cycles,9
 rochelle_im,bench_mbist_cycles,6775

@@ -194,3 +194,96 @@ Open (``signoff/pending`` and below):
 * The partition's stages after the clock tree still read the constraints before the routed parasitics; its sign-off passes with them as they are.
 * ``flow/eco.tcl`` repeats route repair's legalizing and re-routing code, which can move to one shared file only with a change of ``flow/route_repair.tcl``, and so with a new partition build.
 * Release 1.0 is not made, since the release bars allow no open item.
+
+Status at 9edd5e3
+-----------------
+
+The partition is signed off, and the top passes every check of the sign-off but its static IR drop, which stays open on a 'tool:' row. The design is therefore not signed off.
+
+Run R9 is ``make signoff`` from a clean checkout with an empty build folder. It started at commit 84cc305, and its checkout was fast-forwarded to commit a71ca4c before the top's ECO stage began. That commit changes only the ECO stage, so every earlier stage read the same files at both commits. Its partition (B7) is B6's byte for byte, and its sign-off S26 ends in SIGNOFF PASS with 28 checks. The release bars pass at the partition too (S28, 29 checks). The top (T38) is built on partition views that now carry the on-chip variation derate on their input checks. Its sign-off S27 ends in SIGNOFF OPEN: 28 checks pass (setup +0.9 ps, hold +7.1 ps, port skew 31.6 ps) and ``ir`` stays open. Flat timing across both levels (F13) now passes in every mode and corner, with setup +2.3 ps at SS and hold +7.1 ps at FF. The run records are in ``runs/n6-derated-views.rst``, the table of all runs in ``runs/runs.rst`` and the earlier status in ``runs/status-history.rst``.
+
+Closed, with the run that shows it:
+
+* The specification, the reference model and its 29 unit tests; the testbench (15 items of bench at both levels), coverage and mutants at both levels, the four-state check and the macro collision check, all in ``make check``.
+* The partition: SIGNOFF PASS in S26 (R9) with setup +33.7 ps and hold +7.3 ps over all modes and corners, drc (258 rules) and lvs, and the release bars in S28.
+* The top in sign-off S27 (R9): slack (setup +0.9 ps, hold +7.1 ps in every mode and corner), electrical, clocks (port skew 31.6 ps against 44.45 ps), drc, lvs, routing, equivalence, crossings, bench, gatesim, coverage and mutants. T37, a build of the same commit in a copy of R8's build folder, met setup by +13.9 ps in its sign-off S25.
+* Flat timing of the routed and extracted netlists of both levels (F13 on B7 and T38): ``func`` and ``mbist`` +2.3 ps setup at SS on the worst path into a partition (+37.9 ps out of one), hold +7.1 ps at FF, ``shift`` +290.2 ps. The partition's views carry the on-chip variation derate on their input checks, which OpenROAD's timing model leaves out (F10 and F11 had missed by -8.8 ps for that reason).
+* One ``make signoff`` from a clean checkout that reaches the end at both levels (R9, and R7 before it).
+* The outline at 50% utilization: partition 128.304 x 146.88 um (18,845 um², goal 19,000), routed at 50.1%; die 278.64 x 327.456 um (91,242 um², goal 92,000).
+* Static IR drop with the project's own script and the requirements' macro power, in ``func`` and ``mbist``: partition 0.78% (VDD) and 0.71% (VSS); top 0.91% and 1.06% in ``func``, 0.91% and 0.83% in ``mbist`` (both MBIST sessions alike); both levels 1.77% at worst, against 1%, 2% and 3% (R9).
+* The project's checks on the routed netlists and databases of R9: scan shift of the partition's 8 chains and of all 36 chains of the top with the routed partition linked four times, the four-state checks, MBIST in gate-level simulation (6,775 cycles, every fail bit clear, the stall bench and the planted fault on exactly its own fail bit 31), the floorplan targets, the IR script and the hand-off views.
+
+Open (``signoff/pending`` and below):
+
+* Top ``ir``, a 'tool:' row: the sign-off reads 2.36% on VSS against 2% (S25, S27, as in S22 and S24). It counts each partition at the 114.2 mW of the partition's own sign-off, in which the locked macro power is added to the fakeregfile Liberty's own, and puts that whole current on one node of the partition's nearest supply stripe, which is the worst point of each rail. ``flow/ir_drop.tcl`` with the requirements' macro power stands in and passes (above).
+* The top's detailed routing costs 41 to 45 ps of setup from global route on the views with the derate (T37, T38), on input-port paths through the ingress modules, which route repair recovers by sizing to +1.4 ps in T38 and +13.8 ps in T37.
+* The top's setup margin is thin: +0.9 ps in S27 on ``u_stream_egress1.ready`` to ``u_channel1/out_tready``, a path along the south-east leg that the ECO stage could neither buffer (RSZ-0075) nor size.
+* The top's build repeats only through global placement: from the same global placement (the same SHA-256), T37 and T38 placed differently in detailed placement (5,115 and 5,118 cells mirrored), so their later figures differ (sign-off setup +13.9 and +0.9 ps).
+* The partition's stages after the clock tree still read the constraints before the routed parasitics; its sign-off passes with them as they are.
+* ``flow/eco.tcl`` repeats route repair's legalizing and re-routing code, which can move to one shared file only with a change of ``flow/route_repair.tcl``, and so with a new partition build.
+* Release 1.0 (commit a71ca4c, run R9, ``doc/release.rst``) is not signed off at the top: its release bars allow no open item, and S29 (``--release`` on T38) fails on ``ir`` alone, with 29 checks passed. The partition's release bars pass (S28).
+
+Targets at 9edd5e3
+------------------
+
+Every figure that rests on the macros' typical-only timing view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 32 10 10
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+     - Commit
+   * - Core clock at SS, ``func``
+     - 889 ps, slack >= 0
+     - partition +33.7 ps; top +0.9 ps; flat +2.3 ps
+     - S26, S27, F13
+     - a71ca4c
+   * - Hold at FF
+     - >= 0
+     - partition +7.3 ps; top +7.1 ps; flat +7.1 ps
+     - S26, S27, F13
+     - a71ca4c
+   * - Throughput, latency, MBIST cycles
+     - 2 bins a cycle, 10 cycles, 10,000
+     - 2.000, 9, 6,775
+     - bench of S27
+     - a71ca4c
+   * - Partition outline and utilization
+     - 19,000 um², 50%
+     - 18,845 um², 50.1% routed
+     - B7, S26
+     - a71ca4c
+   * - Die outline
+     - 92,000 um²
+     - 91,242 um² (278.64 x 327.456 um, 1.18 tall)
+     - T38, S27
+     - a71ca4c
+   * - Gaps between partitions
+     - 12 um
+     - 11.664 um spine, 6.912 um between stacked copies
+     - T38
+     - a71ca4c
+   * - Static IR drop, ``func`` and ``mbist``
+     - 1% partition, 2% top, 3% both
+     - own script: partition 0.78%, top 1.06%, both 1.77%; sign-off: partition 0.63% (S26), top 2.36% on VSS (S27, open as a 'tool:' row)
+     - R9, S26, S27
+     - a71ca4c
+   * - Port skew (5% of the period)
+     - 44.45 ps
+     - partition 31.5 ps; top 31.6 ps
+     - S26, S27
+     - a71ca4c
+   * - Scan chains
+     - 8 and 4, lengths within 10%
+     - 8 of 590 or 591 in the partition, 4 of 440 or 441 at the top; all 36 shift on the routed netlists
+     - R9
+     - a71ca4c
+   * - DRC and LVS
+     - no judged marker, no open or short
+     - drc (258 rules) and lvs pass at both levels
+     - S26, S27
+     - a71ca4c
