@@ -23,7 +23,7 @@ R10 is ``make signoff`` from a clean checkout of 949cccf with an empty build fol
      - SIGNOFF PASS with 29 checks
    * - ``rochelle_im``
      - T39
-     - not run: detailed routing and was in route repair: global placement 281 s, detailed placement 49 s, clock tree 323 s, global route +3.8 ps at SS (293 s), detailed route -38.1 ps on 14 endpoints with no router violation and hold +9.6 ps at FF (5,025 s beside other runs)
+     - not run: the build passed route repair and was in its ECO stage: global placement 281 s, detailed placement 49 s, clock tree 323 s, global route +3.8 ps at SS (293 s), detailed route -38.1 ps on 14 endpoints with no router violation and hold +9.6 ps at FF (5,025 s beside other runs), route repair one round +8.5 ps at SS and hold +9.2 ps at FF (7 hold buffers, 121 nets routed again, no router violation, 1,654 s)
 
 The project's checks of the partition pass on B8: scan shift of its 8 chains, the four-state checks on the RTL and the routed netlist, setup at every macro pin (+84.7 ps against 45 ps in ``func`` and ``mbist``), the IR script with the power budget (0.78% and 0.71%, 42.1 mW in ``func`` and 32.5 mW in ``mbist`` against 45.9 mW), and the floorplan targets (50.2%, SLVT 24.8%, chains within 0.2%).
 

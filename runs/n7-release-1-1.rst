@@ -163,8 +163,8 @@ R10 is ``make signoff`` in a new checkout of commit 949cccf with an empty build 
      - pass: 50.2% routed, SLVT 24.8% (10,447 of 42,138), chains of 590 to 591
    * - Top build (T39)
      - not finished
-     - global placement 281 s, detailed placement 49 s, clock tree 323 s (-2.6 ps, hold +9.7 ps at FF), global route +3.8 ps and hold +6.7 ps at FF (293 s), detailed route -38.1 ps on 14 endpoints, hold +9.6 ps at FF, no router violation (5,025 s); route repair was running when this record was written
+     - global placement 281 s, detailed placement 49 s, clock tree 323 s (-2.6 ps, hold +9.7 ps at FF), global route +3.8 ps and hold +6.7 ps at FF (293 s), detailed route -38.1 ps on 14 endpoints, hold +9.6 ps at FF, no router violation (5,025 s); route repair one round +8.5 ps at SS and hold +9.2 ps at FF (7 hold buffers, 121 nets routed again, no router violation, 1,654 s); the ECO stage was running when this record was written
 
-Not run in R10, for time: the top's route repair, ECO and finish, its sign-off and release bars, scan shift and the four-state check of the top, MBIST on the routed netlists, flat timing, the top's targets and IR script, the power budget step and the hand-off views.
+Not run in R10, for time: the top's ECO and finish, its sign-off and release bars, scan shift and the four-state check of the top, MBIST on the routed netlists, flat timing, the top's targets and IR script, the power budget step and the hand-off views.
 
 T39's worst paths after detailed routing run from ``u_channel2/mbist_ready`` into the MBIST controller (-38.1 ps), from ``u_stream_egress0.output_data[5]`` to ``cube0_tdata[5]`` (-23.2 ps) and inside the MBIST controller (-16.5 ps). No path into a partition's ``out_tready`` is among them. The routed wires of those nets follow their guides within 1% (``flow/route_detours.py``): ``mbist_ready[2]`` runs 122.3 um, 112.5 um of it on M7, and ``net7362`` 129.2 um, 125.1 um of it on M3. So the loss from global route is not a detour but the extracted delay of the planned routes, and a layer range for the long nets of the margins and the spine is the next thing to try. At global route, the worst path ran from ``range3_tdata[17]`` into ``u_stream_ingress3.skid_beat[63]`` (+3.8 ps), with a 106 ps hold buffer at the port and the ingress register clocked 57 ps ahead of the mean arrival that the port budget counts from.

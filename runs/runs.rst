@@ -1050,7 +1050,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
    * - T39
      - ``rochelle_im``
      - 949cccf
-     - top build of R10 on B8, not finished: global route +3.8 ps (293 s), detailed route -38.1 ps on 14 endpoints, no router violation (5,025 s); the routed wires follow the guides within 1%
+     - top build of R10 on B8, not finished: global route +3.8 ps (293 s), detailed route -38.1 ps on 14 endpoints, no router violation (5,025 s); route repair one round +8.5 ps at SS and hold +9.2 ps at FF (7 hold buffers, 121 nets routed again, no router violation, 1,654 s); the routed wires follow the guides within 1%
      - -38.1
      - -124.2
      - +9.6 FF
@@ -1060,7 +1060,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
    * - R10
      - both
      - 949cccf
-     - ``make signoff`` from a clean checkout and an empty build folder, continued by its steps by hand from the partition's sign-off on: partition PASS (S30, S32) and its checks pass; the top was in route repair when the session ended
+     - ``make signoff`` from a clean checkout and an empty build folder, continued by its steps by hand from the partition's sign-off on: partition PASS (S30, S32) and its checks pass; the top passed route repair (+8.5 ps) and was in its ECO stage when this record was written
      - +22.5 partition
      - 0
      - +6.3
