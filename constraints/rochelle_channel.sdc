@@ -51,46 +51,52 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Port budgets: what the built top takes on the worst copy, plus 50 ps
+# of setup and 20 ps of hold margin, rounded up to 10 ps. The derivation
+# is in the port budgets document, section Partition.
+
 # Input stream from the top's ingress register
 set ports [get_ports {in_tdata[*] in_tuser in_tlast in_tvalid}]
-set_input_delay {*}$outside -max 320 $ports
+set_input_delay {*}$outside -max 410 $ports
 set_input_delay {*}$outside -min 0 $ports
-set_output_delay {*}$outside -max 340 [get_ports in_tready]
+set_output_delay {*}$outside -max 620 [get_ports in_tready]
 set_output_delay {*}$outside -min 0 [get_ports in_tready]
 
 # Output stream to the top's egress register
 set ports [get_ports {out_tdata[*] out_tuser[*] out_tlast out_tvalid}]
-set_output_delay {*}$outside -max 330 $ports
-set_output_delay {*}$outside -min 0 $ports
+set_output_delay {*}$outside -max 620 $ports
+set_output_delay {*}$outside -min -10 $ports
 set_input_delay {*}$outside -max 400 [get_ports out_tready]
 set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
 # Reset from the top's reset register
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max 320 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # MBIST command bus from the controller's registers
 set ports [get_ports {mbist_req mbist_select[*] mbist_write mbist_read mbist_addr[*] mbist_checker
     mbist_wcode[*] mbist_mask[*] mbist_ecode[*]}]
-set_input_delay {*}$outside -max 300 $ports
+set_input_delay {*}$outside -max 520 $ports
 set_input_delay {*}$outside -min 0 $ports
-set_output_delay {*}$outside -max 300 [get_ports mbist_ready]
+set_output_delay {*}$outside -max 530 [get_ports mbist_ready]
 set_output_delay {*}$outside -min 0 [get_ports mbist_ready]
 
 # Fail bits and error flag pass to the top's pins
 set ports [get_ports {mbist_fail[*] status_error}]
 set_output_delay {*}$outside -max 490 $ports
-set_output_delay {*}$outside -min 0 $ports
+set_output_delay {*}$outside -min -60 $ports
 
 # Scan chains pass to the top's pins, with the tester's shift budget in shift
 if {$sdc_mode eq "shift"} {
-    set scan_budget 4290
+    set scan_in_budget 4350
+    set scan_out_budget 4300
 } else {
-    set scan_budget 490
+    set scan_in_budget 550
+    set scan_out_budget 500
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Bound scan_en in the flow

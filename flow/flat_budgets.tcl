@@ -109,10 +109,15 @@ foreach copy $copies {
         foreach check {setup hold flat_setup flat_hold} {
             set value [dict get $worst $check]
             lappend shown [expr {$value eq "" ? "no path" : [format %+.1f $value]}]
-            # A budget slack below zero is reported, since the flat paths
-            # themselves decide the run, but a group without a path fails
-            if {$check in {setup hold} && $value eq ""} {
-                lappend failures "budget of $copy [lindex $patterns 0] $check without a path"
+            # A group without a path fails, and so does one whose budget
+            # slack is below zero: the top then takes more than the budget
+            # that the partition is signed off against
+            if {$check in {setup hold}} {
+                if {$value eq ""} {
+                    lappend failures "budget of $copy [lindex $patterns 0] $check without a path"
+                } elseif {$value < 0} {
+                    lappend failures "$check budget of $copy [lindex $patterns 0] broken by [format %.1f [expr {-$value}]] ps"
+                }
             }
         }
         lappend budget_lines [format $columns $copy $direction $budget_max $budget_min {*}$shown \

@@ -47,41 +47,58 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "The chip's test controller sets test_mode and scan_en before a test and holds them for its whole length. Each mode holds them by case analysis."
 
-# Port budgets from the top's floorplan
+# Port budgets from the built top (constraints/rochelle_channel.sdc)
 [[timing.port]]
 name = ["in_*"]
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.340]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["out_*"]
 modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.330]
+output_ns = [-0.010, 0.620]
 
 [[timing.port]]
-name = ["rst_n", "mbist_req", "mbist_select*", "mbist_write", "mbist_read", "mbist_addr*", "mbist_checker", "mbist_wcode*", "mbist_mask*", "mbist_ecode*", "mbist_ready"]
+name = ["rst_n"]
 modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["mbist_req", "mbist_select*", "mbist_write", "mbist_read", "mbist_addr*", "mbist_checker", "mbist_wcode*", "mbist_mask*", "mbist_ecode*"]
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["mbist_ready"]
+modes = ["func", "mbist", "shift"]
+output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["mbist_fail*", "status_error"]
 modes = ["func", "mbist", "shift"]
-output_ns = [0.0, 0.490]
+output_ns = [-0.060, 0.490]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.490]
-output_ns = [0.0, 0.490]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 4.290]
-output_ns = [0.0, 4.290]
+input_ns = [0.0, 4.350]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.300]
 
 # Drive and load at every port: a repeater of the top within about 15 um
 [[timing.port]]
