@@ -1,7 +1,7 @@
 Design review findings
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, and again later from the plan and the requirements alone. Each finding below changed the plan as stated. The last column says whether the test or run that covers it exists and passes at the commit named in the README.
+The plan was reviewed before design work by working concrete cases through it, and again later from the plan and the requirements alone. Each finding below changed the plan as stated. The last column gives the status of the test or run that covers it, from the latest run that ran it at the commits named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -18,11 +18,11 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Both feedthrough stages gated by ``doppler_in_valid``: after the last beat of a burst stage 2 is not loaded, so a beat leaves twice and the last one is lost
      - Stage 1 data gated by ``doppler_in_valid``, stage 2 data by stage 1's valid, both valid bits ungated and reset
      - Bench: one- and two-beat bursts with gaps, checked two cycles later. Placed timing at SS
-     - passes: bench, every run, placed T2
+     - passes: bench, every run; routed setup at SS in the top's sign-off S27
    * - R2
      - serious
      - Every packet emptied the history, so with W = 16 and k = 12 nothing was marked in the first 12 chirps of a frame
-     - History kept across packets, emptied only after reset, after MBIST and when the bins per chirp change
+     - History kept across packets, emptied only after reset, after every MBIST entry and when the bins per chirp change
      - Model test and bench case: interferer in chirp 5 after a packet that keeps the bins
      - passes: model, bench detection
    * - R3
@@ -42,25 +42,25 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Clock gates closed during reset left synchronously reset registers unknown
      - The gate's enable is ORed with the reset. Valid bits, state machines and fail bits on ungated clocks
      - Four-state Icarus simulation: no control output unknown after reset
-     - passes: four-state check on the RTL and on the routed netlists of both levels (B3, T19)
+     - passes: four-state check on the RTL and on B8's routed netlist (R10), and on T38's routed netlist with B7's in all four instances (R9)
    * - R6
      - serious
      - A 128-address sweep aliases on the 64-word macro, and the kit's macro models have other ports and write by OR
      - Collar suppresses addresses 64 and above. Own two-port models with the LEF's pins, the mask and plain overwrite
      - MBIST on RTL and netlists with every fail bit clear. Planted fault sets exactly its bit
-     - passes on RTL, on the synthesized and routed partition netlists, and on the routed top with the routed partition in all four instances (B3, T19)
+     - passes on RTL and on the partition's netlists (S30), and on T38's routed netlist with B7's in all four instances (R9); not yet run on R10's top
    * - R7
      - serious
      - Division by 3, 5 or 6 with rounding in one stage needs about 1.0 to 1.1 ns at SS
      - Division over two stages. Latency 9 of 10 cycles
      - Placed timing at SS. ``latency_cycles`` at most 10
-     - passes: latency 9, placed P2
+     - passes: latency 9, routed setup +22.5 ps at SS (S30)
    * - R8
      - serious
      - A 40 um spine is a 40 um gap between partitions, against the 12 um limit
      - Every gap at most 12 um. Long vertical top wires on M7 over the partitions
      - Floorplan check in CI. Global route of the top without overflow
-     - floorplan check passes, top not routed yet
+     - passes: floorplan check, and no overflow in T39's global route
    * - R9
      - minor
      - A marked sample with an unmarked chirp on one side only was zeroed
@@ -96,7 +96,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - An outline at exactly 50% before hold buffers and routing growth routes at 54 to 61%
      - Partition sized for the routed cell area
      - Utilization of the routed partition against 50%
-     - open: 42.9% placed and not routed yet
+     - passes: 50.2% on the routed partition B8 (R10)
    * - R15
      - minor
      - A 104 um width is not a multiple of 0.432 um, so the mirrored copy leaves the site and track grid
@@ -106,7 +106,7 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - R16
      - serious
      - With ``cubeC_tready`` held low the flush before MBIST never ends, so ``mbist_done`` never comes, and the partition had no output saying that its macros were free
-     - ``mbist_ready`` output of the partition. After 2,048 cycles the macros are handed over and the rest of the flush leaves as marked zeros
+     - ``mbist_ready`` output of the partition. After 2,048 cycles the macros are handed over, and the flush beats not yet read from them leave as marked zeros
      - Bench: MBIST with ``cubeC_tready`` held low, framing kept and ``mbist_done`` within 10,000 cycles
      - passes: bench mbist_stall, 8,204 cycles
    * - R17
@@ -114,7 +114,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - An asynchronous assertion of ``rst_n`` dropped ``rangeC_tready`` and ``cubeC_tvalid`` at any time, inside the neighbours' setup window
      - The reset synchronizer samples both edges, so the gated port signals change only on clock edges
      - Crossing check of ``rst_n`` as a two-stage synchronizer. Bench reset runs
-     - bench reset passes, crossing check not run yet
+     - passes: bench reset, and the top's crossings check with ``rst_n`` declared as a reset (S9, S17, S27)
    * - R18
      - minor
      - The single masked element wrote with the even mask only, so a stuck-enabled even mask bit was written on purpose and passed
@@ -126,13 +126,13 @@ The plan was reviewed before design work by working concrete cases through it, a
      - The top's global router gives the layer just above a block's highest obstruction no capacity anywhere over the block. With the partition's obstructions on M6, M7 had no track over any partition, so every vertical wire of the top had to pass the spine or the east and west margins (runs T3 to T5). An earlier scratch test had seemed to show the same with the obstructions removed, but its session had not removed them
      - The top reads the partition's abstract without its M6 obstructions (``flow/top_abstract.py``), and global routing puts them back as obstructions of the top's own block over each copy, 0.256 um short of the pins so that the detailed router can reach them (``flow/partition_obstructions.tcl``), so M6 stays closed and M7 keeps its tracks. The Doppler feedthrough then runs on M7 straight over the partitions from stage 1 at the north end to stage 2 at the south end, through a repeater per bit in the stack gap beside the spine (run T6). The east and west margins of 5.184 um, widened in run T4 for the feedthrough, are kept
      - Global routing of the top with no overflow, as for R8
-     - open: global routing of run T9 keeps 3,828 overflow for the detailed router, whose violations fell from 23,239 to 13,249 in two optimization iterations
+     - passes: no overflow in T39's global route
    * - R20
      - serious
      - The north pair stood at y = 175.392 um, on the 0.432 um grid but half an M6 pitch off the top's M6 tracks, so the partitions' M6 pins there lay between tracks and the detailed router found no path to some of them (DRT-0255 at ``u_channel2``, run T8)
      - Every partition origin on a multiple of 1.728 um in y, on both the 0.432 um grid and the 0.064 um M6 grid: the north pair at 176.256 um, 6.912 um above the south pair
      - Detailed routing of the top with no router violation
-     - closed for DRT-0255: T9's detailed routing passed the pins where T8 stopped; routing with no violation is open
+     - passes: no router violation after T39's detailed routing and route repair
    * - R21
      - minor
      - With the skid register beside the output register, the store grows only while both are full, so the 16 credits leave at most 14 beats in the store and one of its 15 entries (67 flip-flops and a clock gate) is never used. Back-pressure runs peak at 14 stored
@@ -144,7 +144,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - The budget text said that ``out_tready`` reaches only the two valid bits and two clock-gate enables, but it also reaches the credit's ``left`` register. The partition's sign-off configuration still stated 310 ps for ``out_tready``
      - The text names ``left``, and the configuration states 400 ps as the constraints do
      - Partition sign-off, port budgets
-     - fixed in text and configuration
+     - fixed in text and configuration, and the partition's sign-off passes with it (S30)
    * - R23
      - none
      - Back-pressure starting and ending with the output register empty or full, the skid register empty or full, the store empty or not and ``write_valid`` high or low, and reset in mid-traffic: no beat is lost, duplicated or reordered, no write meets a full store, and the latency stays 9 cycles. The MBIST-again case's lead of 1 beat meets the first discarding cycle, and a lead of 2 does not

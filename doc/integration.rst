@@ -326,7 +326,7 @@ The top's chains hold 1,761 flip-flops (T38) and each partition's 4,721 (B7), wi
 MBIST
 -----
 
-``mbist_en`` rising starts MBIST, also in the middle of traffic. Each channel first ends its frame: it stops taking input, pads the chirp in progress, emits the chirps it still holds and drains its pipeline, so every chirp already accepted reaches the cube memory complete. It then hands its macros to the collars. Once all four channels are ready, the controller runs two sessions of March C- at speed, with a masked-write element on top, and raises ``mbist_done``. The fail bits in ``mbist_fail`` are cleared at the start, are final when ``mbist_done`` rises and stay until the next start or reset. ``mbist_done`` stays high until ``mbist_en`` falls. Lower ``mbist_en`` to return to function, and start every channel again with a configuration packet, since the channels discard beats until a valid packet. MBIST leaves ``status_error`` unchanged.
+``mbist_en`` rising starts MBIST, also in the middle of traffic. Each channel first ends its frame: it stops taking input, pads the chirp in progress, emits the chirps it still holds and drains its pipeline, so every beat that the channel took before it stopped reaches the cube memory in a complete chirp. Up to two later beats wait in the top's ingress until the test ends (interface document, Where requests meet). It then hands its macros to the collars. Once all four channels are ready, the controller runs two sessions of March C- at speed, with a masked-write element on top, and raises ``mbist_done``. The fail bits in ``mbist_fail`` are cleared at the start, are final when ``mbist_done`` rises and stay until the next start or reset. ``mbist_done`` stays high until ``mbist_en`` falls. Lower ``mbist_en`` to return to function, and start every channel again with a configuration packet, since the channels discard beats until a valid packet. MBIST leaves ``status_error`` unchanged.
 
 .. list-table:: MBIST schedule
    :header-rows: 1
@@ -350,9 +350,9 @@ MBIST
 
 Each session takes 2,560 cycles of March C- on solid and checkerboard data and 512 cycles of masked writes. The macro power is the specification's 1.6 mW for each active 128x64 macro and 0.8 mW for each 64x64 macro. In ``func`` all 52 macros are active, 20 mW in each partition.
 
-When a channel's flush has not ended 2,048 cycles after the start, because the cube memory holds ``cubeC_tready`` low, the channel hands its macros to the test anyway. The rest of the held chirps then leaves as zero samples with both marks set and their normal ``tlast``, so the framing at ``cubeC_`` is kept and MBIST ends within 8,300 cycles.
+When a channel's flush has not ended 2,048 cycles after the start, because the cube memory holds ``cubeC_tready`` low, the channel hands its macros to the test anyway. The beats that it has already read from its macros leave with their data, and every later beat of the held chirps leaves as zero samples with both marks set and its normal ``tlast``, so the framing at ``cubeC_`` is kept and MBIST ends within 8,300 cycles.
 
-If ``mbist_en`` falls before ``mbist_done``, the test stops and the fail bits keep their value. A channel that is still ending its frame finishes its flush first and then discards beats like the others. A new rise of ``mbist_en`` starts a test only once every partition has released its macros. A channel that has just begun to discard drains its pipeline once more before it hands over its macros, so such a test never ends sooner than one that meets every channel discarding. A channel still draining after a timed-out flush hands them over at once. A reset stops a running test and clears the fail bits and ``mbist_done``, and MBIST starts again after the reset if ``mbist_en`` is still high.
+If ``mbist_en`` falls before ``mbist_done``, the test stops and the fail bits keep their value. A channel that is still ending its frame finishes its flush first and then discards beats like the others. A new rise of ``mbist_en`` starts a test only once every partition has released its macros (interface document, Where requests meet). A reset stops a running test and clears the fail bits and ``mbist_done``, and MBIST starts again after the reset if ``mbist_en`` is still high.
 
 .. list-table:: Cycles from the synchronized rise of ``mbist_en`` to ``mbist_done``, bench of run S26
    :header-rows: 1

@@ -198,7 +198,7 @@ A chirp that ends at ``tlast`` before its bin count is padded to the bin count w
 
 Held chirps are the last four chirps of the frame, or fewer when the frame is shorter. They are emitted as if the frame had four more chirps that are not available to the interpolator, so every chirp of a frame leaves exactly once, in order. Back-to-back packets and a frame without chirps emit nothing.
 
-The magnitude history is kept across packets. It is emptied after reset, after MBIST and when a packet changes ``bins_per_chirp``. The interpolator never uses a chirp of another frame.
+The magnitude history is kept across packets. It is emptied after reset, after every MBIST entry, also one that ``mbist_en`` stops before ``mbist_done``, and when a packet changes ``bins_per_chirp``. The interpolator never uses a chirp of another frame.
 
 Detection
 ---------
@@ -234,7 +234,7 @@ For example, x(m-1) = 100, x(m+2) = -3, i = 1 and j = 2 give (2·100 + 1·(-3)) 
 Output and back-pressure
 ------------------------
 
-Each output chirp has ``bins_per_chirp``/2 beats and ``tlast`` on its last beat. With ``cubeC_tready`` high, each accepted input beat of a chirp n with at least four earlier chirps in its frame gives one output beat. A corrected bin leaves 9 cycles after the same bin of chirp m + 4 is accepted at ``rangeC_``, counted between the two transfers. A packet stops the input for two cycles while its settings are applied, and padding and flushing stop it for one cycle a beat. The top's ingress can still take two beats when such a stop begins, and they wait there, so the 9 cycles apply to the other beats. The throughput of two bins a cycle holds for every chirp of a frame after the first.
+Each output chirp has ``bins_per_chirp``/2 beats and ``tlast`` on its last beat. With ``cubeC_tready`` high, each accepted input beat of a chirp n with at least four earlier chirps in its frame gives one output beat. A corrected bin leaves 9 cycles after the same bin of chirp m + 4 is accepted at ``rangeC_``, counted between the two transfers. A packet stops the input for two cycles while its settings are applied, and padding and flushing stop it for one cycle a beat. A packet that pads a chirp in progress stops it for one cycle more. The top's ingress can still take two beats when such a stop begins, and they wait there, so the 9 cycles apply to the other beats. The throughput of two bins a cycle holds for every chirp of a frame after the first.
 
 Each partition buffers its output in a FIFO and asserts ``in_tready`` only while a FIFO entry can be reserved for every beat that can still arrive. Back-pressure at ``cubeC_tready`` therefore stops the input without losing a beat. During a flush the emitted beats wait in the same way, beat by beat, and the order of the output never changes.
 
@@ -286,7 +286,7 @@ Data 0 is the background B, which is all zeros (solid) or ``5555_5555_5555_5555`
 
 A rising edge of ``mbist_en``, after its synchronizer, ends each channel's frame. Each channel stops its input, pads the chirp in progress and emits its held chirps, then hands its macros to the collars. The controller starts session A once all four channels are ready, then runs session B and raises ``mbist_done``. The fail bits are cleared when MBIST starts and hold their value until the next start or reset. From the synchronized rise of ``mbist_en`` to ``mbist_done`` takes about 6,800 cycles at 256 bins without back-pressure: up to 660 for the flush and 6,144 for the two sessions.
 
-If a channel has not finished its flush 2,048 cycles after MBIST starts, because ``cubeC_tready`` is held low, it hands over its macros anyway. Every output beat still owed then leaves as zero samples with both marks set and its normal ``tlast``, which needs no macro. The output framing is kept, and MBIST then ends within 8,300 cycles. MBIST leaves ``status_error`` unchanged.
+If a channel has not finished its flush 2,048 cycles after MBIST starts, because ``cubeC_tready`` is held low, it hands over its macros anyway. The beats that the channel has already read from its macros leave with their data, and every later beat of the flush leaves as zero samples with both marks set and its normal ``tlast``, which needs no macro. The output framing is kept, and MBIST then ends within 8,300 cycles. MBIST leaves ``status_error`` unchanged.
 
 Every fail bit is final at its pin when ``mbist_done`` rises, because the controller waits eight cycles after its last command and a fail bit reaches the top's pin seven cycles after its command leaves the controller. When ``mbist_en`` falls, ``mbist_done`` falls one cycle after the synchronizer's output and the channels return to function, discarding beats until a valid packet. A fall of ``mbist_en`` before ``mbist_done`` stops the test. A channel that is still ending its frame then finishes the flush and goes to discarding as after a complete test. A new rising edge of ``mbist_en`` starts a test only once every partition has released its macros.
 
@@ -342,7 +342,7 @@ Partition ports
      - Input stream from the top's decoder. On a packet, bit 63 marks it invalid
    * - ``in_tready``
      - out
-     - Registered. Low during reset and while no FIFO entry can be reserved
+     - Registered. Low during reset, while the channel stops its input for a packet, padding, a flush or MBIST, and while no FIFO entry can be reserved
    * - ``out_tdata[63:0]``, ``out_tuser[1:0]``, ``out_tlast``
      - out
      - Output stream, registered. Not reset, so unknown until the first output beat
@@ -412,23 +412,23 @@ Where requests meet
    * - Packet against a chirp in progress
      - The chirp is padded, the error flag set, the held chirps emitted, then the settings applied
    * - MBIST entry against traffic
-     - Every beat accepted before ``in_tready`` falls is processed, a packet among them with its flush and settings. The frame then ends as described under MBIST
+     - Every beat accepted before ``in_tready`` falls is processed, a packet among them with its flush and settings. The frame then ends as described under MBIST. The at most two beats that the top's ingress takes after ``in_tready`` falls reach the channel after the test, which discards them and processes a packet among them
    * - Read and write of one macro address
      - Never in one cycle. The sample buffer writes one macro and reads the other seven. The history and marks macros write a word less than 30 cycles after the beat that it belongs to, so the write is done before the next chirp reads that word and never meets a read of it (see the plan)
    * - Reset against a handshake
      - No handshake completes while the logic behind a port is in reset. A beat accepted before the reset takes effect is lost
    * - Back-pressure during a flush
-     - The flush waits for FIFO room, beat by beat. After 2,048 cycles of MBIST entry, the rest leaves as marked zeros
+     - The flush waits for FIFO room, beat by beat. After 2,048 cycles of MBIST entry, the beats already read from the macros leave with their data and the later ones as marked zeros
    * - Two packets in a row
      - The second ends an empty frame: nothing is emitted, and its settings replace the first's
    * - ``mbist_en`` against a packet
      - The packet is processed first if it was accepted before ``in_tready`` fell
    * - Function against the collars on one macro
-     - While ``mbist_ready`` is high the collars give the macro to the test alone. The channel issues no access then, except the flush beats that leave after the 2,048-cycle time-out, whose reads never reach the macro and whose samples leave as marked zeros
+     - While ``mbist_ready`` is high the collars give the macro to the test alone. The channel issues no access then, except the flush beats issued after the 2,048-cycle time-out, whose reads never reach the macro and whose samples leave as marked zeros
    * - ``mbist_en`` falls during a test
      - The controller stops issuing commands, the partitions take their macros back and the fail bits keep their value. A channel still ending its frame finishes the flush first, and every channel then discards beats until a valid packet
    * - ``mbist_en`` rises again as a stopped test's flush ends
-     - A channel that has just begun to discard drains its pipeline once more before it hands over its macros, so the test starts no sooner than it would with every channel discarding. A channel still draining after a timed-out flush hands them over at once
+     - A channel that has just begun to discard drains its pipeline once more before it hands over its macros. A channel still in the drain of the stopped entry hands over its macros at the end of that drain, so the test can start up to 16 cycles sooner than with every channel discarding. A channel still draining after a timed-out flush hands them over at once
    * - Reset during MBIST
      - The test stops, the fail bits and ``mbist_done`` clear, and MBIST starts again after reset if ``mbist_en`` is still high
    * - Reset against the Doppler bus

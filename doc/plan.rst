@@ -184,8 +184,8 @@ The controller is in the top level, and each partition has ``channel_mbist_port`
      - 4
      -
    * - Pad the chirp in progress
-     - up to 127
-     -
+     - up to 128
+     - 127 beats and one cycle to start the flush
    * - Emit four held chirps
      - 512
      - 4 x 128 beats
@@ -207,7 +207,7 @@ The controller is in the top level, and each partition has ``channel_mbist_port`
 
 A flush that has not ended 2,048 cycles after the request because of back-pressure is completed without the macros, so the total stays below 8,300 cycles.
 
-Every entry drains the pipeline before the channel reports ``mbist_ready``, also when the channel was discarding and nothing is in flight. Only a channel whose flush has timed out, and that has not yet gone back to discarding, reports it at once. An entry that meets a discarding channel therefore takes at least as many cycles as one that meets every channel discarding.
+Every entry drains the pipeline before the channel reports ``mbist_ready``, also when the channel was discarding and nothing is in flight. A request that returns while the channel is still in the drain of a stopped entry is answered at the end of that drain, without a drain of its own, since nothing is issued during a drain. A channel whose flush has timed out, and that has not yet gone back to discarding, reports it at once.
 
 Clocking and reset
 ------------------
