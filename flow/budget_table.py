@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
 """Budget slack table of a flat timing run, as list-table rows.
 
-Usage: budget_table.py [FLAT_DIR]   (default build/dft/flat_timing)
+Usage: budget_table.py [--derive] [FLAT_DIR]   (default build/dft/flat_timing)
+
+With --derive it prints each group's budgets derived from the top's side
+instead: the top's setup side plus SETUP_MARGIN, rounded up to 10 ps and
+never below the present budget, and a minimum that leaves HOLD_MARGIN of
+the hold budget unused, rounded down to 10 ps and never above 0.
 """
 
+import math
 import sys
 from pathlib import Path
 
@@ -11,6 +17,9 @@ MODES = ("func", "mbist", "shift")
 COPIES = ("u_channel0", "u_channel1", "u_channel2", "u_channel3")
 FIELDS = ("copy", "dir", "max", "min", "setup", "hold", "flat_setup", "flat_hold",
           "setup_at", "hold_at")
+
+SETUP_MARGIN = 50.0
+HOLD_MARGIN = 20.0
 
 # Row labels shorter than the list of patterns
 LABELS = {
@@ -63,8 +72,43 @@ def label(group):
     return ", ".join(f"``{pattern}``" for pattern in group)
 
 
+def derive(reports, order):
+    """Rows of the derived budgets, by group and mode."""
+    for group in order:
+        first = reports[("func", "slow")][(COPIES[0], group)]
+        cells = []
+        for mode in MODES:
+            slow = reports[(mode, "slow")]
+            fast = reports[(mode, "fast")]
+            budget_max = float(slow[(COPIES[0], group)]["max"])
+            budget_min = float(fast[(COPIES[0], group)]["min"])
+            setup = worst(slow[(copy, group)]["setup"] for copy in COPIES)
+            hold = worst(fast[(copy, group)]["hold"] for copy in COPIES)
+            if setup is None or hold is None:
+                raise SystemExit(f"budget_table: {mode}: {label(group)} has no path")
+            side = budget_max - setup
+            derived_max = max(budget_max, 10 * math.ceil((side + SETUP_MARGIN) / 10))
+            unused = hold + budget_min
+            derived_min = min(0, 10 * math.floor((unused - HOLD_MARGIN) / 10))
+            cells.append((mode, side, derived_max, unused, derived_min, budget_max, budget_min))
+        print(f"   * - {label(group)}")
+        print(f"     - {first['dir']}")
+        for index, name in ((1, "side"), (2, "max"), (3, "unused"), (4, "min")):
+            values = [f"{cell[index]:,.1f}" if name in ("side", "unused") else f"{cell[index]:,.0f}"
+                      for cell in cells]
+            text = values[0]
+            if len(set(values)) > 1:
+                text = " / ".join(f"{value} ``{cell[0]}``" for value, cell in zip(values, cells))
+            print(f"     - {text}")
+        held = all(cell[5] >= cell[2] and cell[6] <= cell[4] for cell in cells)
+        print(f"     - {'yes' if held else 'no'}")
+
+
 def main():
-    flat = Path(sys.argv[1] if len(sys.argv) > 1 else "build/dft/flat_timing")
+    arguments = sys.argv[1:]
+    derived = "--derive" in arguments
+    arguments = [argument for argument in arguments if argument != "--derive"]
+    flat = Path(arguments[0] if arguments else "build/dft/flat_timing")
     reports = {(mode, corner): read_report(flat / mode / corner / "budgets.rpt")
                for mode in MODES for corner in ("slow", "fast")}
     order = list(dict.fromkeys(group for _, group in reports[("func", "slow")]))
@@ -72,6 +116,9 @@ def main():
         groups = set(group for _, group in rows)
         if groups != set(order):
             raise SystemExit(f"budget_table: {mode} {corner} has other port groups than func slow")
+    if derived:
+        derive(reports, order)
+        return
 
     for group in order:
         first = reports[("func", "slow")][(COPIES[0], group)]

@@ -1,9 +1,11 @@
 # Partition port budgets in flat timing
 
 # Find each copy's mean clock arrival at its own registers, late and early,
-# as the partition's constraints count its port budgets from it
+# as the partition's constraints count its port budgets from it. With ideal
+# clocks every register is clocked at the edge, and the pins' arrivals would
+# count the unbuffered clock nets instead (14 to 29 ns on the placed levels).
 set clock_sums {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [expr {$::clock_tree_built ? [all_registers -clock_pins] : {}}] {
     set name [get_full_name $pin]
     set copy [lindex [split $name /] 0]
     if {$copy ni $copies} {
@@ -25,6 +27,12 @@ foreach pin [all_registers -clock_pins] {
 }
 set budget_lines {}
 foreach copy $copies {
+    if {!$::clock_tree_built} {
+        dict set clock_means $copy late 0.0
+        dict set clock_means $copy early 0.0
+        lappend budget_lines "$copy: ideal clocks, so 0 registers, mean clock arrival 0.0 ps late, 0.0 ps early"
+        continue
+    }
     if {![dict exists $clock_sums $copy]} {
         error "no clocked register in $copy"
     }
