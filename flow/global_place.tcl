@@ -47,10 +47,26 @@ if {[info exists placed_cells]} {
 }
 
 # Hold the gates right behind a held register beside it, up to the given
-# depth. The reset synchronizer's bypass gate, pulled toward test_mode at
-# the west end of the south edge, stood 100 um west of it, and the reset's
-# paths to the ready and valid ports failed by 183 ps after the clock tree
-# (run T21).
+# depth, except a gate that drives a clock gate's enable. The reset
+# synchronizer's bypass gate, pulled toward test_mode at the west end of the
+# south edge, stood 100 um west of it, and the reset's paths to the ready and
+# valid ports failed by 183 ps after the clock tree (run T21). The gate
+# after it, which drives the reset tree, stood 91 um east of it in the stack
+# gap, and the reset's paths to the fail and error registers and to
+# doppler_out_valid failed by up to 241.7 ps at global routing (run T40).
+proc drives_clock_gate {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 if {[info exists placed_cones]} {
     foreach {register depth} $placed_cones {
         set source [$block findInst $register]
@@ -70,7 +86,8 @@ if {[info exists placed_cones]} {
                 foreach iterm [$net getITerms] {
                     set inst [$iterm getInst]
                     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
-                        || [[$inst getMaster] findMTerm CLK] ne "NULL" || [$inst getPlacementStatus] eq "FIRM"} {
+                        || [[$inst getMaster] findMTerm CLK] ne "NULL" || [$inst getPlacementStatus] eq "FIRM"
+                        || [drives_clock_gate $inst]} {
                         continue
                     }
                     $inst setLocation $x $y

@@ -48,8 +48,54 @@ proc port_registers {net forward depth} {
     return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
 }
 
+# Return the cells between a port's net and each register that
+# port_registers finds, as a dictionary from the register's name
+proc port_path_cells {net forward depth {path {}}} {
+    set found [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+            continue
+        }
+        if {[regexp {^(DFF|SDF)} [$master getName]]} {
+            dict lappend found [$inst getName] {*}$path
+        } elseif {$depth > 0} {
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+                    dict for {name cells} [port_path_cells $next $forward [expr {$depth - 1}] [list {*}$path $inst]] {
+                        dict lappend found $name {*}$cells
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Return the gate that drives a register's data input, if it is a plain cell
+proc data_gate {inst} {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return ""
+    }
+    foreach iterm [[$data getNet] getITerms] {
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[$iterm isOutputSignal] && ![$master isBlock] && [$master findMTerm CLK] eq "NULL"} {
+            return $driver
+        }
+    }
+    return ""
+}
+
 # Collect each edge's registers with the x of their pin
 set targets [dict create north {} south {}]
+set path_cells [dict create]
 set taken [dict create]
 foreach bterm [$db_block getBTerms] {
     set name [$bterm getName]
@@ -69,7 +115,11 @@ foreach bterm [$db_block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set edge [expr {[$box yMin] > ($partitions_bottom + $partitions_top) / 2 ? "north" : "south"}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    foreach inst [port_registers $net [expr {[$bterm getIoType] eq "INPUT"}] 2] {
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    dict for {name cells} [port_path_cells $net $forward 2] {
+        dict lappend path_cells $name {*}$cells
+    }
+    foreach inst [port_registers $net $forward 2] {
         set shared 0
         foreach pattern $port_register_shared {
             if {[string match $pattern [$inst getName]]} {
@@ -86,6 +136,7 @@ foreach bterm [$db_block getBTerms] {
 # Fill the margin rows from the edge inward. Each register goes to the row
 # where it lands nearest its pin, after the registers already placed there.
 set held_cells {}
+set companion_count 0
 foreach edge {north south} {
     set rows {}
     foreach row [$db_block getRows] {
@@ -127,6 +178,25 @@ foreach edge {north south} {
         $inst setPlacementStatus FIRM
         lset next_free $best [expr {$best_position + $width}]
         lappend held_cells $inst
+
+        # Hold the cells between the register and its pin beside it, and
+        # the data input's gate of the registers that name it, so that the
+        # placer cannot draw them away along their other nets
+        set companions [expr {[dict exists $path_cells [$inst getName]] ? [dict get $path_cells [$inst getName]] : {}}]
+        foreach pattern $port_register_gates {
+            if {[string match $pattern [$inst getName]] && [set gate [data_gate $inst]] ne ""} {
+                lappend companions $gate
+            }
+        }
+        foreach cell $companions {
+            if {[$cell getPlacementStatus] ne "FIRM"} {
+                $cell setLocation $best_position [[$row getBBox] yMin]
+                $cell setPlacementStatus FIRM
+                lappend held_cells $cell
+                incr companion_count
+            }
+        }
     }
     puts "port registers along the $edge edge: [llength [dict get $targets $edge]] in [llength $rows] rows"
 }
+puts "cells held beside the port registers: $companion_count"

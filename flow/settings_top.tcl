@@ -100,6 +100,9 @@ set cell_columns {
 set port_register_rows 12
 set port_register_exclude {clk rst_n scan_* test_mode mbist_en}
 set port_register_shared {u_reset_synchronizer*}
+# Port registers whose data input gate is held with them: the fail and error
+# registers take the reset there
+set port_register_gates {fail_register* error_register*}
 
 # Doppler feedthrough: the registers whose data input gets a repeater in the
 # rows of the stack gap beside the spine, so that each wire runs on M7 over
@@ -158,8 +161,9 @@ set placed_cells {
 }
 
 # Registers whose gates behind them, to the given depth, are held with them.
-# Past the first gate lie the clock gates' enables all over the die.
-set placed_cones {u_reset_synchronizer.stage2 1}
+# The second gate drives the reset tree, and the clock gates' enables beside
+# it are left out.
+set placed_cones {u_reset_synchronizer.stage2 2}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
