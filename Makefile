@@ -122,7 +122,7 @@ views_run = for corner in slow typical fast; do VIEW_CORNER=$$$$corner \
 $(eval $(call stage_rule,channel,$(channel),clock_tree,clock_tree.odb,$(backend_common) flow/clock_tree.tcl flow/image.tcl build/$(channel)/detail_place.odb,$(call openroad_run,channel,$(channel),clock_tree)))
 $(eval $(call stage_rule,channel,$(channel),global_route,global_route.odb,$(backend_common) flow/global_route.tcl build/$(channel)/clock_tree.odb,$(call openroad_run,channel,$(channel),global_route)))
 $(eval $(call stage_rule,channel,$(channel),detail_route,detail_route.odb,$(backend_common) flow/detail_route.tcl flow/image.tcl build/$(channel)/global_route.odb,$(call openroad_run,channel,$(channel),detail_route)))
-$(eval $(call stage_rule,channel,$(channel),route_repair,route_repair.odb,$(backend_common) flow/route_repair.tcl flow/reroute.tcl build/$(channel)/detail_route.odb,$(call openroad_run,channel,$(channel),route_repair)))
+$(eval $(call stage_rule,channel,$(channel),route_repair,route_repair.odb,$(backend_common) flow/route_repair.tcl flow/reroute.tcl flow/port_skew.tcl flow/port_skew_probe.tcl build/$(channel)/detail_route.odb,$(call openroad_run,channel,$(channel),route_repair)))
 $(eval $(call stage_rule,channel,$(channel),finish,final.odb,$(common) flow/settings_channel.tcl flow/finish.tcl build/$(channel)/route_repair.odb,$(call openroad_run,channel,$(channel),finish)))
 $(eval $(call stage_rule,channel,$(channel),views,$(channel)_slow.lib,$(common) flow/settings_channel.tcl flow/views.tcl flow/view_derate.tcl build/$(channel)/final.odb constraints/$(channel).sdc,$(views_run)))
 build/$(channel)/final.def build/$(channel)/final.v build/$(channel)/final.gds: build/$(channel)/final.odb

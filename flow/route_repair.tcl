@@ -40,12 +40,20 @@ source flow/reroute.tcl
 # Note each net's pins and each cell's place and master before the repair
 note_design $block
 
+
 # Repair hold at both corners. The constraints already hold 8 ps of hold
 # uncertainty, and the margin covers flat timing, which reads hold inside
 # the partition 4 to 6 ps worse than the partition alone.
 set setup_margin 20
 set hold_margin 6
 global_route -start_incremental
+
+# Bring the partition's early port registers toward the mean arrival, once
+# incremental global routing sees the new nets
+set port_skew [expr {[info exists port_leaf_limit] && $repair_round == 1}]
+if {$port_skew} {
+    source flow/port_skew.tcl
+}
 
 # Repair slew and capacitance on the extracted wires, since the detailed
 # router's layers can differ from those that global routing estimated
@@ -111,6 +119,15 @@ foreach scene {slow fast} {
     read_spef -corner $scene $out/$stage.spef
 }
 source flow/report_stage.tcl
+if {$port_skew} {
+    lassign [port_skew_measure $out/route_repair.odb $out/$stage.spef] mean offsets
+    set port_skew_line [format "port skew         %.1f ps earliest, %.1f ps latest from the mean %.1f ps at SS, %d delay buffers" \
+        [tcl::mathfunc::min 0.0 {*}[dict values $offsets]] [tcl::mathfunc::max 0.0 {*}[dict values $offsets]] $mean $port_skew_count]
+    puts $port_skew_line
+    set file [open $report_path a]
+    puts $file $port_skew_line
+    close $file
+}
 
 # Add this round to the record of the rounds, and copy the record into the report
 set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
