@@ -47,7 +47,7 @@ model = ["sim/fakeregfile_64x64.v"]
 
 # Power of each partition copy for static IR drop, from flow/power_budget.py
 [power.macro_mw]
-rochelle_channel = 45.9
+rochelle_channel = 46.6
 
 # Scan
 [[inserted]]
