@@ -72,104 +72,106 @@ The stream and Doppler budgets are the specification's. The others are set by th
 Partition
 ---------
 
-The partition's budgets follow from the top's floorplan, as the flow sets it: a partition of 128.304 x 146.88 um, four copies in a die of 278.64 x 327.456 um, an 11.664 um spine and 6.912 um between the stacked copies, whose south edges stand at 13.824 and 167.616 um. The partition's ports are on its east edge, which faces the spine: ``in_`` at 25 to 45% of its height (36.7 to 66.1 um), ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55% (66.1 to 80.8 um), and ``out_`` at 55 to 75% (80.8 to 110.2 um). The top's ingress registers and decoders are in the south margin under their ``range`` pins, the egress registers in the north margin under their ``cube`` pins, and the MBIST controller at the south end of the spine. Each partition has its own reset register, which should stand beside it, but its budget is taken as the controller's so that the register can stand anywhere along the spine. The scan and test pins are at the west end of the south edge (1 to 20% of the width), and the MBIST and status pins at its east end (80 to 99%). The top's global router sees no track over a partition, so the top's wires to a partition run up the spine.
+The partition's budgets follow from the top as built. In the top's floorplan the partition measures 128.304 x 146.88 um, and four copies stand in a die of 278.64 x 327.456 um, with an 11.664 um spine and 6.912 um between the stacked copies, whose south edges stand at 13.824 and 167.616 um. The partition's ports are on its east edge, which faces the spine: ``in_`` at 25 to 45% of its height (36.7 to 66.1 um), ``clk``, ``rst_n``, ``mbist_``, scan and ``status_error`` at 45 to 55% (66.1 to 80.8 um), and ``out_`` at 55 to 75% (80.8 to 110.2 um). The top's ingress registers and decoders are in the south margin under their ``range`` pins, the egress registers in the north margin under their ``cube`` pins, and the MBIST controller at the south end of the spine. Each partition has its own reset register, which can stand anywhere along the spine. The scan and test pins are at the west end of the south edge (1 to 20% of the width), and the MBIST and status pins at its east end (80 to 99%). The top's global router sees no track over a partition, so the top's wires to a partition run up the spine.
 
-Wire delay comes from an optimally buffered wire on M4 to M6 (0.017 kOhm/um and 0.179 fF/um on average, from the platform's RC), timed in OpenSTA with the SS Liberty and 5% derates. The wire is launched by ``SDFHx1_ASAP7_75t_R`` through ``BUFx12f_ASAP7_75t_R`` repeaters, and the receiving register's setup time includes the effect of the slower slew. Above 100 um the arrival after the clock edge is close to t(L) = 92 ps + 0.6 ps/um x L.
+Flat timing of the routed partition in the routed top gives, for every copy and port group, the budget slack, the part of the budget that the top leaves unused (see Budgets in flat timing). The budget less its worst budget slack over the four copies and the three modes is the top's side of the group. It holds the top's legs and repeaters, its port registers and the logic in front of them, and the offset between the copy's own clock and the top's, because every budget counts from the copy's mean clock arrival. A copy that is clocked later than the top's registers gains that offset on its inputs and loses it on its outputs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 14 14 14 14 16
-
-   * - L (um)
-     - 0
-     - 100
-     - 200
-     - 250
-     - 300
-     - 350
-   * - t(L) (ps)
-     - 120
-     - 152
-     - 211
-     - 243
-     - 271
-     - 302
-
-An input's budget is t(L) of the longest top wire that feeds it, in Manhattan distance. An output's budget is the wire alone, t(L) less the 80 ps clock-to-output of the launching register, plus the top's logic (60 ps, or 25 ps for a skid multiplexer) and setup time (40 ps) in front of its register. Both get 30 ps for the skew that the top's tree may leave between its port registers and the partition's mean arrival, and are rounded up to 10 ps. The MBIST command registers feed all four copies, which adds 20 ps for the branches.
+Each maximum budget is the top's setup side plus 50 ps, rounded up to 10 ps, and is never lowered. Each minimum budget is 0 where the top leaves at least 20 ps of the hold budget unused, and is otherwise lowered by the shortfall and rounded down to 10 ps. The 50 ps covers the spread of the top's worst setup slack over three builds of one floorplan (+13.9, +0.9 and -19.7 ps in T37, T38 and the rebuild of release 1.0), in which placement and the copies' clock offsets moved. ``flow/budget_table.py --derive`` writes the table below from the reports of a flat run. The figures are from run F13, the routed partition B7 in the routed top T38 (commit a71ca4c), whose budget slacks are kept in ``tests/cases/budgets_f13`` (written by ``tests/make_budget_case.py``). The top built on these budgets (T42) takes more than three of them, ``mbist_ready``, the MBIST command bus and ``in_tready`` (see Budgets in flat timing).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 22 8 24 10
+   :widths: 24 6 18 14 12 14 12
 
    * - Partition port
      - Dir
      - Other end at the top
-     - L (um)
-     - Sum (ps)
-     - Budget
+     - Top's setup side (ps)
+     - Budget (ps)
+     - Hold budget unused at 0 (ps)
+     - Minimum (ps)
    * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
      - in
-     - ingress register, north copy
-     - 325
-     - 287 + 30
-     - 320
+     - ingress register
+     - 355.3
+     - 410
+     - 102.2
+     - 0
    * - ``in_tready``
      - out
      - ingress skid control
-     - 325
-     - 207 + 60 logic + 40 + 30
-     - 340
+     - 569.9
+     - 620
+     - 46.8
+     - 0
    * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
      - out
-     - egress register, south copy
-     - 300
-     - 192 + 60 logic + 40 + 30
-     - 330
+     - egress register
+     - 564.1
+     - 620
+     - 13.3
+     - -10
    * - ``out_tready``
      - in
-     - egress register, south copy
-     - 300
-     - 272 + 30
+     - egress ready register
+     - 318.1
      - 400
-   * - ``mbist_`` command bus, ``rst_n``
+     - 146.6
+     - 0
+   * - ``rst_n``
      - in
-     - controller, reset register
-     - 260
-     - 248 + 20 + 30
-     - 300
+     - reset register
+     - 263.1
+     - 320
+     - 70.1
+     - 0
+   * - ``mbist_`` command bus
+     - in
+     - controller
+     - 464.0
+     - 520
+     - 119.3
+     - 0
    * - ``mbist_ready``
      - out
      - controller
-     - 260
-     - 168 + 60 logic + 40 + 30
-     - 300
+     - 470.9
+     - 530
+     - 42.6
+     - 0
    * - ``mbist_fail``, ``status_error``
      - out
      - top pins, 200 there
-     - 410
-     - 257 + 200 + 30
+     - 154.0
      - 490
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     - -35.5
+     - -60
+   * - ``scan_in``
+     - in
      - top pins, 200 there (4,000 in ``shift``)
-     - 410
-     - 257 + 200 + 30 (257 + 4,000 + 30)
-     - 490 (4,290 in ``shift``)
+     - 491.1 (4,291.1)
+     - 550 (4,350)
+     - 107.0
+     - 0
+   * - ``scan_out``
+     - out
+     - top pins, 200 there (4,000 in ``shift``)
+     - 447.4 (4,247.4)
+     - 500 (4,300)
+     - 83.2
+     - 0
 
-``out_tready`` gets 400 ps, more than its sum, because the top's ready leg to the south copies took 334 to 340 ps from the top's clock edge through three leg repeaters. Inside the partition ``out_tready`` reaches only the valid bits of the output and skid registers, their two clock gates and the credit's ``left`` register, which leaves the inside well over 300 ps.
+``out_tready`` keeps 400 ps, more than the 370 ps that F13 gives, and ``mbist_fail`` and ``status_error`` keep 490 ps, because a budget is never lowered. In ``shift`` the tester's 4,000 ps stands in place of the 200 ps at the top's scan pins, and the other ports keep their budgets, because the top's registers that drive them keep their clock-to-output and wiring at any period. ``test_mode`` and ``scan_en`` are held by case analysis as at the top. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, the input of a repeater that the top places within about 15 um of the pin (15 um x 0.179 fF/um + 2.2 fF).
 
-The other ports keep these budgets in ``shift``, because the top's registers that drive them keep their clock-to-output and wiring at any period. ``test_mode`` and ``scan_en`` are held by case analysis as at the top. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, the input of a repeater that the top places within about 15 um of the pin (15 um x 0.179 fF/um + 2.2 fF).
+The partition keeps the rest of the cycle, 889 ps less 27 ps of uncertainty and the budget: 242 ps for ``in_tready`` and the output streams, 332 ps for ``mbist_ready``, 342 ps for the MBIST command bus and 452 ps for the stream inputs. Each of those outputs comes straight from a register (the ingest's ready register, the output FIFO's output register and the MBIST port's ``active`` register), and each command input reaches a register through at most one gate. The minimum of -60 ps on ``mbist_fail`` and ``status_error`` makes the partition hold them for 60 ps after its clock edge, which the top's pins need at FF.
 
-A minimum delay of 0 is safe at every partition input. At FF the fastest top register and one repeater give 50 ps after the clock edge, which is more than the 30 ps of port skew allowed for.
+The inside of the partition meets these budgets. On the routed partition of run B10 at SS in ``func`` (commit 3968e4a), the worst paths from or to each group have these slacks: the stream inputs +40.8 ps, ``in_tready`` +101.2 ps, the output streams +78.6 ps, ``out_tready`` +117.7 ps, ``rst_n`` +29.1 ps, the MBIST command bus +111.5 ps, ``mbist_ready`` +208.9 ps, the fail bits and error flag +20.5 ps (the partition's worst path), ``scan_in`` +91.3 ps and ``scan_out`` +170.6 ps.
 
-The inside of the partition keeps enough time against these budgets. On the synthesized partition at SS, before placement, the worst port paths have 189 ps of slack from ``in_tvalid``, 199 ps from ``out_tready`` and 261 ps to ``status_error``. A fail bit in a collar is at most about 160 um from the east edge, and t(160) is about 190 ps against the 372 ps that the 490 ps budget leaves.
-
-If you move the partition's pins, the top's port registers or the pins of the top, derive these budgets again.
+If you change the top's floorplan, its port modules or its clock tree, or the partition's pins, run ``make flat_timing`` and derive the budgets again with ``flow/budget_table.py --derive``.
 
 Budgets in flat timing
 ----------------------
 
-``make flat_timing`` holds every copy of the partition to the budgets above. It reads the budget of each port group from the partition's constraints for the mode, so the figures stand in one place, and it stops when a port of the partition has no budget and is neither ``clk`` nor held by case analysis. For each copy and group it writes the budget slack and the flat slack to ``budgets.rpt`` beside the other reports of the mode and corner. A negative budget slack is reported but does not fail the run, which the flat paths decide, and a group without a path fails it.
+``make flat_timing`` holds every copy of the partition to the budgets above. It reads the budget of each port group from the partition's constraints for the mode, so the figures stand in one place, and it stops when a port of the partition has no budget and is neither ``clk`` nor held by case analysis. For each copy and group it writes the budget slack and the flat slack to ``budgets.rpt`` beside the other reports of the mode and corner. A group whose budget slack is below zero fails the run, and so does a group without a path.
 
 The budget slack is the part of a budget that the top leaves unused, measured in the flat run on the partition's side of each pin. Each copy counts from its own clock, the mean arrival at its registers with the macros left out, taken late (M late) for setup and early (M early) for hold. That is the point that the partition's constraints count its budgets from.
 
@@ -187,9 +189,9 @@ The budget slack is the part of a budget that the top leaves unused, measured in
      - latest arrival that the top allows at the partition's port buffer - (M early + period - setup uncertainty - maximum budget)
      - M late + hold uncertainty - minimum budget - earliest arrival that the top allows there
 
-A negative budget slack means that the top needs more time than its budget gives. The flat path still passes as long as the partition's own path is at least that much shorter than its side of the budget, but a partition that used its whole side would fail. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
+A negative budget slack means that the top needs more time than its budget gives. The flat path can still pass when the partition's own path is that much shorter than its side, but a partition build, repair or ECO that used its whole side would pass its own sign-off and fail at the top, so the run fails. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
 
-The table gives the budget slack of run F13, the flat timing of the routed partition of run B7 and the top of run T38 (commit a71ca4c). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
+The table gives the budget slack of run F15, the flat timing of the routed partition of run B10 and the top of run T42 (commit 3968e4a, run R11). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
 
 .. list-table::
    :header-rows: 1
@@ -204,78 +206,78 @@ The table gives the budget slack of run F13, the flat timing of the routed parti
      - ``u_channel3``
    * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
      - in
-     - 320
-     - +33.9 / +105.1
-     - +35.4 / +102.2
-     - -22.2 / +165.2
-     - -35.3 / +159.3
+     - 410
+     - +113.9 / +85.9
+     - +117.4 / +86.0
+     - +81.7 / +151.3
+     - +68.9 / +156.0
    * - ``in_tready``
      - out
-     - 340
-     - -46.6 / +46.8
-     - -13.4 / +48.4
-     - -229.9 / +191.4
-     - -213.0 / +196.1
+     - 620
+     - +104.9 / +88.2
+     - +94.7 / +124.5
+     - -25.1 / +189.7
+     - +0.1 / +228.0
    * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
      - out
-     - 330
-     - -234.1 / +51.3
-     - -226.0 / +56.4
-     - -80.5 / +13.3
-     - -197.9 / +30.7
+     - 620
+     - +32.9 / +89.8
+     - +16.3 / +104.2
+     - +14.4 / +57.0
+     - +69.2 / +60.6
    * - ``out_tready``
      - in
-     - 310
-     - +16.0 / +195.5
-     - -8.1 / +221.5
-     - +33.5 / +146.6
-     - +10.8 / +151.7
+     - 400
+     - +100.4 / +190.6
+     - +53.8 / +212.8
+     - +162.0 / +119.3
+     - +171.2 / +111.8
    * - ``rst_n``
      - in
-     - 300
-     - +64.7 / +139.4
-     - +36.9 / +156.9
-     - +85.2 / +109.0
-     - +155.7 / +70.1
+     - 320
+     - +70.8 / +134.5
+     - +222.6 / +52.4
+     - +67.0 / +135.1
+     - +72.1 / +107.5
    * - ``mbist_`` command bus
      - in
-     - 300
-     - +1.3 / +119.5
-     - -4.8 / +119.3
-     - -164.0 / +186.0
-     - -139.6 / +171.0
+     - 520
+     - +168.4 / +108.0
+     - +208.5 / +103.7
+     - -32.1 / +167.2
+     - -30.8 / +166.6
    * - ``mbist_ready``
      - out
-     - 300
-     - -52.1 / +47.7
-     - -42.3 / +42.6
-     - -170.9 / +126.5
-     - -165.3 / +129.5
+     - 530
+     - -27.8 / +110.9
+     - +51.1 / +81.6
+     - -111.8 / +178.8
+     - -120.6 / +184.6
    * - ``mbist_fail``, ``status_error``
      - out
      - 490
-     - +372.9 / -35.5
-     - +375.0 / -34.0
-     - +336.0 / +10.5
-     - +340.7 / +26.1
+     - +271.7 / +75.8
+     - +287.7 / +82.9
+     - +223.1 / +116.8
+     - +3.8 / +115.5
    * - ``scan_in``
      - in
-     - 490 (4,290 in ``shift``)
-     - +128.2 / +108.1
-     - +130.8 / +107.0
-     - -0.4 / +155.2
-     - -1.1 / +139.4
+     - 550 (4,350 in ``shift``)
+     - +215.3 / +82.6
+     - +210.3 / +73.6
+     - +87.0 / +140.5
+     - +86.7 / +137.8
    * - ``scan_out``
      - out
-     - 490 (4,290 in ``shift``)
-     - +195.6 / +83.2
-     - +192.8 / +84.0
-     - +63.9 / +170.3
-     - +42.6 / +183.0
+     - 500 (4,300 in ``shift``)
+     - +176.7 / +111.7
+     - +163.9 / +116.9
+     - +50.3 / +192.9
+     - +35.1 / +202.4
 
-The top breaks the setup budget of ``in_tready``, the output streams and ``mbist_ready`` on every copy, and of the stream inputs, the MBIST command bus and ``scan_in`` on the north pair. On ``u_channel1`` it also breaks those of ``out_tready`` and the MBIST command bus, by 8.1 and 4.8 ps. The partition's own side of those paths is shorter than its budget, so every whole path passes in F13. The worst has 2.3 ps of setup slack at SS in ``func`` and ``mbist``, from the top's ``u_stream_egress1.ready`` register through ``out_tready`` into an output FIFO clock gate of ``u_channel1``. The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` and ``u_channel1`` is 481.5 and 481.4 ps at SS, and that of ``u_channel2`` and ``u_channel3`` 491.1 and 518.2 ps, while the top's port delays count from 454.3 ps, the mean arrival at the top's registers (S27). So each copy's inputs gain that difference, 27 to 64 ps, of their budget and its outputs lose it.
+The top keeps every hold budget and the setup budgets of seven groups, but breaks those of ``mbist_ready`` on three copies (by up to 120.6 ps on ``u_channel3``), of the MBIST command bus on the north pair (32.1 and 30.8 ps) and of ``in_tready`` on ``u_channel2`` (25.1 ps), so ``make flat_timing`` fails at SS in every mode. These budgets are not met, and stand in ``signoff/pending`` as ``partition_budgets``. Every whole path passes: setup +11.1 ps at SS and hold +6.6 ps at FF in every mode. The top's flow times each copy by its view, and where the partition's side of a path is short the whole path has slack, so the top's repair leaves slow cells on its own side. On ``u_channel2`` the ready leg runs from the pin through six gates of R and L threshold voltage to ``u_mbist_controller.request`` in 571.7 ps, where T38, whose partition took longer, needed 470.9 ps in all.
 
-Hold is broken only at FF on the status outputs of the south pair (-35.5 and -34.0 ps). The partition's own clock-to-output covers the difference, so flat hold passes in every mode, at +7.1 ps at worst.
+The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` to ``u_channel3`` is 513.3, 519.6, 534.2 and 535.5 ps at SS, while the top's port delays count from 454.4 ps, the mean arrival at the top's registers (S35). So each copy's inputs gain that difference, 59 to 81 ps, of their budget and its outputs lose it.
 
 Power budget of the partition
 -----------------------------
@@ -292,7 +294,7 @@ The top's sign-off counts each copy of the partition as one block in its static 
      - mW
      - Source
    * - Workload power of the sign-off
-     - 114.21
+     - 114.71
      - ``power_mw`` of the ``power`` check
    * - Macro power of the sign-off
      - 100.33
@@ -301,24 +303,24 @@ The top's sign-off counts each copy of the partition as one block in its static 
      - 20.00
      - 12 x 1.6 + 1 x 0.8, the macros of the sign-off's power run
    * - Workload power with the specification's macro power
-     - 33.87
-     - 114.21 - 100.33 + 20.00
+     - 34.37
+     - 114.71 - 100.33 + 20.00
    * - IR script in ``func``
-     - 41.70
+     - 42.30
      - 20.00 of it in the macros
    * - IR script in ``mbist``, worst session
-     - 32.10
+     - 32.70
      - 10.40 of it in the macros
    * - Larger figure plus 10%
-     - 45.87
+     - 46.53
      -
    * - Budget
-     - 45.9
+     - 46.6
      - ``rochelle_channel`` in ``[power.macro_mw]``
 
-These figures come from the partition's sign-off report of a build of commit 9edd5e3, the design of release 1.0 and of run R9. Its sign-off passes and gives the same 114.2 mW as S26, and the IR script reads the same drops as on B7 (0.78% on VDD, 0.71% on VSS). They rest on the macros' typical-only view and are estimates.
+These figures come from the partition's sign-off S34 of run B10 (commit 3968e4a) and ``make channel-ir_drop`` on the same database. They rest on the macros' typical-only view and are estimates.
 
-The margin lets a rebuild or a small change, such as an ECO, stay within the budget without a new derivation. The partition's sign-off has read 114.2 to 114.6 mW over its builds, and the IR script already toggles above the workload's rate. 10% (4.2 mW) is ten times that spread and about a fifth of the 21.7 mW that the IR script gives the partition's cells.
+The margin lets a rebuild or a small change, such as an ECO, stay within the budget without a new derivation. The partition's sign-off has read 114.2 to 114.7 mW over its builds, and the IR script already toggles above the workload's rate. 10% (4.2 mW) is about eight times that spread and about a fifth of the 22.3 mW that the IR script gives the partition's cells.
 
 ``make channel-ir_drop`` holds the partition to the budget. It reads the figure from the top's configuration, fails when the entry is missing, and in each mode prints the partition's power beside the budget and fails when the power is larger. In ``func`` all 13 macros are active. In ``mbist`` the script takes the worst session, with every macro that any copy tests in it active, as the MBIST schedule of the integration notes gives (26 macros over the die). That is six 128x64 macros and the marks macro, 10.4 mW, so the partition reads 9.6 mW less than in ``func``.
 

@@ -160,7 +160,7 @@ The static drop was measured on the final databases with the project's own scrip
 
 These are the figures of R9's own ``ir_drop`` step. The top's worst VDD point is a filler cell in the spine at (138.62, 86.67), its worst VSS point in ``func`` is on the supply pins of ``u_channel2``, and that in ``mbist`` is a clock buffer in the spine at (139.05, 241.38). Both ``mbist`` sessions give the same drop at each level.
 
-The sign-off counts each copy of the partition at its power budget of 45.9 mW, stated under ``[power.macro_mw]`` in ``signoff/rochelle_im.toml`` and derived in the port budgets document (Power budget of the partition). Without it, the sign-off counted each copy at its own run's 114.2 mW, in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures, and read 2.36% on the top's VSS (S27). The top has not been signed off with the budget yet (run R10 did not reach it). The partition's IR script fails when the partition draws more than the budget, and read 42.1 mW in ``func`` on B8 (R10).
+The sign-off counts each copy of the partition at its power budget of 46.6 mW, stated under ``[power.macro_mw]`` in ``signoff/rochelle_im.toml`` and derived in the port budgets document (Power budget of the partition). Without it, the sign-off counted each copy at its own run's 114.2 mW, in which the kit's fake macro Liberty adds 6.18 mW a macro to the specification's figures, and read 2.36% on the top's VSS (S27). With each copy at 45.9 mW the top's sign-off read 0.92% on VDD and 0.95% on VSS (S35, run R11), and 0.92% and 0.96% at 46.6 mW (S36). The partition's IR script fails when the partition draws more than the budget, and read 42.3 mW in ``func`` on B10 (R11).
 
 Clock
 -----

@@ -4,6 +4,8 @@ Release notes
 Release 1.1 candidate
 ---------------------
 
+Run R11 (run records, N8) rebuilt both levels after the candidate, with the partition's port budgets derived again, and signed both off: the partition in S34 and the top in S35 and S36 (commits 3968e4a and b2e659a), each SIGNOFF PASS, with the project's checks passing. It is not a release either: its flat timing breaks three of the partition's port budgets (``partition_budgets`` in ``signoff/pending``), and the release bars were not run on it. The rest of this section is the candidate of run R10.
+
 Commit 949cccf is the candidate for release 1.1, with run R10 (run records, N7). Release 1.1 is not made: R10's partition passes the sign-off and its release bars, but its top had not finished building when this record was written, so the top's sign-off, its release bars and the project's checks of the top did not run on it.
 
 R10 is ``make signoff`` from a clean checkout of 949cccf with an empty build folder. It rebuilt the partition and its views, and its later steps were then run by hand at the same commit and on the same build, side by side, to fit the session: the partition's sign-off with ``--record`` as ``flow/signoff.sh`` runs it, the top's build, and the project's checks of the partition. The top's release bars are to run at commit 22e4402, which differs from 949cccf only in ``signoff/pending``: it removes the row ``rochelle_im:ir``, whose 'tool:' reason no longer holds once the partition's power budget is stated, and which the sign-off fails as a row with nothing under it.

@@ -1067,3 +1067,133 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - -
+   * - F14
+     - both
+     - 5faf5a3
+     - placed flat timing (make flat_timing-placed, ideal clocks) of the old budgets with the new budget check: fails at SS in every mode, mbist_ready broken by up to 272.1 ps
+     - -312.8
+     - -1,291.8
+     - +0.9 FF
+     - -
+     - -
+     - -
+   * - B9
+     - ``rochelle_channel``
+     - 974f33e
+     - partition build with the budgets derived from F13: clock tree +12.0 ps, global route +4.3 ps, detailed route +25.3 ps (2,208 s), route repair one round
+     - +25.2
+     - 0
+     - +6.9 FF
+     - 0
+     - 0
+     - 18,845
+   * - S33
+     - ``rochelle_channel``
+     - 974f33e
+     - sign-off of B9: SIGNOFF FAIL on clocks alone, port skew 49.4 ps at SS against 44.45 ps (49 of 394 port registers early)
+     - +24.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 18,845
+   * - T40
+     - ``rochelle_im``
+     - 974f33e
+     - top on B9, stopped at detailed routing: global route -241.7 ps on 58 endpoints, all on the reset tree (its root gate 91 um east of the synchronizer, the fail registers' reset gates in the west margin)
+     - -241.7
+     - -2,153.1
+     - +8.6 FF
+     - 0
+     - -
+     - 91,242 die
+   * - T41
+     - ``rochelle_im``
+     - 498a688
+     - T40's netlist placed again with the reset tree's root gate and the port registers' gates held: global route only
+     - -11.5
+     - -42.6
+     - +8.4 FF
+     - 0
+     - -
+     - 91,242 die
+   * - B10
+     - ``rochelle_channel``
+     - 3968e4a
+     - B9's detailed route repaired again with the port skew step: 31 delay buffers, port skew 30.1 ps; round 1 +19.5 ps and hold -3.3 ps at FF, round 2 hold +6.0 ps
+     - +20.5
+     - 0
+     - +6.0 FF
+     - 0
+     - 0
+     - 18,845
+   * - S34
+     - ``rochelle_channel``
+     - 3968e4a
+     - sign-off of B10: SIGNOFF PASS, 28 checks, power 114.71 mW, ir 0.634%, port skew 30.1 ps
+     - +20.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 18,845
+   * - T42
+     - ``rochelle_im``
+     - 3968e4a
+     - top on B10: global route +3.8 ps (109 s), detailed route -43.0 ps on 12 endpoints (1,584 s), route repair -20.2 ps (616 s), ECO +10.4 ps (4 inserted, 7 resized, 558 s)
+     - +10.4
+     - 0
+     - +6.0 FF
+     - 0
+     - 0 router
+     - 91,242 die
+   * - S35
+     - ``rochelle_im``
+     - 3968e4a
+     - sign-off of T42: SIGNOFF PASS, 29 checks, power 197.6 mW, ir 0.916% (VDD) and 0.950% (VSS) with each copy at 45.9 mW, port skew 30.3 ps
+     - +11.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 91,242
+   * - S36
+     - ``rochelle_im``
+     - b2e659a
+     - sign-off of T42 again with each copy at 46.6 mW: SIGNOFF PASS, 30 checks (record within 2% of S35), power 200.4 mW, ir 0.916% (VDD) and 0.965% (VSS)
+     - +11.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 91,242
+   * - F15
+     - both
+     - 3968e4a
+     - flat timing of B10 in T42: every path passes in every mode; the budget check fails at SS (mbist_ready -120.6 ps, MBIST command bus -32.1 ps, in_tready -25.1 ps)
+     - +11.1
+     - 0
+     - +6.6 FF
+     - -
+     - -
+     - -
+   * - F16
+     - both
+     - 3968e4a
+     - F15's func run at SS with the budgets of 5faf5a3: 18 groups broken, mbist_ready by up to 350.6 ps
+     - +11.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - R11
+     - both
+     - 974f33e to b2e659a
+     - rebuild of both levels from an empty build folder, steps by hand side by side: partition PASS (S34), top PASS (S35, S36), project checks pass, flat timing passes on paths and fails on the partition's budgets (F15)
+     - +11.1 top
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - -

@@ -287,3 +287,28 @@ Every figure that rests on the macros' typical-only timing view is an estimate.
      - drc (258 rules) and lvs pass at both levels
      - S26, S27
      - a71ca4c
+
+Status at 5faf5a3
+-----------------
+
+The partition is signed off on the release candidate's build. The top of the release candidate is not signed off yet: its build in run R10 (T39) had not finished when this status was written, so neither its sign-off nor the project's checks of the top ran on it, and release 1.1 is not made. Release 1.0 (commit a71ca4c, run R9) stays the last release, with its top at SIGNOFF OPEN.
+
+Run R10 is ``make signoff`` from a clean checkout of commit 949cccf with an empty build folder. It rebuilt the partition (B8) and its views, and was then continued by its own steps by hand at the same commit, so that the partition's sign-off, the top's build and the project's checks could run side by side within the session. Its partition sign-off S30 ends in SIGNOFF PASS with 28 checks (setup +22.5 ps, hold +6.3 ps), and the release bars pass there too (S32). The top build T39 on B8's views reached route repair, and its ECO stage was running when this status was written: global placement 281 s, detailed placement 49 s, clock tree 323 s, global route +3.8 ps at SS (293 s), detailed route -38.1 ps on 14 endpoints with no router violation and hold +9.6 ps at FF (5,025 s beside other runs), route repair one round +8.5 ps at SS and hold +9.2 ps at FF (7 hold buffers, 121 nets routed again, no router violation, 1,654 s). The top's last sign-off is S27 of release 1.0 (SIGNOFF OPEN on ``ir``, setup +0.9 ps). The run records are in ``runs/n7-release-1-1.rst``, the table of all runs in ``runs/runs.rst`` and the earlier status in ``runs/status-history.rst``.
+
+Closed, with the run that shows it:
+
+* The output FIFO's skid register, so that ``out_tready`` reaches only registers and clock gates: the partition's view now asks 71.5 ps of setup at ``out_tready`` where it asked 263.8 ps, which was the top's worst path in every earlier build. Bench, coverage and mutants pass at both levels on the changed RTL, and the change has its own review (``doc/design_review.rst``, R21 to R23).
+* The partition: SIGNOFF PASS in S30 (R10), with drc and lvs, and the release bars in S32. Setup at every macro pin +84.7 ps against 45 ps (``make macro_paths``, in ``func`` and ``mbist``).
+* The partition's power budget of 45.9 mW, derived by ``flow/power_budget.py`` from the partition's sign-off report and the IR script, which the top's sign-off counts for each copy (``doc/budgets.rst``). The partition's IR script fails above it, and reads 42.1 mW in ``func`` on B8.
+* Stages that repeat, each run twice from one input at its pinned thread count (runs D1 to D4 and the reruns of R10's top): global placement and scan stitching write the same databases. Detailed placement, with its mirroring in a session of its own, wrote the same database on the rebuild of release 1.0 and the same cells, orientations and nets on R10 (147 bytes of the files differ). The clock tree stage does so once its mirroring moves to global routing (commit a728b83, after 949cccf). Global routing writes the same cells, nets and guides, though its files differ in about 1,000 bytes.
+* The partition's stages after the clock tree read the constraints after their parasitics, as the sign-off does, and route repair and the ECO stage share ``flow/reroute.tcl``.
+* The project's checks on R10's partition: scan shift of its 8 chains, the four-state checks, the macro paths and the IR script with the power budget.
+
+Open (``signoff/pending`` and below):
+
+* Release 1.1: the top's build, its sign-off with its release bars, and the project's checks of the top on the release candidate (R10 did not reach them in its session). The top's release bars are to run at commit 22e4402, which removes the pending row ``rochelle_im:ir``.
+* The top's static IR drop with each copy at the partition's budget of 45.9 mW has not been read by the sign-off yet. Its pending row was removed, because its 'tool:' reason no longer holds, and the sign-off fails a row with nothing under it. Scaled from S27's node, where 114.2 mW read 2.36%, the drop should be near 1%; a sign-off that still fails brings the row back with its true reason.
+* The top's setup margin of 10 ps: T39 read +3.8 ps at global route, on ``range3_tdata[17]`` into ``u_stream_ingress3.skid_beat[63]``. The ready legs no longer bind. On the input-port paths a hold buffer of 106 ps (``HB4xp67``) stands at the port, and the ingress register is clocked 57 ps ahead of the mean arrival from which the port's 400 ps budget counts.
+* The top's detailed routing still costs setup from global route, now on the long nets of the margins and the spine (pending row ``top_route``). ``flow/route_detours.py`` now compares a net's routed wires with its guides; on T39 the routed wires of the worst paths' nets follow their guides within 1% of their length and on the guides' layers (``mbist_ready[2]`` 122.3 um routed against 127.7 um of guides, 112.5 um of it on M7; ``net7362`` 129.2 um, 125.1 um of it on M3). There is no detour. The 41.9 ps lost from global route (+3.8 ps) to detailed route (-38.1 ps on 14 endpoints, worst ``u_channel2/mbist_ready`` into ``u_mbist_controller.request``) lies in the extracted resistance and coupling of the routes that global routing chose, such as 127 um on M3.
+* The sign-off's IR model puts VSS about 1.9 times VDD's resistance at the north copies' node, because the VSS pin stripes there lie about 2.1 um from their M8 straps. Moving the M7 and M8 strap offsets (3.024 and 2.32 um) would make the rails alike by a hand network solve; it has not been built.
+* After commit 949cccf the clock tree stage leaves its mirroring to global routing (commit a728b83), so R10's tree stage does not repeat across runs (15 leg repeaters mirrored differently); the next build has the fix. A second build of one commit from start to end has not been run.
