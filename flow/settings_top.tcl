@@ -23,6 +23,16 @@ if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "early"} 
 set partition_lef ${partition_abstract}_top.lef
 set partition_obstruction_file ${partition_abstract}_top_obstructions.tcl
 set synth_macro_libs [list $partition_lib]
+# The flow times the routed partition at the slow corner on its budget view,
+# whose ports take their whole budgets (flow/budget_view.tcl), so that the
+# top's placement and repair keep to the rest of each cycle; sign-off, flat
+# timing and the hand-off read the real views
+if {$partition_lib eq "build/$partition/${partition}_slow.lib"} {
+    set flow_partition_lib build/$partition/${partition}_slow_budget.lib
+} else {
+    set flow_partition_lib $partition_lib
+}
+set flow_macro_libs [list $flow_partition_lib]
 set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
@@ -220,10 +230,11 @@ set fanout_tree_ports {scan_en}
 set fanout_tree_size 24
 set fanout_tree_buffer BUFx6f_ASAP7_75t_R
 
-# Clock tree and repair: the partition's timing view of each corner, and the
+# Clock tree and repair: the partition's budget view at the slow corner and
+# its timing view at the fast one, and the
 # hardened blocks whose Liberty insertion delay the top's tree is balanced to
 set corner_macro_libs [dict create \
-    slow [list build/$partition/${partition}_slow.lib] \
+    slow [list build/$partition/${partition}_slow_budget.lib] \
     fast [list build/$partition/${partition}_fast.lib]]
 set clock_tree_blocks [list $partition]
 
