@@ -82,7 +82,8 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [cell_libs SS $synth_vts] {
     read_liberty $lib
 }
-foreach lib $macro_libs {
+# The partition's real view at the top, never the flow's budget view
+foreach lib [expr {[info exists signoff_macro_libs] ? $signoff_macro_libs : $macro_libs}] {
     read_liberty $lib
 }
 read_sdc $::env(SDC)

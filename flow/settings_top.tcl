@@ -26,13 +26,14 @@ set synth_macro_libs [list $partition_lib]
 # The flow times the routed partition at the slow corner on its budget view,
 # whose ports take their whole budgets (flow/budget_view.tcl), so that the
 # top's placement and repair keep to the rest of each cycle; sign-off, flat
-# timing and the hand-off read the real views
+# timing and the hand-off read the real views. The flow's stages read
+# macro_libs; the project's checks beside sign-off read signoff_macro_libs
 if {$partition_lib eq "build/$partition/${partition}_slow.lib"} {
     set flow_partition_lib build/$partition/${partition}_slow_budget.lib
 } else {
     set flow_partition_lib $partition_lib
 }
-set flow_macro_libs [list $flow_partition_lib]
+set signoff_macro_libs [list $partition_lib]
 set slvt_limit_pct 35
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
@@ -41,7 +42,7 @@ set die_width 278.64
 set die_height 327.456
 set core_margin {0.864 1.08}
 set site asap7sc7p5t
-set macro_libs $synth_macro_libs
+set macro_libs [list $flow_partition_lib]
 set macro_lefs [list $partition_lef]
 set macro_halo {1.08 1.08}
 

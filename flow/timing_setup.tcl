@@ -4,8 +4,7 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [cell_libs SS $synth_vts] {
     read_liberty $lib
 }
-# A level whose flow times its macros on other views than sign-off names them in flow_macro_libs
-foreach lib [expr {[info exists flow_macro_libs] ? $flow_macro_libs : $macro_libs}] {
+foreach lib $macro_libs {
     read_liberty $lib
 }
 read_sdc $::env(SDC)
