@@ -124,8 +124,12 @@ set feedthrough_repeater_region gap
 
 # Long legs between the partitions' stream pins and the top's registers: a
 # repeater beside the pin in the spine and one every step along the wire
-# (flow/place_leg_repeaters.tcl)
-set leg_repeater_pins {in_* out_*}
+# (flow/place_leg_repeaters.tcl). Each mbist_ready runs to one gate of the
+# MBIST controller's state decoder: left to repair, u_channel2's reached it
+# over 133 um of bare wire, whose 36 fF on the partition's port buffer (sized
+# for the 5 fF of its budget) cost about 80 ps in the view, and the worst path of the
+# flow on the budget view stayed there at -37.3 ps (run T43)
+set leg_repeater_pins {in_* out_* mbist_ready}
 # Scan legs run about 340 um from the north pair to the south edge's west
 # end, and get their repeaters once the ports are buffered
 set leg_repeater_port_pins {scan_in* scan_out*}
