@@ -76,7 +76,7 @@ The partition's budgets follow from the top as built. In the top's floorplan the
 
 Flat timing of the routed partition in the routed top gives, for every copy and port group, the budget slack, the part of the budget that the top leaves unused (see Budgets in flat timing). The budget less its worst budget slack over the four copies and the three modes is the top's side of the group. It holds the top's legs and repeaters, its port registers and the logic in front of them, and the offset between the copy's own clock and the top's, because every budget counts from the copy's mean clock arrival. A copy that is clocked later than the top's registers gains that offset on its inputs and loses it on its outputs.
 
-Each maximum budget is the top's setup side plus 50 ps, rounded up to 10 ps, and is never lowered. Each minimum budget is 0 where the top leaves at least 20 ps of the hold budget unused, and is otherwise lowered by the shortfall and rounded down to 10 ps. The 50 ps covers the spread of the top's worst setup slack over three builds of one floorplan (+13.9, +0.9 and -19.7 ps in T37, T38 and the rebuild of release 1.0), in which placement and the copies' clock offsets moved. ``flow/budget_table.py --derive`` writes the table below from the reports of a flat run. The figures are from run F13, the routed partition B7 in the routed top T38 (commit a71ca4c), whose budget slacks are kept in ``tests/cases/budgets_f13`` (written by ``tests/make_budget_case.py``). The top built on these budgets (T42) takes more than three of them, ``mbist_ready``, the MBIST command bus and ``in_tready`` (see Budgets in flat timing).
+Each maximum budget is the top's setup side plus 50 ps, rounded up to 10 ps, and is never lowered. Each minimum budget is 0 where the top leaves at least 20 ps of the hold budget unused, and is otherwise lowered by the shortfall and rounded down to 10 ps. The 50 ps covers the spread of the top's worst setup slack over three builds of one floorplan (+13.9, +0.9 and -19.7 ps in T37, T38 and the rebuild of release 1.0), in which placement and the copies' clock offsets moved. ``flow/budget_table.py --derive`` writes the table below from the reports of a flat run. The figures are from run F13, the routed partition B7 in the routed top T38 (commit a71ca4c), whose budget slacks are kept in ``tests/cases/budgets_f13`` (written by ``tests/make_budget_case.py``). The top keeps them because its flow times each copy on the partition's budget view (see The top's flow and the budgets).
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,15 @@ The partition keeps the rest of the cycle, 889 ps less 27 ps of uncertainty and 
 The inside of the partition meets these budgets. On the routed partition of run B10 at SS in ``func`` (commit 3968e4a), the worst paths from or to each group have these slacks: the stream inputs +40.8 ps, ``in_tready`` +101.2 ps, the output streams +78.6 ps, ``out_tready`` +117.7 ps, ``rst_n`` +29.1 ps, the MBIST command bus +111.5 ps, ``mbist_ready`` +208.9 ps, the fail bits and error flag +20.5 ps (the partition's worst path), ``scan_in`` +91.3 ps and ``scan_out`` +170.6 ps.
 
 If you change the top's floorplan, its port modules or its clock tree, or the partition's pins, run ``make flat_timing`` and derive the budgets again with ``flow/budget_table.py --derive``.
+
+The top's flow and the budgets
+------------------------------
+
+The top's placement, clock tree, repair and ECO time each copy at SS on the partition's budget view, ``rochelle_channel_slow_budget.lib`` (``make channel-budget_view``, ``flow/budget_view.tcl``), and not on its timing view. The budget view is the slow timing view with each port's arcs moved by that port's worst setup slack in the partition's own timing at SS in ``func``, with the partition's constraints and the parasitics of its views: the setup constraint of an input and the clock-to-output delay tables of an output grow by the slack, each edge by its own. Each port of the budget view so takes its whole budget at the 5 fF load of the partition's constraints, and a path across a partition pin has slack in the top's flow only where the top's side is within the rest of the cycle. On the timing view, where the partition's side is shorter than its budget, the whole path had slack and the top's repair left slow cells on the top's side (T42). On B10 the ports move by +26.2 ps (``rst_n``) to +258.7 ps (``scan_out``); ``budget_view.rpt`` beside the view lists each port's least and most move.
+
+The view keeps the load dependence of the delay tables, so a top that loads a partition output with more than 5 fF sees the extra delay of the partition's port buffer on its own side, as the partition's budget assumes. The budget check of ``make flat_timing`` measures at that buffer's output and does not count it. The hold constraints and the fast view are left as they are. The delay tables of the budget view also serve the slow corner's early arrivals, so the flow reads hold on paths out of a partition at SS up to the move too late; the top's sign-off and flat timing read the real views. The flow counts each copy's clock late at its pin for a path out of it and early for a path into it, where the budget slack counts the copy's mean clock arrival early and late, so the flow reads the budget slack of a group about 25 ps tighter than flat timing does (5% of the copy's clock latency at SS, on each side).
+
+The top's sign-off, flat timing and the hand-off read the real views (``rochelle_channel_slow.lib``, ``_typical.lib`` and ``_fast.lib``).
 
 Budgets in flat timing
 ----------------------

@@ -45,7 +45,11 @@ foreach copy $copies {
 
 # Measure each group of each copy at the partition's side of its pins: the
 # arrival at the first cells inside for an input, and the required time at
-# the port buffer for an output. The budget slack is the part of the budget
+# the port buffer for an output. The partition's constraints count each
+# budget from a register at the mean clock arrival (at_mean_arrival), whose
+# late arrival the timer takes for setup and its early one for hold, at an
+# input and at an output alike, so the copy's mean counts late for setup
+# and early for hold here too. The budget slack is the part of the budget
 # that the top leaves unused, and the flat slack that of the whole path.
 set setup_uncertainty [dict get $partition_uncertainty setup]
 set hold_uncertainty [dict get $partition_uncertainty hold]
@@ -87,11 +91,11 @@ foreach copy $copies {
                         } else {
                             if {$arrival_max ne "" && $slack_max ne ""} {
                                 set required [expr {$arrival_max + $slack_max}]
-                                lappend setup [expr {$required - ($early + $partition_period - $setup_uncertainty - $budget_max)}]
+                                lappend setup [expr {$required - ($late + $partition_period - $setup_uncertainty - $budget_max)}]
                             }
                             if {$arrival_min ne "" && $slack_min ne ""} {
                                 set required [expr {$arrival_min - $slack_min}]
-                                lappend hold [expr {$late + $hold_uncertainty - $budget_min - $required}]
+                                lappend hold [expr {$early + $hold_uncertainty - $budget_min - $required}]
                             }
                         }
                         foreach {check value} [list flat_setup $slack_max flat_hold $slack_min] {

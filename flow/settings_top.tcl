@@ -255,13 +255,13 @@ set port_leaf_limit 20.0
 # buffers, and the most buffers that may delay the registers' tree
 set branch_step 60.0
 set root_delay_limit 30
-# Clock the partitions this much after the top registers' mean, in ps. With
-# views that carry the derate, the top's paths into a partition bind and
-# those out of one do not: at T36's global route the worst path in was
-# u_stream_egress1.ready to u_channel1/out_tready at -10.6 ps, while every
-# path out had 51 ps or more and every hold path in 100 ps or more at FF.
-# The south pair stood 6.4 ps ahead of the mean (R8's and T36's trim).
-set block_clock_offset 15.0
+# Clock the partitions this much after the top registers' mean, in ps. On
+# the budget views the top's paths out of a partition bind: at the end of
+# T43, clocked 15 ps after the mean, every failing path of the flow came out
+# of a partition (mbist_ready -37.3 ps, scan_out -4.2 ps), while flat timing
+# F17 left at least 42.7 ps of every budget into the partitions unused and
+# found the copies 18 to 29 ps after the top's mean
+set block_clock_offset 0.0
 
 # Global routing: the spine's vertical wires need nearly every track of M3,
 # M5 and M7, and its cells are sparse, so little is held back for pin access
