@@ -67,8 +67,8 @@ $(call stage_rule,$(1),$(2),detail_place,detail_place.odb,$(openroad_common) flo
 $(1)-place: $(1)-detail_place
 endef
 
-# The top places on the routed partition's abstract and its budget view (the
-# slow view with each port at its budget, flow/budget_view.tcl), or with
+# The top places on the routed partition's abstract and its slow budget view
+# (the slow view with each port at its budget, flow/budget_view.tcl), or with
 # PARTITION_VIEWS=early on the abstract of the placed partition
 PARTITION_VIEWS ?= routed
 export PARTITION_VIEWS
@@ -126,8 +126,11 @@ $(eval $(call stage_rule,channel,$(channel),detail_route,detail_route.odb,$(back
 $(eval $(call stage_rule,channel,$(channel),route_repair,route_repair.odb,$(backend_common) flow/route_repair.tcl flow/reroute.tcl flow/port_skew.tcl flow/port_skew_probe.tcl build/$(channel)/detail_route.odb,$(call openroad_run,channel,$(channel),route_repair)))
 $(eval $(call stage_rule,channel,$(channel),finish,final.odb,$(common) flow/settings_channel.tcl flow/finish.tcl build/$(channel)/route_repair.odb,$(call openroad_run,channel,$(channel),finish)))
 $(eval $(call stage_rule,channel,$(channel),views,$(channel)_slow.lib,$(common) flow/settings_channel.tcl flow/views.tcl flow/view_derate.tcl build/$(channel)/final.odb constraints/$(channel).sdc,$(views_run)))
-# The budget view that the top's flow times on at the slow corner
-$(eval $(call stage_rule,channel,$(channel),budget_view,$(channel)_slow_budget.lib,$(common) flow/settings_channel.tcl flow/budget_view.tcl build/$(channel)/final.odb build/$(channel)/$(channel)_slow.lib constraints/$(channel).sdc,$(call openroad_run,channel,$(channel),budget_view)))
+# The budget views that the top's flow times on, at SS for setup and at FF for hold
+budget_view_run = for corner in slow fast; do VIEW_CORNER=$$$$corner \
+	$(call openroad_run,channel,$(channel),budget_view) || exit 1; done
+$(eval $(call stage_rule,channel,$(channel),budget_view,$(channel)_slow_budget.lib,$(common) flow/settings_channel.tcl flow/budget_view.tcl build/$(channel)/final.odb build/$(channel)/$(channel)_slow.lib constraints/$(channel).sdc,$(budget_view_run)))
+build/$(channel)/$(channel)_fast_budget.lib: build/$(channel)/$(channel)_slow_budget.lib
 build/$(channel)/final.def build/$(channel)/final.v build/$(channel)/final.gds: build/$(channel)/final.odb
 build/$(channel)/$(channel)_typical.lib build/$(channel)/$(channel)_fast.lib build/$(channel)/$(channel)_routed.lef \
 		build/$(channel)/$(channel)_routed_shapes.lef: \
@@ -257,7 +260,7 @@ check:
 # Back end of the top: clock tree, routing and final database. It reads the
 # partition's final views and layout, so run it with -o on the partition's
 # final.odb and rochelle_channel_slow.lib while that back end is in other hands.
-top_channel_timing := build/$(channel)/$(channel)_slow_budget.lib build/$(channel)/$(channel)_fast.lib
+top_channel_timing := build/$(channel)/$(channel)_slow_budget.lib build/$(channel)/$(channel)_fast_budget.lib
 top_channel_layout := build/$(channel)/$(channel)_routed.lef build/$(channel)/final.gds
 top_backend_common := $(common) flow/settings_top.tcl flow/timing_corners.tcl flow/report_stage.tcl \
 	constraints/$(top).sdc $(top_channel_timing)

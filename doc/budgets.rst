@@ -182,7 +182,7 @@ Budgets in flat timing
 
 ``make flat_timing`` holds every copy of the partition to the budgets above. It reads the budget of each port group from the partition's constraints for the mode, so the figures stand in one place, and it stops when a port of the partition has no budget and is neither ``clk`` nor held by case analysis. For each copy and group it writes the budget slack and the flat slack to ``budgets.rpt`` beside the other reports of the mode and corner. A group whose budget slack is below zero fails the run, and so does a group without a path.
 
-The budget slack is the part of a budget that the top leaves unused, measured in the flat run on the partition's side of each pin. Each copy counts from its own clock, the mean arrival at its registers with the macros left out, taken late (M late) for setup and early (M early) for hold. That is the point that the partition's constraints count its budgets from.
+The budget slack is the part of a budget that the top leaves unused, measured in the flat run on the partition's side of each pin. Each copy counts from its own clock, the mean arrival at its registers with the macros left out, taken late (M late) for setup and early (M early) for hold. That is the point that the partition's constraints count its budgets from: ``at_mean_arrival`` names the register nearest the mean, and the timer takes that register's late arrival for every maximum delay and its early arrival for every minimum delay, at inputs and outputs alike (on B10 at SS, 279.4 and 239.9 ps after the clock port's edge).
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,8 @@ The budget slack is the part of a budget that the top leaves unused, measured in
      - M late + maximum budget - latest arrival at the first cells inside
      - earliest arrival at the first cells inside - M early - minimum budget
    * - Output
-     - latest arrival that the top allows at the partition's port buffer - (M early + period - setup uncertainty - maximum budget)
-     - M late + hold uncertainty - minimum budget - earliest arrival that the top allows there
+     - latest arrival that the top allows at the partition's port buffer - (M late + period - setup uncertainty - maximum budget)
+     - M early + hold uncertainty - minimum budget - earliest arrival that the top allows there
 
 A negative budget slack means that the top needs more time than its budget gives. The flat path can still pass when the partition's own path is that much shorter than its side, but a partition build, repair or ECO that used its whole side would pass its own sign-off and fail at the top, so the run fails. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
 

@@ -1,26 +1,36 @@
-# Budget view of the routed partition, for the top's flow
+# Budget views of the routed partition, for the top's flow
 #
 # The partition is signed off against its port budgets, so a later build,
-# repair or ECO of it may use every picosecond of them. Its timing view
-# shows what this layout takes instead, which leaves the top's flow the
+# repair or ECO of it may use every picosecond of them. Its timing views
+# show what this layout takes instead, which leaves the top's flow the
 # slack of each port as its own and lets its repair stop with slow cells
 # on the top's side of a path that only the partition's present layout
-# makes pass. This view is the slow view with every port's arcs moved by
-# that port's slack in the partition's own sign-off timing at SS: each
-# input's setup constraint and each output's clock-to-output delay grow by
-# the slack, so that each port of the view takes its budget to the
-# picosecond. The top's flow times on it at the slow corner; its sign-off,
-# the hand-off and flat timing read the real views.
+# makes pass. A budget view is a timing view with every port's arcs moved
+# by that port's slack in the partition's own sign-off timing, so that each
+# port of the view takes its budget to the picosecond:
 #
-# Hold constraints are left as they are. The output delay tables serve the
-# slow corner's early arrivals too, so the top's flow reads hold on paths
-# out of the partition at SS up to the moved amount too late; the fast view,
-# where hold binds, is untouched.
+# - slow (SS), for setup: each input's setup constraint and each output's
+#   clock-to-output delay tables grow by the port's worst setup slack
+# - fast (FF), for hold: each input's hold constraint grows by the port's
+#   worst hold slack, and each output's clock-to-output delay tables shrink
+#   by it
+#
+# The top's flow times on them; its sign-off, the hand-off and flat timing
+# read the real views. A delay table serves both checks of its corner, so
+# the slow view's moved outputs read hold at SS too late and the fast
+# view's read setup at FF too early, by the move; the slow view's hold
+# constraints and the fast view's setup constraints are left as they are.
 
 source flow/platform.tcl
 source flow/settings_$::env(LEVEL).tcl
 set out $::env(OUT_DIR)
 set start [clock seconds]
+set role $::env(VIEW_CORNER)
+if {$role ni {slow fast}} {
+    error "budget view: VIEW_CORNER must be slow or fast, not $role"
+}
+set tag [dict get {slow SS fast FF} $role]
+set delay [dict get {slow max fast min} $role]
 read_db $out/final.odb
 
 # Time the budgets in func, as the partition's sign-off does, and note the
@@ -36,7 +46,7 @@ proc set_case_analysis {value objects} {
 }
 
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [cell_libs SS $synth_vts] {
+foreach lib [cell_libs $tag $synth_vts] {
     read_liberty $lib
 }
 foreach lib $macro_libs {
@@ -45,17 +55,17 @@ foreach lib $macro_libs {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-read_spef $out/views_slow.spef
+read_spef $out/views_$role.spef
 
-# Worst setup slack of the paths through each port, for a rising and a
-# falling edge at the port
-proc port_slack {port edge} {
+# Worst setup (max) or hold (min) slack of the paths through each port, for
+# a rising and a falling edge at the port
+proc port_slack {port edge delay} {
     set direction [get_property $port direction]
     if {$direction eq "input"} {
-        set paths [find_timing_paths -${edge}_from $port -path_delay max \
+        set paths [find_timing_paths -${edge}_from $port -path_delay $delay \
             -group_path_count 1 -endpoint_path_count 1]
     } else {
-        set paths [find_timing_paths -${edge}_to $port -path_delay max \
+        set paths [find_timing_paths -${edge}_to $port -path_delay $delay \
             -group_path_count 1 -endpoint_path_count 1]
     }
     if {[llength $paths] == 0} {
@@ -72,7 +82,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
         continue
     }
     foreach edge {rise fall} {
-        set slack [port_slack $port $edge]
+        set slack [port_slack $port $edge $delay]
         if {$slack eq ""} {
             error "budget view: $name has no constrained path on a $edge edge"
         }
@@ -80,9 +90,12 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 
-# Move the arcs: an input's setup_rising constraint and an output's
-# rising_edge delay tables, each edge by its own slack
-set lib_file $out/${design}_slow.lib
+# Move the arcs, each edge by its own slack: at SS an input's setup_rising
+# constraint up and an output's rising_edge delay tables up, at FF an
+# input's hold_rising constraint up and an output's delay tables down
+set check [dict get {slow setup_rising fast hold_rising} $role]
+set sign [dict get {slow 1 fast -1} $role]
+set lib_file $out/${design}_$role.lib
 set file [open $lib_file]
 set lines [split [read $file] \n]
 close $file
@@ -106,10 +119,13 @@ foreach line $lines {
     set edge [dict get {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall
         rise_transition - fall_transition - {} -} $table]
     set shift [expr {[dict exists $shifts $pin] && $edge ne "-"
-        && (($arc eq "setup_rising" && [string match *constraint $table])
+        && (($arc eq $check && [string match *constraint $table])
             || ($arc eq "rising_edge" && [string match cell_* $table]))}]
     if {$shift && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
         set slack [dict get $shifts $pin $edge]
+        if {$arc eq "rising_edge"} {
+            set slack [expr {$sign * $slack}]
+        }
         set new {}
         foreach value [split $values ,] {
             lappend new [format %.5f [expr {[string trim $value] + $slack}]]
@@ -131,7 +147,7 @@ if {[llength $missing] || [dict size $moved] != [dict size $shifts]} {
     error "budget view: [llength $missing] of [dict size $shifts] ports without both arcs moved, such as\
         [lrange $missing 0 4]; [dict size $moved] pins moved"
 }
-set file [open $out/${design}_slow_budget.lib w]
+set file [open $out/${design}_${role}_budget.lib w]
 puts -nonewline $file [join $text \n]
 close $file
 
@@ -141,14 +157,14 @@ dict for {name edges} $shifts {
     regsub {\[[0-9]+\]$} $name {} group
     dict lappend groups $group {*}[dict values $edges]
 }
-set report [open $out/budget_view.rpt w]
-puts $report "Budget view: setup arcs moved by each port's slack at SS in func, in ps"
+set report [open $out/budget_view_$role.rpt w]
+puts $report "Budget view $role: [dict get {max setup min hold} $delay] slack of each port at $tag in func, by which its arcs move, in ps"
 puts $report [format "%-16s %5s %9s %9s" port bits least most]
 dict for {group values} $groups {
     puts $report [format "%-16s %5d %+9.1f %+9.1f" $group [expr {[llength $values] / 2}] \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 close $report
-puts [read [open $out/budget_view.rpt]]
-puts "budget view: [dict size $shifts] ports moved, held by case analysis: $held_ports"
+puts [read [open $out/budget_view_$role.rpt]]
+puts "budget view $role: [dict size $shifts] ports moved, held by case analysis: $held_ports"
 puts "runtime_s [expr {[clock seconds] - $start}]"

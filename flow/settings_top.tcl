@@ -23,9 +23,9 @@ if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "early"} 
 set partition_lef ${partition_abstract}_top.lef
 set partition_obstruction_file ${partition_abstract}_top_obstructions.tcl
 set synth_macro_libs [list $partition_lib]
-# The flow times the routed partition at the slow corner on its budget view,
-# whose ports take their whole budgets (flow/budget_view.tcl), so that the
-# top's placement and repair keep to the rest of each cycle; sign-off, flat
+# The flow times the routed partition on its budget views, whose ports take
+# their whole budgets (flow/budget_view.tcl), so that the top's placement
+# and repair keep to the rest of each cycle; sign-off, flat
 # timing and the hand-off read the real views. The flow's stages read
 # macro_libs; the project's checks beside sign-off read signoff_macro_libs
 if {$partition_lib eq "build/$partition/${partition}_slow.lib"} {
@@ -126,9 +126,9 @@ set feedthrough_repeater_region gap
 # repeater beside the pin in the spine and one every step along the wire
 # (flow/place_leg_repeaters.tcl). Each mbist_ready runs to one gate of the
 # MBIST controller's state decoder: left to repair, u_channel2's reached it
-# over 133 um of bare wire, whose 36 fF on the partition's port buffer (sized
-# for the 5 fF of its budget) cost about 80 ps in the view, and the worst path of the
-# flow on the budget view stayed there at -37.3 ps (run T43)
+# over 133 um of bare wire, whose 36 fF on the partition's port buffer
+# (sized for the 5 fF of its budget) cost about 80 ps in the view, and the
+# flow's worst path on the budget view stayed there at -37.3 ps (run T43)
 set leg_repeater_pins {in_* out_* mbist_ready}
 # Scan legs run about 340 um from the north pair to the south edge's west
 # end, and get their repeaters once the ports are buffered
@@ -235,12 +235,11 @@ set fanout_tree_ports {scan_en}
 set fanout_tree_size 24
 set fanout_tree_buffer BUFx6f_ASAP7_75t_R
 
-# Clock tree and repair: the partition's budget view at the slow corner and
-# its timing view at the fast one, and the
+# Clock tree and repair: the partition's budget views of each corner, and the
 # hardened blocks whose Liberty insertion delay the top's tree is balanced to
 set corner_macro_libs [dict create \
     slow [list build/$partition/${partition}_slow_budget.lib] \
-    fast [list build/$partition/${partition}_fast.lib]]
+    fast [list build/$partition/${partition}_fast_budget.lib]]
 set clock_tree_blocks [list $partition]
 
 # Registers farther than this from their leaf clock buffer get one of their
