@@ -76,7 +76,7 @@ The partition's budgets follow from the top as built. In the top's floorplan the
 
 Flat timing of the routed partition in the routed top gives, for every copy and port group, the budget slack, the part of the budget that the top leaves unused (see Budgets in flat timing). The budget less its worst budget slack over the four copies and the three modes is the top's side of the group. It holds the top's legs and repeaters, its port registers and the logic in front of them, and the offset between the copy's own clock and the top's, because every budget counts from the copy's mean clock arrival. A copy that is clocked later than the top's registers gains that offset on its inputs and loses it on its outputs.
 
-Each maximum budget is the top's setup side plus 50 ps, rounded up to 10 ps, and is never lowered. Each minimum budget is 0 where the top leaves at least 20 ps of the hold budget unused, and is otherwise lowered by the shortfall and rounded down to 10 ps. The 50 ps covers the spread of the top's worst setup slack over three builds of one floorplan (+13.9, +0.9 and -19.7 ps in T37, T38 and the rebuild of release 1.0), in which placement and the copies' clock offsets moved. ``flow/budget_table.py --derive`` writes the table below from the reports of a flat run. The figures are from run F13, the routed partition B7 in the routed top T38 (commit a71ca4c), whose budget slacks are kept in ``tests/cases/budgets_f13`` (written by ``tests/make_budget_case.py``). The top keeps them because its flow times each copy on the partition's budget view (see The top's flow and the budgets).
+Each maximum budget is the top's setup side plus 50 ps, rounded up to 10 ps, and is never lowered. Each minimum budget is 0 where the top leaves at least 20 ps of the hold budget unused, and is otherwise lowered by the shortfall and rounded down to 10 ps. The 50 ps covers the spread of the top's worst setup slack over three builds of one floorplan (+13.9, +0.9 and -19.7 ps in T37, T38 and the rebuild of release 1.0), in which placement and the copies' clock offsets moved. ``flow/budget_table.py --derive`` writes the table below from the reports of a flat run. The figures are from run F13, the routed partition B7 in the routed top T38 (commit a71ca4c), whose budget slacks are kept in ``tests/cases/budgets_f13`` (written by ``tests/make_budget_case.py``). The top keeps them because its flow times each copy on the partition's budget views (see The top's flow and the budgets).
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,8 @@ Each maximum budget is the top's setup side plus 50 ps, rounded up to 10 ps, and
      - 83.2
      - 0
 
+The top's sides of the outputs in this table count from the copy's early mean clock arrival, as the budget check did when they were derived. Counted from the late one, as the partition's constraints count a setup budget, each is larger by the copy's late-to-early spread (65 to 69 ps at SS in the flat runs of T43 and T44), so the output budgets leave less than the rule's 50 ps over T38's top. The top built on the budget views keeps every budget (F19, see Budgets in flat timing).
+
 ``out_tready`` keeps 400 ps, more than the 370 ps that F13 gives, and ``mbist_fail`` and ``status_error`` keep 490 ps, because a budget is never lowered. In ``shift`` the tester's 4,000 ps stands in place of the 200 ps at the top's scan pins, and the other ports keep their budgets, because the top's registers that drive them keep their clock-to-output and wiring at any period. ``test_mode`` and ``scan_en`` are held by case analysis as at the top. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, the input of a repeater that the top places within about 15 um of the pin (15 um x 0.179 fF/um + 2.2 fF).
 
 The partition keeps the rest of the cycle, 889 ps less 27 ps of uncertainty and the budget: 242 ps for ``in_tready`` and the output streams, 332 ps for ``mbist_ready``, 342 ps for the MBIST command bus and 452 ps for the stream inputs. Each of those outputs comes straight from a register (the ingest's ready register, the output FIFO's output register and the MBIST port's ``active`` register), and each command input reaches a register through at most one gate. The minimum of -60 ps on ``mbist_fail`` and ``status_error`` makes the partition hold them for 60 ps after its clock edge, which the top's pins need at FF.
@@ -171,9 +173,9 @@ If you change the top's floorplan, its port modules or its clock tree, or the pa
 The top's flow and the budgets
 ------------------------------
 
-The top's placement, clock tree, repair and ECO time each copy at SS on the partition's budget view, ``rochelle_channel_slow_budget.lib`` (``make channel-budget_view``, ``flow/budget_view.tcl``), and not on its timing view. The budget view is the slow timing view with each port's arcs moved by that port's worst setup slack in the partition's own timing at SS in ``func``, with the partition's constraints and the parasitics of its views: the setup constraint of an input and the clock-to-output delay tables of an output grow by the slack, each edge by its own. Each port of the budget view so takes its whole budget at the 5 fF load of the partition's constraints, and a path across a partition pin has slack in the top's flow only where the top's side is within the rest of the cycle. On the timing view, where the partition's side is shorter than its budget, the whole path had slack and the top's repair left slow cells on the top's side (T42). On B10 the ports move by +26.2 ps (``rst_n``) to +258.7 ps (``scan_out``); ``budget_view.rpt`` beside the view lists each port's least and most move.
+The top's placement, clock tree, repair and ECO time each copy on the partition's budget views, ``rochelle_channel_slow_budget.lib`` for setup at SS and ``rochelle_channel_fast_budget.lib`` for hold at FF (``make channel-budget_view``, ``flow/budget_view.tcl``), and not on its timing views. A budget view is the timing view of its corner with each port's arcs moved by that port's worst slack in the partition's own timing at that corner in ``func``, with the partition's constraints and the parasitics of its views, each edge by its own slack. At SS the setup constraint of an input and the clock-to-output delay tables of an output grow by the setup slack; at FF the hold constraint of an input grows by the hold slack and the delay tables of an output shrink by it. Each port of a budget view so takes its whole budget at the 5 fF load of the partition's constraints, and a path across a partition pin has slack in the top's flow only where the top's side is within the rest of the cycle. On the timing views, where the partition's side was shorter than its budget, the whole path had slack and the top's repair left slow cells on the top's side (T42). On B10 the ports move by +26.2 ps (``rst_n``) to +258.7 ps (``scan_out``) at SS and by 8.4 ps (``mbist_ecode``) to 109.3 ps (``mbist_fail``) at FF; ``budget_view_slow.rpt`` and ``budget_view_fast.rpt`` beside the views list each port's least and most move.
 
-The view keeps the load dependence of the delay tables, so a top that loads a partition output with more than 5 fF sees the extra delay of the partition's port buffer on its own side, as the partition's budget assumes. The budget check of ``make flat_timing`` measures at that buffer's output and does not count it. The hold constraints and the fast view are left as they are. The delay tables of the budget view also serve the slow corner's early arrivals, so the flow reads hold on paths out of a partition at SS up to the move too late; the top's sign-off and flat timing read the real views. The flow counts each copy's clock late at its pin for a path out of it and early for a path into it, where the budget slack counts the copy's mean clock arrival early and late, so the flow reads the budget slack of a group about 25 ps tighter than flat timing does (5% of the copy's clock latency at SS, on each side).
+A delay table serves both checks of its corner, so the top's flow reads hold on paths out of a partition at SS too late, and setup on them at FF too early, by the move. The slow view's hold constraints and the fast view's setup constraints are the timing view's. The views keep the load dependence of the delay tables, so a top that loads a partition output with more than 5 fF sees the extra delay of the partition's port buffer on its own side, as the partition's budget assumes; the budget check of ``make flat_timing`` measures at that buffer's output and does not count it.
 
 The top's sign-off, flat timing and the hand-off read the real views (``rochelle_channel_slow.lib``, ``_typical.lib`` and ``_fast.lib``).
 
@@ -200,7 +202,7 @@ The budget slack is the part of a budget that the top leaves unused, measured in
 
 A negative budget slack means that the top needs more time than its budget gives. The flat path can still pass when the partition's own path is that much shorter than its side, but a partition build, repair or ECO that used its whole side would pass its own sign-off and fail at the top, so the run fails. The flat slack in ``budgets.rpt`` is that of the worst whole path through the group.
 
-The table gives the budget slack of run F15, the flat timing of the routed partition of run B10 and the top of run T42 (commit 3968e4a, run R11). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
+The table gives the budget slack of run F19, the flat timing of the routed partition of run B11 and the top of run T44 (commit 45a3901, run R12). Each entry is the setup budget slack at SS and the hold budget slack at FF, in ps, the worst of ``func``, ``mbist`` and ``shift``. ``flow/budget_table.py`` writes the rows of the table from the reports of a flat run.
 
 .. list-table::
    :header-rows: 1
@@ -216,77 +218,77 @@ The table gives the budget slack of run F15, the flat timing of the routed parti
    * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
      - in
      - 410
-     - +113.9 / +85.9
-     - +117.4 / +86.0
-     - +81.7 / +151.3
-     - +68.9 / +156.0
+     - +98.9 / +111.2
+     - +116.9 / +116.6
+     - +45.9 / +168.1
+     - +46.3 / +172.6
    * - ``in_tready``
      - out
      - 620
-     - +104.9 / +88.2
-     - +94.7 / +124.5
-     - -25.1 / +189.7
-     - +0.1 / +228.0
+     - +182.6 / +18.3
+     - +67.4 / +49.3
+     - +30.6 / +156.3
+     - +33.1 / +149.6
    * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
      - out
      - 620
-     - +32.9 / +89.8
-     - +16.3 / +104.2
-     - +14.4 / +57.0
-     - +69.2 / +60.6
+     - +20.9 / +55.1
+     - +22.1 / +42.7
+     - +54.7 / +3.4
+     - +15.3 / +0.2
    * - ``out_tready``
      - in
      - 400
-     - +100.4 / +190.6
-     - +53.8 / +212.8
-     - +162.0 / +119.3
-     - +171.2 / +111.8
+     - +84.1 / +187.3
+     - +40.6 / +234.5
+     - +57.2 / +186.1
+     - +109.4 / +146.2
    * - ``rst_n``
      - in
      - 320
-     - +70.8 / +134.5
-     - +222.6 / +52.4
-     - +67.0 / +135.1
-     - +72.1 / +107.5
+     - +144.8 / +96.3
+     - +167.0 / +87.6
+     - +60.2 / +110.5
+     - +85.2 / +124.6
    * - ``mbist_`` command bus
      - in
      - 520
-     - +168.4 / +108.0
-     - +208.5 / +103.7
-     - -32.1 / +167.2
-     - -30.8 / +166.6
+     - +163.2 / +122.2
+     - +177.3 / +131.4
+     - +56.5 / +195.8
+     - +54.3 / +197.5
    * - ``mbist_ready``
      - out
      - 530
-     - -27.8 / +110.9
-     - +51.1 / +81.6
-     - -111.8 / +178.8
-     - -120.6 / +184.6
+     - +63.3 / +73.5
+     - +98.1 / +47.1
+     - +3.6 / +143.1
+     - +15.3 / +129.9
    * - ``mbist_fail``, ``status_error``
      - out
      - 490
-     - +271.7 / +75.8
-     - +287.7 / +82.9
-     - +223.1 / +116.8
-     - +3.8 / +115.5
+     - +206.0 / +17.6
+     - +251.5 / +22.6
+     - +228.1 / +59.6
+     - +151.0 / +45.8
    * - ``scan_in``
      - in
      - 550 (4,350 in ``shift``)
-     - +215.3 / +82.6
-     - +210.3 / +73.6
-     - +87.0 / +140.5
-     - +86.7 / +137.8
+     - +190.0 / +98.9
+     - +179.7 / +107.7
+     - +63.1 / +144.5
+     - +54.3 / +150.8
    * - ``scan_out``
      - out
      - 500 (4,300 in ``shift``)
-     - +176.7 / +111.7
-     - +163.9 / +116.9
-     - +50.3 / +192.9
-     - +35.1 / +202.4
+     - +148.9 / +49.3
+     - +138.5 / +51.9
+     - +18.2 / +126.3
+     - +7.0 / +142.1
 
-The top keeps every hold budget and the setup budgets of seven groups, but breaks those of ``mbist_ready`` on three copies (by up to 120.6 ps on ``u_channel3``), of the MBIST command bus on the north pair (32.1 and 30.8 ps) and of ``in_tready`` on ``u_channel2`` (25.1 ps), so ``make flat_timing`` fails at SS in every mode. These budgets are not met, and stand in ``signoff/pending`` as ``partition_budgets``. Every whole path passes: setup +11.1 ps at SS and hold +6.6 ps at FF in every mode. The top's flow times each copy by its view, and where the partition's side of a path is short the whole path has slack, so the top's repair leaves slow cells on its own side. On ``u_channel2`` the ready leg runs from the pin through six gates of R and L threshold voltage to ``u_mbist_controller.request`` in 571.7 ps, where T38, whose partition took longer, needed 470.9 ps in all.
+The top keeps every budget of every group of every copy in every mode, so ``make flat_timing`` passes. The least setup budget slack is +3.6 ps, on ``mbist_ready`` of ``u_channel2``, and the least hold budget slack +0.2 ps, on the output streams of ``u_channel3`` at FF. Every whole path passes: setup +9.7 ps at SS and hold +6.4 ps at FF in every mode.
 
-The copies are clocked apart: the mean arrival at the registers of ``u_channel0`` to ``u_channel3`` is 513.3, 519.6, 534.2 and 535.5 ps at SS, while the top's port delays count from 454.4 ps, the mean arrival at the top's registers (S35). So each copy's inputs gain that difference, 59 to 81 ps, of their budget and its outputs lose it.
+The copies are clocked close to the top: the mean arrival at the registers of ``u_channel0`` to ``u_channel3`` is 495.7, 494.4, 512.1 and 509.8 ps late and 430.6, 429.4, 445.6 and 443.4 ps early at SS, and the top's port delays count from 466.8 ps, the mean arrival at the top's registers. The budgets count from the late arrival for setup and the early one for hold, so a copy clocked later than the top's registers gains that offset on its inputs' setup budgets and loses it on its outputs'.
 
 Power budget of the partition
 -----------------------------

@@ -18,7 +18,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Both feedthrough stages gated by ``doppler_in_valid``: after the last beat of a burst stage 2 is not loaded, so a beat leaves twice and the last one is lost
      - Stage 1 data gated by ``doppler_in_valid``, stage 2 data by stage 1's valid, both valid bits ungated and reset
      - Bench: one- and two-beat bursts with gaps, checked two cycles later. Placed timing at SS
-     - passes: bench, every run; routed setup at SS in the top's sign-off S35
+     - passes: bench, every run; routed setup at SS in the top's sign-off S38
    * - R2
      - serious
      - Every packet emptied the history, so with W = 16 and k = 12 nothing was marked in the first 12 chirps of a frame
@@ -42,25 +42,25 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Clock gates closed during reset left synchronously reset registers unknown
      - The gate's enable is ORed with the reset. Valid bits, state machines and fail bits on ungated clocks
      - Four-state Icarus simulation: no control output unknown after reset
-     - passes: four-state check on the RTL, on B10's routed netlist and on T42's routed netlist with B10's in all four instances (R11)
+     - passes: four-state check on the RTL, on B11's routed netlist and on T44's routed netlist with B11's in all four instances (R12)
    * - R6
      - serious
      - A 128-address sweep aliases on the 64-word macro, and the kit's macro models have other ports and write by OR
      - Collar suppresses addresses 64 and above. Own two-port models with the LEF's pins, the mask and plain overwrite
      - MBIST on RTL and netlists with every fail bit clear. Planted fault sets exactly its bit
-     - passes on RTL and on the partition's netlists (S34), and on T42's routed netlist with B10's in all four instances (R11)
+     - passes on RTL and on the partition's netlists (S39), and on T44's routed netlist with B11's in all four instances (R12)
    * - R7
      - serious
      - Division by 3, 5 or 6 with rounding in one stage needs about 1.0 to 1.1 ns at SS
      - Division over two stages. Latency 9 of 10 cycles
      - Placed timing at SS. ``latency_cycles`` at most 10
-     - passes: latency 9, routed setup +20.5 ps at SS (S34)
+     - passes: latency 9, routed setup +20.5 ps at SS (S39)
    * - R8
      - serious
      - A 40 um spine is a 40 um gap between partitions, against the 12 um limit
      - Every gap at most 12 um. Long vertical top wires on M7 over the partitions
      - Floorplan check in CI. Global route of the top without overflow
-     - passes: floorplan check, and no overflow in T42's global route
+     - passes: floorplan check, and no overflow in T44's global route
    * - R9
      - minor
      - A marked sample with an unmarked chirp on one side only was zeroed
@@ -96,7 +96,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - An outline at exactly 50% before hold buffers and routing growth routes at 54 to 61%
      - Partition sized for the routed cell area
      - Utilization of the routed partition against 50%
-     - passes: 50.3% on the routed partition B10 (R11)
+     - passes: 50.3% on the routed partition B11 (R12)
    * - R15
      - minor
      - A 104 um width is not a multiple of 0.432 um, so the mirrored copy leaves the site and track grid
@@ -114,7 +114,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - An asynchronous assertion of ``rst_n`` dropped ``rangeC_tready`` and ``cubeC_tvalid`` at any time, inside the neighbours' setup window
      - The reset synchronizer samples both edges, so the gated port signals change only on clock edges
      - Crossing check of ``rst_n`` as a two-stage synchronizer. Bench reset runs
-     - passes: bench reset, and the top's crossings check with ``rst_n`` declared as a reset (S9, S17, S27, S35)
+     - passes: bench reset, and the top's crossings check with ``rst_n`` declared as a reset (S9, S17, S27, S35, S38)
    * - R18
      - minor
      - The single masked element wrote with the even mask only, so a stuck-enabled even mask bit was written on purpose and passed
@@ -126,13 +126,13 @@ The plan was reviewed before design work by working concrete cases through it, a
      - The top's global router gives the layer just above a block's highest obstruction no capacity anywhere over the block. With the partition's obstructions on M6, M7 had no track over any partition, so every vertical wire of the top had to pass the spine or the east and west margins (runs T3 to T5). An earlier scratch test had seemed to show the same with the obstructions removed, but its session had not removed them
      - The top reads the partition's abstract without its M6 obstructions (``flow/top_abstract.py``), and global routing puts them back as obstructions of the top's own block over each copy, 0.256 um short of the pins so that the detailed router can reach them (``flow/partition_obstructions.tcl``), so M6 stays closed and M7 keeps its tracks. The Doppler feedthrough then runs on M7 straight over the partitions from stage 1 at the north end to stage 2 at the south end, through a repeater per bit in the stack gap beside the spine (run T6). The east and west margins of 5.184 um, widened in run T4 for the feedthrough, are kept
      - Global routing of the top with no overflow, as for R8
-     - passes: no overflow in T42's global route
+     - passes: no overflow in T44's global route
    * - R20
      - serious
      - The north pair stood at y = 175.392 um, on the 0.432 um grid but half an M6 pitch off the top's M6 tracks, so the partitions' M6 pins there lay between tracks and the detailed router found no path to some of them (DRT-0255 at ``u_channel2``, run T8)
      - Every partition origin on a multiple of 1.728 um in y, on both the 0.432 um grid and the 0.064 um M6 grid: the north pair at 176.256 um, 6.912 um above the south pair
      - Detailed routing of the top with no router violation
-     - passes: no router violation after T42's detailed routing, route repair and ECO
+     - passes: no router violation after T44's detailed routing, route repair and ECO
    * - R21
      - minor
      - With the skid register beside the output register, the store grows only while both are full, so the 16 credits leave at most 14 beats in the store and one of its 15 entries (67 flip-flops and a clock gate) is never used. Back-pressure runs peak at 14 stored
@@ -144,7 +144,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - The budget text said that ``out_tready`` reaches only the two valid bits and two clock-gate enables, but it also reaches the credit's ``left`` register. The partition's sign-off configuration still stated 310 ps for ``out_tready``
      - The text names ``left``, and the configuration states 400 ps as the constraints do
      - Partition sign-off, port budgets
-     - fixed in text and configuration, and the partition's sign-off passes with it (S30, S34)
+     - fixed in text and configuration, and the partition's sign-off passes with it (S30, S34, S39)
    * - R23
      - none
      - Back-pressure starting and ending with the output register empty or full, the skid register empty or full, the store empty or not and ``write_valid`` high or low, and reset in mid-traffic: no beat is lost, duplicated or reordered, no write meets a full store, and the latency stays 9 cycles. The MBIST-again case's lead of 1 beat meets the first discarding cycle, and a lead of 2 does not

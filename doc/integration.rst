@@ -165,7 +165,7 @@ The sign-off counts each copy of the partition at its power budget of 46.6 mW, s
 Clock
 -----
 
-``clk`` enters in the middle of the south edge, beside ``rst_n``. The period is 889 ps in ``func`` and ``mbist`` and 10 ns in ``shift``, with 27 ps of setup and 8 ps of hold uncertainty. The top's tree feeds its own registers and, through one branch each up the spine, the four partition clock pins. The branches are balanced so that each partition pin plus the partition's own insertion delay comes 15 ps after the mean arrival at the top's registers (``block_clock_offset`` in ``flow/settings_top.tcl``), within one trim buffer. The top's paths into a partition are then its binding ones, at +0.9 ps of setup at SS, and those out of a partition keep at least 44.0 ps (S27).
+``clk`` enters in the middle of the south edge, beside ``rst_n``. The period is 889 ps in ``func`` and ``mbist`` and 10 ns in ``shift``, with 27 ps of setup and 8 ps of hold uncertainty. The top's tree feeds its own registers and, through one branch each up the spine, the four partition clock pins. The branches are balanced so that each partition pin plus the partition's own insertion delay comes at the mean arrival at the top's registers (``block_clock_offset`` in ``flow/settings_top.tcl``), within one trim buffer. In flat timing F19 (run R12) the copies' registers are reached at a mean of 494.4 to 512.1 ps late and 429.4 to 445.6 ps early at SS, against 466.8 ps, the mean at the top's registers.
 
 .. list-table:: Clock arrival after the ``clk`` pin, in ps
    :header-rows: 1

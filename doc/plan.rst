@@ -216,7 +216,7 @@ There is one clock, ``clk``. Valid bits, state machines, counters and fail bits 
 
 Every flip-flop is scanned except the two of ``reset_synchronizer``. No ASAP7 scan flip-flop has an asynchronous reset, so every register resets synchronously, and only control state is reset. The reset synchronizer samples ``rst_n`` on both edges and is bypassed by ``test_mode``. One register stage after it drives the four partitions' ``rst_n``. The top's ``rangeC_tready``, ``cubeC_tvalid`` and ``doppler_out_valid`` are gated by the synchronizer's output.
 
-The partition's clock tree is built on its registers with the clock wires estimated on M5. The macros' clock pins are taken off the clock before the tree is built, and each macro then gets its own clock buffer on the register tree, so the macros' clock arrives close to their registers'. The top's tree is built for its own registers alone, with the four partition clock pins taken off the clock first. Each partition pin then gets a branch of its own from the clock port, a tree buffer at most every 60 um up the middle of the spine and the last one beside the pin. A delay at the root of the registers' tree, in the south margin, and trim buffers ahead of the partition pins bring every partition pin plus the midpoint of the minimum and maximum insertion delay that the partition's Liberty view gives (271.9 ps at SS and 171.5 ps at FF in the views of run B3) to 15 ps after the mean latency of the top's registers at both corners, within one trim buffer. The top's paths into a partition bind once the partition's views carry the derate on their input checks, while its paths out of a partition keep more than 50 ps (run T36, global route). Balanced to the latest insertion instead, the tree builder would delay the top's registers through a chain of about 50 buffers in the spine. Before that, the registers on port paths, which the specification holds within 5% of the period of their mean at each level, are balanced against their mean (``flow/clock_tree.tcl``). Each move is timed and undone unless it brings the register farthest from the mean closer or lowers the sum of the distances beyond a limit (15 ps in the partition, 20 ps at the top): a delay buffer that the tree builder put above a late register is taken out, a late leaf is driven from the net above its parent, a late register is hung on its leaf's parent net, and an early register gets a buffer of its own or its leaf a delay buffer. In the partition the gated leaves of the ingest and magnitude data registers stood 40 ps early and the free leaves up to 40 ps late at SS (run B3). At the top the Doppler stage's valid register and the fail stages of ``u_channel2`` stood 62 ps early on upper nets of the tree (run T24), and each now has a buffer of its own. After each tree the constraints are read again with the clock propagated, and setup and hold are repaired at SS and FF together.
+The partition's clock tree is built on its registers with the clock wires estimated on M5. The macros' clock pins are taken off the clock before the tree is built, and each macro then gets its own clock buffer on the register tree, so the macros' clock arrives close to their registers'. The top's tree is built for its own registers alone, with the four partition clock pins taken off the clock first. Each partition pin then gets a branch of its own from the clock port, a tree buffer at most every 60 um up the middle of the spine and the last one beside the pin. A delay at the root of the registers' tree, in the south margin, and trim buffers ahead of the partition pins bring every partition pin plus the midpoint of the minimum and maximum insertion delay that the partition's Liberty view gives (271.9 ps at SS and 171.5 ps at FF in the views of run B3) to the mean latency of the top's registers at both corners, within one trim buffer. The top's flow times each copy on the partition's budget views, on which the paths out of a partition bind: clocked 15 ps after the mean in T43, every failing path of the flow came out of a partition. Balanced to the latest insertion instead, the tree builder would delay the top's registers through a chain of about 50 buffers in the spine. Before that, the registers on port paths, which the specification holds within 5% of the period of their mean at each level, are balanced against their mean (``flow/clock_tree.tcl``). Each move is timed and undone unless it brings the register farthest from the mean closer or lowers the sum of the distances beyond a limit (15 ps in the partition, 20 ps at the top): a delay buffer that the tree builder put above a late register is taken out, a late leaf is driven from the net above its parent, a late register is hung on its leaf's parent net, and an early register gets a buffer of its own or its leaf a delay buffer. In the partition the gated leaves of the ingest and magnitude data registers stood 40 ps early and the free leaves up to 40 ps late at SS (run B3). At the top the Doppler stage's valid register and the fail stages of ``u_channel2`` stood 62 ps early on upper nets of the tree (run T24), and each now has a buffer of its own. After each tree the constraints are read again with the clock propagated, and setup and hold are repaired at SS and FF together.
 
 Size and the window W
 ---------------------

@@ -4,7 +4,7 @@ Release notes
 Release 1.1 candidate
 ---------------------
 
-Run R11 (run records, N8) rebuilt both levels after the candidate, with the partition's port budgets derived again, and signed both off: the partition in S34 and the top in S35 and S36 (commits 3968e4a and b2e659a), each SIGNOFF PASS, with the project's checks passing. It is not a release either: its flat timing breaks three of the partition's port budgets (``partition_budgets`` in ``signoff/pending``), and the release bars were not run on it. The rest of this section is the candidate of run R10.
+Run R12 (run records, N9) built the partition again from an empty build folder (B11, equal to R11's B10 byte for byte) and the top on the partition's budget views (T44), at commit 45a3901, and signed both off: the partition in S39 and the top in S38, each SIGNOFF PASS, with flat timing passing every path and every port budget of the partition (F19) and the project's checks passing. Its release bars pass at 45a3901 (``signoff run --release``): the partition with 29 checks (S40) and the top with 30 (S41), each SIGNOFF PASS. No release was made from it. The rest of this section is the candidate of run R10.
 
 Commit 949cccf is the candidate for release 1.1, with run R10 (run records, N7). Release 1.1 is not made: R10's partition passes the sign-off and its release bars, but its top had not finished building when this record was written, so the top's sign-off, its release bars and the project's checks of the top did not run on it.
 

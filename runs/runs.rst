@@ -1197,3 +1197,123 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - -
+   * - T43
+     - ``rochelle_im``
+     - 6789311
+     - top on B10 timed on the slow budget view: clock tree -35.4 ps, global route -5.9 ps (127 s), detailed route -42.0 ps on 25 endpoints (2,392 s), route repair -37.3 ps (901 s), ECO -37.3 ps on 6 endpoints (1,014 s), all on the budget view: ``u_channel2/mbist_ready`` into the MBIST controller and ``u_channel3/scan_out``
+     - -37.3
+     - -91.5
+     - +5.9 FF
+     - 0
+     - 0 router
+     - 91,242 die
+   * - S37
+     - ``rochelle_im``
+     - 6789311
+     - sign-off of T43, not recorded: SIGNOFF FAIL, 28 passed; slack -1.7 ps in ``func`` and ``mbist`` at SS (``u_mbist_controller.element[2]`` to ``address[6]``), levels (no partition sign-off in that build folder)
+     - -1.7
+     - -1.7
+     - +6.3
+     - 0
+     - 0
+     - 91,242
+   * - F17
+     - both
+     - 6789311
+     - flat timing of B10 in T43 with the check of R11: every budget kept (setup budget slack +42.7 ps, hold +46.9 ps); setup fails by 1.7 ps at SS in ``func`` and ``mbist`` on S37's path
+     - -1.7
+     - -1.7
+     - +6.3 FF
+     - -
+     - -
+     - -
+   * - F18
+     - both
+     - bcbde46
+     - F17 again with the check counting an output's budgets from the copy's late clock for setup and early clock for hold: fails, setup budget of ``mbist_ready`` broken by 16.7 ps and of ``scan_out`` by 3.1 ps on ``u_channel3``; output streams' hold budget +7.2 ps on ``u_channel2``
+     - -1.7
+     - -1.7
+     - +6.3 FF
+     - -
+     - -
+     - -
+   * - B11
+     - ``rochelle_channel``
+     - af8697e
+     - partition rebuilt from an empty build folder (same stage inputs as B10): every database, netlist, view and abstract equal to B10's byte for byte, the GDS and SPEF but for their dates; route repair +19.5 and +20.5 ps, hold -3.3 and +6.0 ps at FF; budget views at 45a3901
+     - +20.5
+     - 0
+     - +6.0 FF
+     - 0
+     - 0
+     - 18,845
+   * - S39
+     - ``rochelle_channel``
+     - 45a3901
+     - sign-off of B11 with ``--record``: SIGNOFF PASS, 28 checks, power 114.71 mW, the figures of S34
+     - +20.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 18,845
+   * - T44
+     - ``rochelle_im``
+     - 45a3901
+     - top on B10 timed on both budget views, leg repeaters on ``mbist_ready``, copies clocked at the top's mean: clock tree +3.0 ps, global route +3.3 ps (180 s, no overflow), detailed route -60.7 ps on 25 endpoints (2,620 s), route repair +2.7 ps in two rounds (811 and 741 s), ECO +3.9 ps (12 inserted, 908 s), all on the budget views
+     - +3.9
+     - 0
+     - +5.6 FF
+     - 0
+     - 0 router
+     - 91,242 die
+   * - S38
+     - ``rochelle_im``
+     - 45a3901
+     - sign-off of T44 in R12's build folder with ``--record``: SIGNOFF PASS, 29 checks, power 200.4 mW, ir 0.94% on VDD and 0.96% on VSS with each copy at 46.6 mW, port skew 28.8 ps
+     - +9.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 91,242
+   * - F19
+     - both
+     - 45a3901
+     - flat timing of B11 in T44: every path passes in every mode, and every budget of every group of every copy is kept (least setup budget slack +3.6 ps, hold +0.2 ps)
+     - +9.7
+     - 0
+     - +6.4 FF
+     - -
+     - -
+     - -
+   * - R12
+     - both
+     - 45a3901
+     - partition built again from an empty build folder (B11, equal to B10), the top T44 on the budget views, both signed off (S39, S38) and their release bars pass (S40, S41), flat timing passes on paths and budgets (F19), project checks pass
+     - +9.7 top
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - -
+   * - S40
+     - ``rochelle_channel``
+     - 45a3901
+     - release bars on B11 (``signoff run --release``): SIGNOFF PASS, 29 checks
+     - +20.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 18,845
+   * - S41
+     - ``rochelle_im``
+     - 45a3901
+     - release bars on T44 in R12's folder (``signoff run --release``): SIGNOFF PASS, 30 checks
+     - +9.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 91,242

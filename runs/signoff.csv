@@ -17,16 +17,16 @@ rochelle_channel,wire_length_um,240654
 rochelle_im,bench_bins_per_cycle,2
 rochelle_im,bench_latency_cycles,9
 rochelle_im,bench_mbist_cycles,6775
-rochelle_im,cell_area_um2,2031.13
+rochelle_im,cell_area_um2,2047.38
 rochelle_im,core_area_um2,90018.6
 rochelle_im,die_area_um2,91242.3
 rochelle_im,excepted_endpoints,14
 rochelle_im,exceptions,6
-rochelle_im,hold_slack_ns,0.006554
+rochelle_im,hold_slack_ns,0.006406
 rochelle_im,max_delays_ns,0.4
 rochelle_im,period_ns,0.889
-rochelle_im,power_mw,197.591
-rochelle_im,setup_slack_ns,0.011079
+rochelle_im,power_mw,200.424
+rochelle_im,setup_slack_ns,0.009717
 rochelle_im,synth_cells,5268
 rochelle_im,timed_endpoints,13835
-rochelle_im,wire_length_um,377753
+rochelle_im,wire_length_um,380416

@@ -312,3 +312,28 @@ Open (``signoff/pending`` and below):
 * The top's detailed routing still costs setup from global route, now on the long nets of the margins and the spine (pending row ``top_route``). ``flow/route_detours.py`` now compares a net's routed wires with its guides; on T39 the routed wires of the worst paths' nets follow their guides within 1% of their length and on the guides' layers (``mbist_ready[2]`` 122.3 um routed against 127.7 um of guides, 112.5 um of it on M7; ``net7362`` 129.2 um, 125.1 um of it on M3). There is no detour. The 41.9 ps lost from global route (+3.8 ps) to detailed route (-38.1 ps on 14 endpoints, worst ``u_channel2/mbist_ready`` into ``u_mbist_controller.request``) lies in the extracted resistance and coupling of the routes that global routing chose, such as 127 um on M3.
 * The sign-off's IR model puts VSS about 1.9 times VDD's resistance at the north copies' node, because the VSS pin stripes there lie about 2.1 um from their M8 straps. Moving the M7 and M8 strap offsets (3.024 and 2.32 um) would make the rails alike by a hand network solve; it has not been built.
 * After commit 949cccf the clock tree stage leaves its mirroring to global routing (commit a728b83), so R10's tree stage does not repeat across runs (15 leg repeaters mirrored differently); the next build has the fix. A second build of one commit from start to end has not been run.
+
+Status at af8697e
+-----------------
+
+Both levels are signed off on the build of run R11: the partition in S34 and the top in S35, each SIGNOFF PASS, with every project check passing on that build. The partition's port budgets are not met: flat timing F15 of the same build passes every whole path but fails the budget check, because the top takes more than the budget on three port groups (pending row ``partition_budgets``). Release 1.0 (commit a71ca4c, run R9) stays the last release; release 1.1 is not made, and the release bars were not run on R11.
+
+Run R11 rebuilt both levels from an empty build folder, its steps started by hand side by side. The partition B9 (commit 974f33e, the new budgets) failed its sign-off S33 on port skew (49.4 ps against 44.45 ps), and its route repair was run again with a new port skew step as B10 (commit 3968e4a). The top T40 on B9 failed by -241.7 ps at global routing on the reset tree and was stopped; with the reset tree's root gate and the port registers' gates held in placement, the top T42 on B10 was built at 3968e4a. The figures below come from R11 unless marked; the run record is ``runs/n8-port-budgets.rst``, the table of all runs ``runs/runs.rst`` and the earlier status ``runs/status-history.rst``.
+
+Closed, with the run that shows it:
+
+* The partition: SIGNOFF PASS in S34 (B10), 28 checks, with drc and lvs: setup +20.5 ps, hold +6.0 ps, port skew 30.1 ps, ir 0.63%, power 114.7 mW. Its own paths meet the new budgets (worst +20.5 ps, to ``mbist_fail``).
+* The top: SIGNOFF PASS in S35 (T42), 29 checks, with drc and lvs: setup +11.1 ps at SS, hold +6.6 ps at FF, port skew 30.3 ps, and static IR drop 0.92% on VDD and 0.95% on VSS with each copy at the partition's power budget. S36 signed the same build off again at commit b2e659a, which raises that budget from 45.9 to 46.6 mW as ``make power_budget`` derives it from B10: SIGNOFF PASS with 30 checks, the same slacks, and 0.92% on VDD and 0.96% on VSS.
+* Flat timing F15 of both levels: every path passes in ``func``, ``mbist`` and ``shift``, setup +11.1 ps at SS and hold +6.6 ps at FF.
+* The flat budget check fails on a broken budget (``flow/flat_budgets.tcl``), seen on the placed levels of the old budgets (F14), on R11's routed levels with the old budgets read in (F16) and on R11 itself (F15). With ideal clocks it counts from the clock edge.
+* The partition's budgets were derived again from the top as built in T38 (flat run F13) by a scripted rule (``flow/budget_table.py --derive``), and the partition's constraints and sign-off configuration state them.
+* The partition's route repair brings early port registers to within 34.5 ps of the mean clock arrival (B10: 31 delay buffers, port skew 49.4 to 30.1 ps).
+* The top's global placement holds the reset tree's root gate with the synchronizer and the gates between each port register and its pin beside it (T40 -241.7 ps at global routing, T41 -11.5 ps on the same netlist).
+* The project's checks on R11: scan shift of all 36 chains, the four-state checks, MBIST on the routed netlists (6,775 cycles), setup at every macro pin (+49.5 ps), the IR script at both levels with the power budget, and the floorplan targets.
+
+Open (``signoff/pending`` and below):
+
+* The partition's port budgets: in F15 the top takes more than the budget of ``mbist_ready`` on three copies (by up to 120.6 ps), of the MBIST command bus on the north pair (32.1 ps) and of ``in_tready`` on ``u_channel2`` (25.1 ps). The top's flow times each copy by its view, so where the partition's side is short its repair leaves slow cells on the top's side. One attempt was made (budgets from F13 with 50 ps of margin); the pending row lists the untried ones. Not met.
+* The top's detailed routing still loses 40 to 47 ps of setup from global route (pending row ``top_route``); route repair and the ECO stage recover it (T42: +3.8, -43.0, -20.2 and +10.4 ps).
+* The release bars (``signoff run --release``) were not run on R11, and a second build of one commit from start to end has not been run.
+* The sign-off's IR model puts VSS about 1.9 times VDD's resistance at the north copies' node, because their VSS pin stripes lie about 2.1 um from the M8 straps (S35: 0.95% on VSS, 0.92% on VDD). Moving the M7 and M8 strap offsets has not been built.
